@@ -1,0 +1,36 @@
+# =============================================================================
+# Makefile  --  build, test and sign-off entry points
+# =============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+LEVELS  := ctr_slice kerrera_ctr
+
+.PHONY: all help
+all: place
+
+help:
+	@echo "targets: lint bench model synth floorplan place early checks signoff ci"
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage depends on the stamp of its inputs, and the stamp is rewritten only
+# when the inputs' content changes, so a fresh checkout with new dates does not
+# redo a stage whose inputs are the same.
+# $(call content_stamp,STAMP_FILE,INPUT_FILES)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@cat $(2) /dev/null | md5sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+-include tools/tools.mk
+-include flow/synth.mk
+-include flow/layout.mk
+-include tb/bench.mk
+-include formal/model.mk
+-include checks/checks.mk
