@@ -590,7 +590,7 @@ answered DONE.
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released on a
 clock edge inside the block. Each must be held low for at least 16 ns, alone
-or together (Specification, section 8.4). While a domain is in reset, none of
+or together (Specification, section 7.4). While a domain is in reset, none of
 its ports takes a transfer. The effect of each reset is given in the
 following table.
 
