@@ -1,0 +1,931 @@
+.. =============================================================================
+.. plan.rst  --  specification of the usage counter block
+.. =============================================================================
+
+=========================
+kerrera-ctr specification
+=========================
+
+1 Design
+========
+
+``kerrera_ctr`` keeps the usage counters of the DPU's four 400G ports. Every
+packet is reported as an ingress or an egress event, and every event adds its
+bytes and packets to one counter at each of four levels: flow group, VF, tenant and
+port class. Each port has a slice, which keeps narrow counters for all four
+levels and a wide tier for its flow groups. A narrow counter that overflows
+spills its whole value, to the slice's wide tier for a flow group or over a
+credit link to the top for the other levels. The top adds the spills of all
+four slices into its wide VF, tenant and port-class tiers. At each epoch
+change it streams the final values of the old epoch to DMA and clears them,
+so that the four levels add up exactly. A register ring on its own clock sets
+the epoch and reads or clears any counter.
+
+The block has two levels, given in the following table.
+
++----------+------------------+----------------------------+--------------+------------------+
+| Level    | RTL module       | Instances                  | Own cells,   | Macros           |
+|          |                  |                            | planned      |                  |
++==========+==================+============================+==============+==================+
+| Slice    | ``ctr_slice``    | ``u_slice0`` to            | 70,000       | 16               |
+|          |                  | ``u_slice3``, one per port |              |                  |
++----------+------------------+----------------------------+--------------+------------------+
+| Top      | ``kerrera_ctr``  | one                        | 35,000       | 7, and 4 slices  |
++----------+------------------+----------------------------+--------------+------------------+
+
+The slice is a hardened partition. The ports, formats and registers seen from
+outside are specified in the Interface document, and this document cites it
+by section.
+
+2 Counters and memories
+=======================
+
+2.1 Banks
+---------
+
+Each narrow level is split into ``BANKS`` banks, so that two events a cycle
+can be served by memories with one read and one write port. A bank is chosen
+by the low index bits (bank = index % ``BANKS``, row = index / ``BANKS``).
+``BANKS`` is set in ``ctr_pkg`` and never overridden at an instance. It is
+planned at 4 and may be 2. Other values are not accepted, because the entry
+counts and macro rows are powers of two. With 2 banks every level has half
+the entries, and an event index at or above its level's entry count is
+refused (Interface, section 4.3).
+
+2.2 Memories
+------------
+
+The counters are kept in the kit's macros, 71 in all at ``BANKS`` = 4. The
+tiers are given in the following table.
+
++----------------------+------------------+----------------------+----------+----------------+
+| Tier                 | Entries          | Macro                | Count    | Word           |
++======================+==================+======================+==========+================+
+| Narrow flow group    | 512              | fakeregfile_128x64   | 4 per    | narrow         |
+|                      |                  |                      | slice    |                |
++----------------------+------------------+----------------------+----------+----------------+
+| Narrow VF            | 512              | fakeregfile_128x64   | 4 per    | narrow         |
+|                      |                  |                      | slice    |                |
++----------------------+------------------+----------------------+----------+----------------+
+| Narrow tenant        | 256              | fakeregfile_64x64    | 4 per    | narrow         |
+|                      |                  |                      | slice    |                |
++----------------------+------------------+----------------------+----------+----------------+
+| Narrow port class    | 8                | flip-flops           | none     | narrow         |
++----------------------+------------------+----------------------+----------+----------------+
+| Slice wide flow      | 512 × 2 epochs   | fakeram_256x128      | 4 per    | count block    |
+|                      |                  |                      | slice    |                |
++----------------------+------------------+----------------------+----------+----------------+
+| Top wide VF          | 512 × 2 epochs   | fakeram7_256x256     | 4        | top wide       |
++----------------------+------------------+----------------------+----------+----------------+
+| Top wide tenant      | 256 × 2 epochs   | fakeram7_256x256     | 2        | top wide       |
++----------------------+------------------+----------------------+----------+----------------+
+| Top wide port class  | 32 × 2 epochs    | fakeram7_64x256      | 1        | top wide       |
++----------------------+------------------+----------------------+----------+----------------+
+
+The regfiles have one read and one write port, and the wide macros one
+shared port. Each wide tier keeps one copy per epoch parity, because spills
+of the old epoch still arrive after the new one has begun. The parity is the
+top bit of the macro row. The wide rows are placed as shown in the following
+table.
+
++----------------------+----------------+--------------------------------------+
+| Tier                 | Banks          | Row                                  |
++======================+================+======================================+
+| Slice wide flow      | ``BANKS``      | {parity, flow group / ``BANKS``}     |
++----------------------+----------------+--------------------------------------+
+| Top wide VF          | ``BANKS``      | {parity, VF / ``BANKS``}             |
++----------------------+----------------+--------------------------------------+
+| Top wide tenant      | ``BANKS`` / 2  | {parity, tenant / (``BANKS`` / 2)}   |
++----------------------+----------------+--------------------------------------+
+| Top wide port class  | 1              | {parity, port, class}                |
++----------------------+----------------+--------------------------------------+
+
+Narrow flow bank k spills into wide flow bank k. VF and tenant indices are
+global, so the top adds the four slices' spills of one VF into one entry.
+The port-class tier is indexed by port and class (4 × 8).
+
+Every macro stands behind a wrapper (``ctr_rf_128x64``, ``ctr_rf_64x64``,
+``ctr_ram_256x128``, ``ctr_ram_256x256``, ``ctr_ram_64x256``). The project
+has its own behavioural model of each macro with the pins of the kit's LEF,
+because the kit has none with those pins for the regfiles and the 64x256.
+The regfile model returns X for a read of a row written on the same edge, so
+that any use of such a read shows in simulation.
+
+3 Counter words
+===============
+
+3.1 Event
+---------
+
+The event word is given in the Interface, section 4.2. It carries one packet
+or none, so a flow group of one slice gains at most one packet per cycle in
+each direction. The wide widths below rest on this bound.
+
+3.2 Narrow word
+---------------
+
+A narrow entry is one 64-bit word. Its fields are given in the following
+table.
+
++-----------+--------------------+----------------------------------------------+
+| Bits      | Field              | Note                                         |
++===========+====================+==============================================+
+| [21:0]    | ingress bytes      |                                              |
++-----------+--------------------+----------------------------------------------+
+| [27:22]   | ingress packets    | at most the entry's threshold T              |
++-----------+--------------------+----------------------------------------------+
+| [49:28]   | egress bytes       |                                              |
++-----------+--------------------+----------------------------------------------+
+| [55:50]   | egress packets     | at most the entry's threshold T              |
++-----------+--------------------+----------------------------------------------+
+| [56]      | epoch tag          | parity of the epoch that the counts belong   |
+|           |                    | to                                           |
++-----------+--------------------+----------------------------------------------+
+| [63:57]   | check bits         | SEC-DED over bits [56:0] (section 3.3)       |
++-----------+--------------------+----------------------------------------------+
+
+The port-class entries are kept in flops with the same fields and no check
+bits.
+
+3.3 SEC-DED code
+----------------
+
+The code is an extended Hamming code with six Hamming bits and one overall
+parity bit over the 57 data bits d[0] to d[56] (word bits [56:0]). It is
+built in ``ctr_secded_enc`` and checked in ``ctr_secded_dec``, and the
+testbench computes it itself to plant errors.
+
+#. The data bits are placed at the codeword positions 1 to 63 that are not
+   powers of two, in increasing order. So d[0] is at position 3, d[1] at 5,
+   d[2] at 6, d[3] at 7, d[4] at 9, and d[56] at 63.
+#. Check bit c[k], for k = 0 to 5, is the XOR of every data bit whose
+   position has bit k set. Word bit 57 + k holds c[k].
+#. Word bit 63 is the XOR of the 57 data bits and the six check bits.
+
+On decode, the syndrome s[k] is c[k] XOR the recomputed c[k], and p is the
+XOR of all 64 word bits. The outcomes are given in the following table.
+
++------------------------+----------------------------------------------------+
+| Syndrome and parity    | Outcome                                            |
++========================+====================================================+
+| s = 0, p = 0           | clean                                              |
++------------------------+----------------------------------------------------+
+| p = 1                  | single error. If s is a data position, that data   |
+|                        | bit is flipped. Otherwise the error is in a check  |
+|                        | bit and the data is clean. It is counted either    |
+|                        | way.                                               |
++------------------------+----------------------------------------------------+
+| s ≠ 0, p = 0           | double error                                       |
++------------------------+----------------------------------------------------+
+
+The following examples can be used to check an encoder.
+
++------------------------+------------------------+--------------------------------+
+| Data [56:0]            | Word                   | Contents                       |
++========================+========================+================================+
+| 0x000000000000000      | 0x0000000000000000     | zero, tag 0                    |
++------------------------+------------------------+--------------------------------+
+| 0x000000000000001      | 0x8600000000000001     | 1 ingress byte, tag 0          |
++------------------------+------------------------+--------------------------------+
+| 0x0000000014003E8      | 0x96000000014003E8     | 1,000 bytes and 5 packets      |
+|                        |                        | ingress                        |
++------------------------+------------------------+--------------------------------+
+| 0x100000000000000      | 0xFF00000000000000     | zero, tag 1                    |
++------------------------+------------------------+--------------------------------+
+
+3.4 Overflow and threshold
+--------------------------
+
+An update spills when its byte sum in either direction would exceed
+2^22 - 1, or its packet sum in either direction would exceed the entry's
+threshold::
+
+    T(index) = 32 + index % 32
+
+where index is the entry's full index at its level, so T lies between 32 and
+63. A spill sends the whole sum, all four fields, and writes the entry zero
+with the update's epoch tag.
+
+The threshold varies so that entries filled at the same rate overflow in
+different passes. Take traffic that rotates evenly over all 256 tenants, one
+event per stream per cycle in every slice. Each tenant gains one packet per
+direction every 256 cycles. With one threshold for all, every tenant of all
+four slices would overflow in the same 256-cycle pass, 1,024 spills against
+the one spill per cycle that the two top tenant banks take. The backlog of
+about 768 spills would stall the inputs and bring the throughput down to
+about 1.92 events per cycle. With T = 32 + index % 32, 8 tenants per slice
+share each threshold and spill every T + 1 passes, about 22 spills per pass
+from all four slices on average. Thresholds still meet at a pass whose number has many divisors
+between 33 and 64. Within the epoch bound (65,536 passes) the worst is pass
+55,440, where 12 of them meet and 384 spills fall in one pass. That leaves a
+backlog of about 128 spills and a stall of the same order, once.
+
+A byte sum reaches 2^22 only after at least 256 events of the largest size,
+so the packet threshold governs in normal traffic.
+
+3.5 Count block
+---------------
+
+The count block is the 128-bit slice wide word, and the counts of every
+up-link message and control response. Its fields are given in the following
+table.
+
++------------+--------------------+----------+
+| Bits       | Field              | Width    |
++============+====================+==========+
+| [39:0]     | ingress bytes      | 40       |
++------------+--------------------+----------+
+| [63:40]    | ingress packets    | 24       |
++------------+--------------------+----------+
+| [103:64]   | egress bytes       | 40       |
++------------+--------------------+----------+
+| [127:104]  | egress packets     | 24       |
++------------+--------------------+----------+
+
+A wide add that would exceed a field saturates that field at all ones and
+increments the slice's saturation count. The block has no spare bit, so a
+FLOW message is marked saturated when any of its fields is all ones.
+
+3.6 Top wide word
+-----------------
+
+The top tiers store a 256-bit word with the widths of the stream record. Its
+fields are given in the following table.
+
++------------+--------------------+----------+
+| Bits       | Field              | Width    |
++============+====================+==========+
+| [47:0]     | ingress bytes      | 48       |
++------------+--------------------+----------+
+| [79:48]    | ingress packets    | 32       |
++------------+--------------------+----------+
+| [127:80]   | egress bytes       | 48       |
++------------+--------------------+----------+
+| [159:128]  | egress packets     | 32       |
++------------+--------------------+----------+
+| [160]      | saturated          | 1        |
++------------+--------------------+----------+
+| [255:161]  | unused, zero       | 95       |
++------------+--------------------+----------+
+
+A top add that would exceed a field saturates it and sets bit 160, which
+stays set until the word is cleared. The cleared totals are kept in flops
+with the same count fields, one set per level and parity.
+
+4 Slice data path
+=================
+
+4.1 Input and steering
+----------------------
+
+Both event streams enter two-entry skid buffers (``ctr_skid``) at the south
+edge, so ``ing_ready`` and ``egr_ready`` come from flops. Each event is
+stamped with the slice's epoch parity as it is accepted. The steering unit
+(``ctr_steer``) takes the two buffer heads, refuses a bad event, and splits
+each good event into one update per level, sent to the bank queue chosen by
+the index and to the port-class counters. An event leaves its skid buffer
+only when every queue that it needs has room for two updates.
+
+When the ingress and egress events of one cycle hit the same entry of a
+level and carry the same stamp, steering combines them into one update. With
+different stamps they stay apart, because an update's counts must belong to
+one epoch. The same rule holds in the port-class counters. Two updates for
+different entries of one bank both enter that bank's queue, and the second is
+served a cycle later. That cycle is the cost of a bank collision.
+
+4.2 Bank queues
+---------------
+
+Each narrow bank (``ctr_narrow_bank``, 12 per slice) has an 8-deep queue that
+takes two pushes a cycle. Uniform traffic brings 0.5 updates per bank per
+cycle against an issue rate of one, and section 12.2 shows that 8 entries
+make a stall rare.
+
+4.3 Bank pipeline
+-----------------
+
+Each bank is a five-stage read-add-write pipeline on its regfile. An
+operation issued in cycle c writes at the edge that ends cycle c + 4. The
+stages are given in the following table.
+
++---------+------------------------------------------------------------------+
+| Stage   | Work                                                             |
++=========+==================================================================+
+| 1       | Operation chosen, read address to the macro                      |
++---------+------------------------------------------------------------------+
+| 2       | Macro read, data registered beside the macro                     |
++---------+------------------------------------------------------------------+
+| 3       | SEC-DED decode and correction. Word taken from stage 5 or the    |
+|         | write history when a later write to the same row is there.       |
++---------+------------------------------------------------------------------+
+| 4       | Word taken from stage 5 when it holds the same row. Tag compare, |
+|         | flush and error decision, add, overflow test, and the            |
+|         | operation's outcome.                                             |
++---------+------------------------------------------------------------------+
+| 5       | SEC-DED encode and write. The written row and word enter the     |
+|         | two-entry write history.                                         |
++---------+------------------------------------------------------------------+
+
+4.4 Forwarding
+--------------
+
+An update that follows another on the same row within four cycles would read
+a stale word, so the newer word is forwarded. Every operation writes its row
+in stage 5, so the sources in the following table always hold the last four
+words written or about to be written.
+
++------------+------------------------------+------------------------------------------+
+| Distance   | Source                       | Taken in                                 |
++============+==============================+==========================================+
+| 1          | stage 5 (the last stage-4    | stage 4                                  |
+|            | result)                      |                                          |
++------------+------------------------------+------------------------------------------+
+| 2          | stage 5                      | stage 3                                  |
++------------+------------------------------+------------------------------------------+
+| 3          | write history, newer entry   | stage 3                                  |
++------------+------------------------------+------------------------------------------+
+| 4          | write history, older entry   | stage 3                                  |
++------------+------------------------------+------------------------------------------+
+
+When several sources match, the newest wins. At distance 4 the newer
+operation's read is sampled on the same edge as the older write, and that
+read is never used. Forwarded words carry their epoch tag, so the tag
+compare, the flush decision and the error action are all taken in stage 4 on
+the newest word. An error is counted only for a word read from the macro.
+
+4.5 Operations
+--------------
+
+Sweep, initialization and control accesses enter the pipeline as operations
+of their own, so forwarding covers them too. The issue order is
+initialization, then a control access, then a sweep row, then the queue
+head. In stage 4 each operation acts on the newest word w, with tag t and
+counts C, as given in the following table. The slice's current parity is P.
+
++--------------------------+--------------------------------------------------------+
+| Operation                | Outcome                                                |
++==========================+========================================================+
+| UPDATE, stamp t          | Sum S = C + D. On overflow S is spilled with parity t  |
+|                          | and the entry is written zero with tag t. Otherwise S  |
+|                          | is written.                                            |
++--------------------------+--------------------------------------------------------+
+| UPDATE, stamp e ≠ t, e = | Rule 1, flush. C is spilled with parity t if nonzero,  |
+| P                        | and D is written with tag e.                           |
++--------------------------+--------------------------------------------------------+
+| UPDATE, stamp e ≠ t, e ≠ | Rule 2. D alone is spilled with parity e, and w is     |
+| P                        | written back.                                          |
++--------------------------+--------------------------------------------------------+
+| SWEEP                    | If t ≠ P, C is spilled with parity t if nonzero, and   |
+|                          | zero is written with tag P. Otherwise w is written     |
+|                          | back.                                                  |
++--------------------------+--------------------------------------------------------+
+| INIT                     | Zero is written with tag P.                            |
++--------------------------+--------------------------------------------------------+
+| READ                     | w is returned and written back, which scrubs a         |
+|                          | corrected error.                                       |
++--------------------------+--------------------------------------------------------+
+| CLEAR                    | C is spilled with parity t and the cleared flag, even  |
+|                          | when zero. Zero is written with tag t, and C is        |
+|                          | returned.                                              |
++--------------------------+--------------------------------------------------------+
+| RAW_WRITE                | The given 64 bits are written without encoding.        |
++--------------------------+--------------------------------------------------------+
+
+A spill from a narrow flow bank goes to the slice wide tier, except the spill
+of a CLEAR, which goes up the link like every cleared value. The other levels
+spill to the up link. A bank issues an operation only when its spill buffer
+can take the spill that the operation may make.
+
+4.6 Errors
+----------
+
+A single-bit error is corrected, the corrected word is used and the error is
+counted. A double-bit error is counted, logged with its level and index, and
+the word is taken as zero, with the update's stamp as tag for an update and
+P for any other operation. The lost value cannot be recovered, so the sums of
+that epoch no longer hold. RAW_WRITE writes any word, check bits included, so
+the testbench can plant errors through the ring.
+
+4.7 Port class and slice wide tier
+----------------------------------
+
+The port-class counters (``ctr_port_class``) keep 8 entries in flops with the
+narrow word's rules, tags, thresholds, sweep and control operations, and no
+check bits. They take two updates a cycle.
+
+The slice wide tier (``ctr_flow_wide``) has four 1RW banks, each doing one
+read-add-write every two cycles, with forwarding between back-to-back
+operations on one row. A spill is added into the copy of its parity. After
+every narrow flow bank has finished its sweep, and every flow spill of the
+old parity has been added, the tier reads each old-copy entry in index order
+per bank, sends it up as a FLOW message and writes it zero. After a reset it
+clears all 256 rows of each bank.
+
+5 Epoch, sweep and snapshot
+===========================
+
+5.1 Rules
+---------
+
+The top owns the epoch number. An ADVANCE command is taken only when the
+previous snapshot has finished, and it then toggles ``ctl_epoch`` to all four
+slices on the same cycle. The old epoch is closed by the following rules.
+
+#. Each update is stamped with the slice's parity when its event is accepted.
+   A new-epoch update that finds an entry with the old tag first flushes it.
+   The old count leaves as an old-epoch spill and the entry restarts in the
+   new epoch.
+#. An old-epoch update that reaches an entry already in the new epoch is
+   spilled alone with the old parity, because it cannot be added there.
+#. A bank starts its sweep once the skid buffers and the steering stage hold
+   no old-stamped event. The sweep visits every row, flushes every old-tagged
+   nonzero entry, and writes the new tag into every old-tagged entry, zero or
+   not, so that a late old-epoch update always meets rule 2. The sweep ends
+   when every row has been visited and no old-stamped update is left in the
+   bank's queue or pipeline.
+#. When every narrow flow bank has swept and every old flow spill has been
+   added, the slice sends the old copy of each flow group up as a FLOW
+   message and clears it. After its last old-epoch spill and its last FLOW
+   message, the slice sends DONE.
+#. The top adds each spill into the copy of its parity. DONE travels in
+   another credit class than FLOW, so it can overtake FLOW messages. The
+   snapshot engine therefore waits for four DONE messages, for 512 FLOW
+   messages from each slice, and for its receive queues, merge unit and tier
+   pipelines to hold no old-epoch spill. It then reads and clears every
+   old-copy entry of the VF, tenant and port-class tiers and the old cleared
+   totals, in the stream order of the Interface, section 7.2.
+
+A ring CLEAR zeroes one location and sends its value up as a cleared spill,
+which the top adds into its level's cleared total for that parity. A clear
+therefore never breaks the sums of the Interface, section 7.3.
+
+5.2 Issue slots for sweeps and control
+--------------------------------------
+
+A bank whose queue is never empty, as under one hot entry, would starve a
+sweep or a control access that only took idle slots. While a sweep or a
+control access is pending, the queue head therefore yields every fourth
+cycle, and the waiting operation issues at once when the queue is empty. A
+control access takes the slot before a sweep row. A 128-row bank is then
+swept within 512 cycles, and a control access issues within four cycles of
+reaching its bank. The ring's single crossing can therefore not be held for
+long by a hot bank, and an ADVANCE is never blocked behind it.
+
+5.3 Up link
+-----------
+
+Each slice has one up link, carrying one message a cycle with two credit
+classes (Interface, section 5). Class 0 carries spills and DONE, and class 1
+carries FLOW messages. Stream back-pressure can then stop FLOW messages but
+never spills, so the event pipelines never wait for DMA. The top's receive
+queues are 8 deep per class, and 8 credits cover a round trip of a register
+stage each way, the queue write, the pop and the credit register, about six
+cycles. A class can therefore send one message every cycle.
+
+5.4 Epoch-change stall
+----------------------
+
+After an advance, the old epoch's residues drain through the up links and the
+top tiers, and the slices stall while their spill buffers and queues are
+full. The bound is 2,048 stall cycles per stream per advance (Interface,
+section 4.4). It is made up as shown in the following table, from the worst
+case of every VF, tenant and port-class entry of all four slices holding an
+old count.
+
++----------------------------------------------+------------+----------------------+
+| Work                                         | Cycles     | Runs                 |
++==============================================+============+======================+
+| 2,048 VF flushes into 4 VF banks at 0.5 per  | 1,024      | together with the    |
+| cycle                                        |            | next two             |
++----------------------------------------------+------------+----------------------+
+| 1,024 tenant flushes into 2 tenant banks at  | 1,024      |                      |
+| 0.5 per cycle                                |            |                      |
++----------------------------------------------+------------+----------------------+
+| 32 port-class flushes into 1 bank            | 64         |                      |
++----------------------------------------------+------------+----------------------+
+| Sweep at one slot in four, 128 rows          | 512        | after the flushes,   |
+|                                              |            | at worst             |
++----------------------------------------------+------------+----------------------+
+| Snapshot read-and-clear of 256 tenants in 2  | 256        | after the sweep      |
+| banks                                        |            |                      |
++----------------------------------------------+------------+----------------------+
+| Links, pipelines and the new epoch's own     | 256        | margin               |
+| spills                                       |            |                      |
++----------------------------------------------+------------+----------------------+
+| Total                                        | 2,048      |                      |
++----------------------------------------------+------------+----------------------+
+
+The testbench measures the stall cycles at every advance, and the throughput
+figure is taken outside this window.
+
+6 Control
+=========
+
+Commands arrive on the register ring (Interface, section 8). The ring node
+(``ctr_ring_node``) runs on ``ring_clk``, passes foreign frames with a fixed
+latency, and answers in a free slot later, because a core access takes longer
+than a ring slot. The node and the top control (``ctr_top_ctrl``) exchange
+one request at a time through a request and acknowledge handshake with held
+data and two-flop synchronizers (``ctr_sync``). This is the block's only
+crossing between clocks. The top control reaches slice counters over each
+slice's control port (Interface, section 6), and its own tiers directly.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table.
+
++--------------+--------------+----------------------+---------+--------------------+--------+
+| Clock        | Port         | Period, func         | Shift   | Setup uncertainty  | Hold   |
++==============+==============+======================+=========+====================+========+
+| ``clk``      | ``clk``      | 0.6896 ns (1.45 GHz) | 10 ns   | 3%, 20.7 ps (300   | 8 ps   |
+|              |              |                      |         | ps in shift)       |        |
++--------------+--------------+----------------------+---------+--------------------+--------+
+| ``ring_clk`` | ``ring_clk`` | 4.0 ns (250 MHz)     | 10 ns   | 3%, 120 ps (300 ps | 8 ps   |
+|              |              |                      |         | in shift)          |        |
++--------------+--------------+----------------------+---------+--------------------+--------+
+
+The slices have only ``clk``. The ring clock reaches only the ring node and
+its side of the crossing.
+
+7.2 Modes
+---------
+
+The mode ``func`` is the main one. In ``shift``, scan shift runs at 100 MHz
+on both clocks, and the constraints set ``scan_en`` = 1 and ``scan_mode`` = 1
+by case analysis. In scan mode the reset synchronizers pass the reset input
+straight through. Clock gates (``ctr_clock_gate``, around the kit's ICG cell)
+gate idle bank pipelines, the wide tiers and the snapshot engine, with
+``scan_en`` on their test enable.
+
+7.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+synchronously by a reset synchronizer (``ctr_reset_sync``) in each slice, in
+the top's core domain and in the ring domain. All other flops have a
+synchronous reset or, where a valid qualifies them, none, because no ASAP7
+scan flop has an asynchronous reset. Ready and valid outputs are gated by the
+synchronizer output, so no port takes a transfer while the logic behind it is
+in reset. What each reset does alone is given in the following table.
+
++----------------+--------------------------------------------------------------+
+| Reset          | Action alone                                                 |
++================+==============================================================+
+| ``rst_n``      | Clears queues, credits, the epoch number, cleared totals,    |
+|                | status counts and registers. After the release every         |
+|                | partition writes zero into every memory row (at most 256     |
+|                | cycles), and ``ctl_init_done`` and the event ready outputs   |
+|                | stay low until then. The core reset state reaches the ring   |
+|                | domain through one more synchronizer bit, and the ring node  |
+|                | answers ERROR to any request outstanding while that bit is   |
+|                | seen. The held response data has no reset. After the reset   |
+|                | the core side takes a request only once it has seen the      |
+|                | request line low, so no request is replayed and no reset     |
+|                | value is returned as data.                                   |
++----------------+--------------------------------------------------------------+
+| ``ring_rst_n`` | Clears only the ring node. The core side of the handshake is |
+|                | cleared through its synchronized copy of the ring reset. A   |
+|                | command already in the core runs to its end, and its answer  |
+|                | is dropped. The top control takes no new request until a     |
+|                | slice response still outstanding has arrived and been        |
+|                | discarded.                                                   |
++----------------+--------------------------------------------------------------+
+
+7.4 Minimum reset lengths
+-------------------------
+
+Each reset must be long enough for the other domain to see it and for every
+pipeline and handshake that it clears. The clearing paths are given in the
+following table.
+
++----------------------------------------------+--------------+--------------------+
+| Path                                         | Time         | Within 16 ns       |
++==============================================+==============+====================+
+| Reset synchronizer and flops of the own      | none         | yes                |
+| domain (asserted at once, released after two |              |                    |
+| edges)                                       |              |                    |
++----------------------------------------------+--------------+--------------------+
+| Core reset into the ring domain, two-flop    | 12 ns        | yes, 1 cycle spare |
+| copy (up to 3 ``ring_clk`` edges)            |              |                    |
++----------------------------------------------+--------------+--------------------+
+| Ring reset into the core side of the         | 2.1 ns       | yes                |
+| handshake (up to 3 ``clk`` edges)            |              |                    |
++----------------------------------------------+--------------+--------------------+
+| Memory initialization                        | after the    | not needed         |
+|                                              | release      |                    |
++----------------------------------------------+--------------+--------------------+
+
+A reset of 16 ns spans four ``ring_clk`` periods. Of the four edges that
+sample it, at most the first and the last can fall in a synchronizer's
+metastable window, so the ring domain sees the core reset for at least two
+clean cycles, and the node's error answer needs one. The ring reset seen from
+the core lasts at least 21 of the 23 ``clk`` cycles in 16 ns. The minimum is
+therefore 16 ns for each reset, alone or together, and the RTL must work at
+exactly that length.
+
+8 Timing budgets
+================
+
+8.1 Stage budget
+----------------
+
+The logic budget of one pipeline stage at SS, 0.63 V, 100 C is derived in the
+following table.
+
++------------------------------------------------+--------------+
+| Item                                           | ps           |
++================================================+==============+
+| Period                                         | 689.6        |
++------------------------------------------------+--------------+
+| Setup uncertainty, 3%                          | -20.7        |
++------------------------------------------------+--------------+
+| Clock to output, RVT scan flop                 | -100         |
++------------------------------------------------+--------------+
+| Setup, RVT scan flop                           | -35          |
++------------------------------------------------+--------------+
+| Left for logic and wire                        | 533.9        |
++------------------------------------------------+--------------+
+| After the 5% derate (533.9 / 1.05)             | 508          |
++------------------------------------------------+--------------+
+
+About 500 ps of logic and wire remain per stage. SLVT cells are used only
+where a path needs them, within the 35% cap. The macros give data 218 ps
+after the clock at typical and are timed with a 10% derate, so every read is
+registered beside its macro.
+
+8.2 Port budgets
+----------------
+
+The port budgets are counted from the mean clock arrival at the port
+registers. They are given in the following table, with the time left inside
+after the setup uncertainty.
+
++--------------------------+------------+----------------------+----------------------+
+| Ports                    | Mode       | Outside              | Inside               |
++==========================+============+======================+======================+
+| ``ev*`` inputs and ready | func       | 45%, 310.3 ps        | 358.6 ps             |
++--------------------------+------------+----------------------+----------------------+
+| ``snap_*``               | func       | 50%, 344.8 ps        | 324.1 ps             |
++--------------------------+------------+----------------------+----------------------+
+| ``ring_in_*``,           | func       | 40%, 1.6 ns          | 2.28 ns              |
+| ``ring_out_*``           |            |                      |                      |
++--------------------------+------------+----------------------+----------------------+
+
+The event ready output gets the same 45% as the inputs, because the link's
+outside logic sits on both sides of the handshake. Event inputs are
+registered at the slice's pins, and the minimum delays are 0%.
+
+8.3 Slice clock offset
+----------------------
+
+No top register sits on an event path, so the top's event budgets are met by
+the slices' port registers. Without care, the slice's own clock insertion
+(260 to 480 ps in this kit) adds to the ready path: 0.55 × 689.6 - 20.7 =
+359 ps must hold that insertion, 101 ps of clock to output and about 25 ps of
+wire, which fails by 28 to 250 ps, and the same offset becomes hold need on
+1,056 input bits. The top's clock tree therefore feeds each slice's ``clk``
+pin early by that slice's insertion delay, read from its timing view. The
+slices' port registers then clock within the skew limit of the top's mean,
+and both the 45% budgets and the hold at 0% are met. The slices' own port
+budgets follow from that offset and are checked by the flat timing of the
+whole block. Each up link has a register stage every 200 um or so across the
+top.
+
+9 Floorplan and clocking
+========================
+
+9.1 Utilization
+---------------
+
+Utilization is counted as cell, macro and slice area over core area, at the
+floorplan, on the synthesized netlist. It is 66% at both levels. The sizes
+below use about 0.13 um2 per cell, which the first synthesis will replace.
+
+9.2 Slice
+---------
+
+The slice's area is derived in the following table.
+
++----------------------------------------------+----------------+
+| Item                                         | um2            |
++==============================================+================+
+| Cells, 70,000 at about 0.13 each             | 9,000          |
++----------------------------------------------+----------------+
+| Regfiles 128x64, 8 × 8.36 × 33.6             | 2,247          |
++----------------------------------------------+----------------+
+| Regfiles 64x64, 4 × 8.36 × 28.0              | 936            |
++----------------------------------------------+----------------+
+| Wide macros 256x128, 4 × 16.72 × 84.0        | 5,618          |
++----------------------------------------------+----------------+
+| Sum                                          | 17,801         |
++----------------------------------------------+----------------+
+| Core at 66%                                  | 26,971         |
++----------------------------------------------+----------------+
+
+The slice is about 148 um wide and 182 um tall (26,936 um2). Its height is
+set by the west column of four 128x64 and one 64x64 regfile (162.4 um) and
+the input band below them. The placement is given in the following table.
+A macro at R0 has its pins on its west edge, and at MY on its east edge, all
+on M4.
+
++--------------------------------+------------------------+----------+----------------------+
+| Object                         | Place                  | Orient   | Pins face            |
++================================+========================+==========+======================+
+| Event pins, on M5              | south edge             |          |                      |
++--------------------------------+------------------------+----------+----------------------+
+| Up link, control, clock, reset | north edge             |          |                      |
+| and scan pins                  |                        |          |                      |
++--------------------------------+------------------------+----------+----------------------+
+| Input registers, steering,     | band along the south   |          |                      |
+| queues                         | edge                   |          |                      |
++--------------------------------+------------------------+----------+----------------------+
+| Flow regfiles 0 to 3, tenant   | west column            | MY       | east                 |
+| regfile 0                      |                        |          |                      |
++--------------------------------+------------------------+----------+----------------------+
+| VF regfiles 0 to 3, tenant     | east column            | R0       | west                 |
+| regfile 1                      |                        |          |                      |
++--------------------------------+------------------------+----------+----------------------+
+| Wide flow macros 0 to 3        | north of centre, two   | R0, MY   | outward              |
+|                                | back-to-back pairs     |          |                      |
+|                                | with a channel between |          |                      |
++--------------------------------+------------------------+----------+----------------------+
+| Tenant regfiles 2 and 3        | pair south of the wide | R0, MY   | outward              |
+|                                | macros                 |          |                      |
++--------------------------------+------------------------+----------+----------------------+
+
+Each bank's pipeline is placed beside its macro's pins. Every macro input
+needs about 50 ps of hold at every corner, a few buffers per pin, so each pin
+channel is 2 to 3 um wider than the bank logic alone needs.
+
+9.3 Top
+-------
+
+The top's area is derived in the following table.
+
++----------------------------------------------+----------------+
+| Item                                         | um2            |
++==============================================+================+
+| Slices, 4 × 148 × 182                        | 107,744        |
++----------------------------------------------+----------------+
+| Macros 256x256, 6 × 33.25 × 84.0             | 16,758         |
++----------------------------------------------+----------------+
+| Macro 64x256, 33.25 × 46.8                   | 1,556          |
++----------------------------------------------+----------------+
+| Own cells, 35,000 at about 0.13 each         | 4,500          |
++----------------------------------------------+----------------+
+| Sum                                          | 130,558        |
++----------------------------------------------+----------------+
+| Core at 66%                                  | 197,815        |
++----------------------------------------------+----------------+
+
+A 2:1 outline of that area is 630 um by 315 um. The four slices sit in a row
+above a 5 um strip of rows along the south edge, which holds the event ports'
+buffers, with 10 um channels between them that hold no cells (4 × 148 + 3 ×
+10 = 622 um). The band above the slices is 315 - 5 - 182 = 128 um tall. Its
+seven macros stand in the middle as back-to-back pairs (VF and VF, VF and VF,
+tenant and tenant) and the port-class macro alone. The spill receive queues
+and tier pipelines sit in the channels and below the macros, and the snapshot
+engine and stream registers above them at the north edge. The ring node sits
+at the north edge near the ring pins. The event pins lie on the south edge
+under their slices, and the stream, ring, clock, reset and scan pins on the
+north edge. The band's own cells and macros fill only 28% of it, because the
+outline and the slices set its size.
+
+9.4 Clock trees and scan
+------------------------
+
+Each slice has its own ``clk`` tree. The top's tree reaches the slices'
+``clk`` pins early by each slice's insertion (section 8.3). ``ring_clk`` has a
+small tree in the ring node. Scan flops are swapped in after the floorplan
+and stitched by location after the first global placement, at both levels.
+Each slice has 8 chains, the top has 7 ``clk`` chains and one ``ring_clk``
+chain, and the slices' chains pass to top ports (Interface, section 2).
+
+10 Power
+========
+
+The power grid is given in the following table.
+
++----------+----------------------------------------------------+
+| Level    | Grid                                               |
++==========+====================================================+
+| Slice    | M1 and M2 rails, M5 and M6 straps, supply pins on  |
+|          | M6                                                 |
++----------+----------------------------------------------------+
+| Top      | M7 straps onto the slices' M6 pins, M8 and M9 mesh |
+|          | fed from a bump array over the die                 |
++----------+----------------------------------------------------+
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 1.0% (6.3 mV at 0.63 V) inside a slice and 2.0% (12.6 mV)
+from the bumps to the slices' pins and the top's own cells. The macro powers
+used for analysis are given in the following table.
+
++----------------------+------------+----------+--------------+
+| Macro                | mW each    | Count    | mW total     |
++======================+============+==========+==============+
+| fakeregfile_128x64   | 1.5        | 32       | 48           |
++----------------------+------------+----------+--------------+
+| fakeregfile_64x64    | 1.0        | 16       | 16           |
++----------------------+------------+----------+--------------+
+| fakeram_256x128      | 4.0        | 16       | 64           |
++----------------------+------------+----------+--------------+
+| fakeram7_256x256     | 6.0        | 6        | 36           |
++----------------------+------------+----------+--------------+
+| fakeram7_64x256      | 3.0        | 1        | 3            |
++----------------------+------------+----------+--------------+
+| Total                |            | 71       | 167          |
++----------------------+------------+----------+--------------+
+
+Each slice's macros draw 32 mW and the top's 39 mW.
+
+11 Sizes
+========
+
+11.1 Planned cells
+------------------
+
+The planned cells are given in the following table. They include the hold
+buffers at the macro inputs (about 1,500 inputs in a slice and 1,900 in the
+top, a few buffers each), scan, clock-tree and repair cells. The ceilings are
+twice the planned cells of each level.
+
++------------+----------------+------------+----------------+
+| Level      | Planned        | Copies     | Ceiling        |
++============+================+============+================+
+| Slice      | 70,000         | 4          | 140,000        |
++------------+----------------+------------+----------------+
+| Top        | 35,000         | 1          | 70,000         |
++------------+----------------+------------+----------------+
+| Block      | 315,000        |            |                |
++------------+----------------+------------+----------------+
+
+``BANKS`` stays at 4 unless 2 comes nearer the planned size, which takes
+about a third off the total. If the count is still off, the planned size
+here is corrected, and logic is neither added nor removed to meet it.
+
+11.2 Derived sizes and margins
+------------------------------
+
+The main sizes and margins follow from the rules above, as given in the
+following table.
+
++------------------------+------------------------------------------------------------+
+| Quantity               | Derivation                                                 |
++========================+============================================================+
+| Die                    | slice 148 × 182 um and top 630 × 315 um, from 66%          |
+|                        | utilization (sections 9.2 and 9.3)                         |
++------------------------+------------------------------------------------------------+
+| Epoch bound            | A slice flow group gains at most one packet per cycle per  |
+|                        | direction, and its wide packet field has 24 bits. The      |
+|                        | epoch must therefore end within 2^24 cycles, 11.57 ms at   |
+|                        | 1.45 GHz, so it must be advanced at least every 11.5 ms.   |
++------------------------+------------------------------------------------------------+
+| Slice wide widths      | In under 2^24 cycles a flow group gains under 2^24 packets |
+|                        | and under 16,383 × 2^24 < 2^38 bytes, within 24 and 40     |
+|                        | bits.                                                      |
++------------------------+------------------------------------------------------------+
+| Top wide widths        | A VF or tenant takes all four slices, under 2^26 packets   |
+|                        | and under 2^40 bytes in an epoch, within 32 and 48 bits.   |
+|                        | Port classes and cleared totals are no larger. Saturation  |
+|                        | is only a guard.                                           |
++------------------------+------------------------------------------------------------+
+| Snapshot records       | 4 × 512 + 512 + 256 + 32 + 4 + 1 = 2,853. At one record    |
+|                        | per cycle, advances are at least 2,853 cycles apart.       |
++------------------------+------------------------------------------------------------+
+| Queue depth            | Two events a cycle reach one bank with 0, 1 or 2 updates   |
+|                        | at probabilities 9/16, 6/16 and 1/16, 0.5 per cycle,       |
+|                        | against one issue a cycle. A queue then holds more than    |
+|                        | six updates (too full for two pushes) in about 2 × 10^-7   |
+|                        | of cycles, so with 12 banks a stall comes about once in    |
+|                        | 400,000 cycles. During a sweep the issue rate is 3/4, and  |
+|                        | the figure rises to 3.5 × 10^-3, inside the epoch-change   |
+|                        | window.                                                    |
++------------------------+------------------------------------------------------------+
+| Epoch-change stall     | at most 2,048 cycles per stream and advance (section 5.4)  |
++------------------------+------------------------------------------------------------+
+
+11.3 Measured at first synthesis
+--------------------------------
+
+The first synthesis gives the figures in the following table.
+
++--------------------+------------------+----------------------------------+
+| Level              | Planned          | Synthesized                      |
++====================+==================+==================================+
+| Slice              | 70,000           | to be measured at first          |
+|                    |                  | synthesis                        |
++--------------------+------------------+----------------------------------+
+| Top, own cells     | 35,000           | to be measured at first          |
+|                    |                  | synthesis                        |
++--------------------+------------------+----------------------------------+
+| Block              | 315,000          | to be measured at first          |
+|                    |                  | synthesis                        |
++--------------------+------------------+----------------------------------+
+| Average cell area  | 0.13 um2         | to be measured at first          |
+|                    |                  | synthesis                        |
++--------------------+------------------+----------------------------------+
