@@ -1,0 +1,126 @@
+.. =============================================================================
+.. design_review.rst  --  design review findings and their coverage
+.. =============================================================================
+
+=========================
+kerrera-ctr design review
+=========================
+
+1 Findings
+==========
+
+The design was reviewed against its requirements by reading, before any RTL
+was written, and reviewed again after the first fixes. Each finding is a case
+worked step by step through the design as it then stood. Rows R1 to R8 and m1
+to m3 come from the first review, and rows S1 to S5 from the second, in which
+nothing was run. The fixes are part of the Specification. The findings are
+given in the following table.
+
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| ID   | Failing case                         | Severity | Fix                                    | Covered by                     |
++======+======================================+==========+========================================+================================+
+| R1   | Updates of one entry three or four   | serious  | Forwarding covers distances 1 to 4     | bank pipeline model at         |
+|      | cycles apart: the later read is      |          | from stage 4, stage 5 and a two-entry  | distances 1 to 4; spacing run, |
+|      | sampled before, or on the same edge  |          | write history. The regfile model       | one entry hit at every spacing |
+|      | as, the earlier write, and no        |          | returns X for a same-edge read         | from 1 to 6 cycles with sweep  |
+|      | forwarding source holds the earlier  |          | (Specification, section 4.4).          | and control operations between |
+|      | sum. A packet is lost, or a sweep    |          |                                        |                                |
+|      | flush is spilled twice.              |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| R2   | Two new-epoch updates one cycle      | serious  | Forwarded words carry their tag. Tag   | bank pipeline model with an    |
+|      | apart on an old-tagged entry: the    |          | compare, flush and error action are    | advance between back-to-back   |
+|      | second decodes the stale tag in      |          | taken in stage 4 on the newest word,   | updates; hot_entry run with    |
+|      | stage 3 and flushes again. A planted |          | and errors are counted only for words  | advances and single and double |
+|      | double-bit error is also counted     |          | read from the macro.                   | errors planted by raw write    |
+|      | twice.                               |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| R3   | One hot entry keeps its bank busy    | serious  | While a sweep is pending the queue     | hot_entry run, one hot entry   |
+|      | every cycle. A sweep that only takes |          | head yields one cycle in four, so a    | per level at full rate across  |
+|      | idle slots never ends, DONE is never |          | 128-row bank is swept within 512       | several advances, each         |
+|      | sent, and every later advance is     |          | cycles (Specification, section 5.2).   | snapshot within the stall      |
+|      | refused.                             |          |                                        | bound                          |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| R4   | An old-stamped event still in the    | serious  | A bank's sweep starts only when skid   | message model; advance_offsets |
+|      | skid or steering stage reaches a     |          | and steering hold no old-stamped       | run, an advance at every cycle |
+|      | zero entry that the sweep has passed |          | event, and the sweep writes the new    | offset against events entering |
+|      | without writing. It is added under   |          | tag into every old-tagged row, zero or | the skid buffers               |
+|      | the old tag after DONE and reappears |          | not.                                   |                                |
+|      | two epochs later.                    |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| R5   | The core resets while it holds an    | serious  | The core reset state is synchronized   | resets run, core reset in each |
+|      | acknowledge with data. The ring node |          | into the ring domain and pending       | cycle of a transfer and of its |
+|      | takes the reset value as read data,  |          | requests are answered ERROR. The held  | response                       |
+|      | or the request is replayed after the |          | data has no reset, and after the reset |                                |
+|      | reset and a raw write or advance     |          | the core takes a request only after    |                                |
+|      | runs twice.                          |          | seeing the request line low.           |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| R6   | A 256-bit record cannot hold a       | serious  | The record has a 96-bit header and     | ring run, largest counts of a  |
+|      | 256-bit counter with its header,     |          | 48-bit byte and 32-bit packet counts   | maximum-length epoch preloaded |
+|      | which needs at least 270 bits.       |          | per direction, which cannot wrap       | by raw write and every record  |
+|      |                                      |          | within the epoch bound. The top word   | field decoded                  |
+|      |                                      |          | is stored at those widths.             |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| R7   | A ring clear of a VF that has        | serious  | A clear sends its value up as a        | message model; ring run,       |
+|      | spilled 64 packets to the top and    |          | cleared spill into a per-level cleared | clears at every level in       |
+|      | holds 36 in a slice leaves the VF    |          | total kept by parity and streamed as   | mid-traffic with the sums      |
+|      | level short of the others, whichever |          | one record per level.                  | checked including the cleared  |
+|      | location is cleared.                 |          |                                        | totals                         |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| R8   | The top's ready output has 359 ps    | serious  | The top's tree feeds each slice's      | top sign-off timing on the     |
+|      | inside, but the slice's clock        |          | clock pin early by the slice's         | port budgets and the           |
+|      | insertion (260 to 480 ps) plus 101   |          | insertion delay, and the slices'       | flat-timing script at every    |
+|      | ps clock to output and 25 ps of wire |          | budgets follow from that offset        | corner, with the offset        |
+|      | miss it by 28 to 250 ps. The same    |          | (Specification, section 8.3).          | recorded in the run records    |
+|      | offset becomes hold need on 1,056    |          |                                        |                                |
+|      | input bits.                          |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| m1   | The stage budget was given as 550    | minor    | Corrected (Specification, section      | placed slow-corner timing of   |
+|      | ps. With RVT scan flops it is about  |          | 8.1).                                  | the first netlist              |
+|      | 500 ps.                              |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| m2   | ``BANKS`` = 3 does not work with     | minor    | ``BANKS`` takes 2 or 4. An index at or | elaboration check on           |
+|      | low-bit bank selection, and an       |          | above the entry count is refused,      | ``BANKS``; workload run with   |
+|      | out-of-range index had no outcome.   |          | counted and logged.                    | events that set reserved bits, |
+|      |                                      |          |                                        | refused count and log read     |
+|      |                                      |          |                                        | over the ring                  |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| m3   | Hold buffers at about 3,400 macro    | minor    | Counted in the planned cells and in    | cell counts and utilization    |
+|      | inputs were missing from the cell    |          | wider pin channels.                    | reported at each layout stage  |
+|      | and area plan.                       |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| S1   | An old-stamped event delayed in its  | serious  | Events are combined only when their    | advance_offsets run            |
+|      | skid buffer meets a new-stamped one  |          | stamps are equal, at every level       |                                |
+|      | on the same tenant, and both are     |          | including port class (Specification,   |                                |
+|      | combined into one update. Part of    |          | section 4.1).                          |                                |
+|      | the counts lands in the wrong epoch, |          |                                        |                                |
+|      | and the levels no longer add up.     |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| S2   | All events go to one flow group, so  | serious  | While a control access is pending the  | hot_entry run with a ring read |
+|      | its bank's queue head is always      |          | queue head yields one cycle in four,   | of the hot bank                |
+|      | valid. A ring access to that bank    |          | so the access issues within four       |                                |
+|      | waits forever and holds the single   |          | cycles of reaching the bank            |                                |
+|      | ring crossing, which blocks the next |          | (Specification, section 5.2).          |                                |
+|      | advance.                             |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| S3   | Traffic rotating evenly over all     | serious  | The packet threshold depends on the    | workload run, with a directed  |
+|      | tenants overflows every tenant in    |          | entry, T = 32 + index % 32, so the     | rotation over all tenants      |
+|      | the same pass, 1,024 spills in 256   |          | overflows are spread over 32 passes    |                                |
+|      | cycles against one spill per cycle   |          | (Specification, section 3.4).          |                                |
+|      | at the top tenant tier. The inputs   |          |                                        |                                |
+|      | stall and throughput falls to about  |          |                                        |                                |
+|      | 1.92 events per cycle.               |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| S4   | A ring command arrives while another | serious  | Every request is answered DONE,        | ring run                       |
+|      | is in the core. Its outcome is not   |          | REFUSED, ERROR or BUSY. One arriving   |                                |
+|      | defined, and it could be lost or     |          | while another is pending is answered   |                                |
+|      | overwrite the held request.          |          | BUSY in its own slot, and the held     |                                |
+|      |                                      |          | request is unchanged (Interface,       |                                |
+|      |                                      |          | section 8.2).                          |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| S5   | After a ring reset, a slice response | serious  | After a ring reset the top control     | resets run                     |
+|      | still outstanding is returned as the |          | takes no new request until the         |                                |
+|      | answer to the next read.             |          | outstanding slice response has arrived |                                |
+|      |                                      |          | and been discarded (Specification,     |                                |
+|      |                                      |          | section 7.3).                          |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+
