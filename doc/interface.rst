@@ -567,9 +567,9 @@ ignored. The commands behave as shown in the following table.
 |              | answer is DONE.                                                  |
 +--------------+------------------------------------------------------------------+
 | READ         | The value goes into DATA: a narrow word into DATA0-1, a slice    |
-|              | wide count block into DATA0-3, a top wide word into DATA0-7.     |
-|              | Other DATA words keep their contents. DONE, or ERROR with the    |
-|              | raw word for a double-bit error.                                 |
+|              | wide count block into DATA0-3, a top wide word into DATA0-7. The |
+|              | DATA words above the value are written zero. DONE, or ERROR with |
+|              | the raw word for a double-bit error.                             |
 +--------------+------------------------------------------------------------------+
 | CLEAR        | Zeroes the location and adds its value to the cleared total of   |
 |              | its level and parity. DATA gets the cleared value as for READ.   |
@@ -579,11 +579,12 @@ ignored. The commands behave as shown in the following table.
 |              | wide entry, or DATA0-7 to a top wide entry (Specification,       |
 |              | section 3.6). DONE.                                              |
 +--------------+------------------------------------------------------------------+
-| READ_STATUS  | The slice's status word goes into DATA0-1. DONE.                 |
+| READ_STATUS  | The slice's status word goes into DATA0-1, and DATA2-7 are       |
+|              | written zero. DONE.                                              |
 +--------------+------------------------------------------------------------------+
 
-A single-bit error found by READ is corrected, counted in the slice, and
-answered DONE.
+RAW_WRITE leaves DATA unchanged. A single-bit error found by READ is
+corrected, counted in the slice, and answered DONE.
 
 9 Resets
 ========
