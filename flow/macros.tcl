@@ -1,0 +1,171 @@
+# =============================================================================
+# macros.tcl  --  macro and partition placement by data flow
+# =============================================================================
+
+proc macros_of {master pattern} {
+    set named {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend named [list [$inst getName] $inst]
+        }
+    }
+    set found {}
+    foreach pair [lsort -dictionary -index 0 $named] {
+        lappend found [lindex $pair 1]
+    }
+    return $found
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+proc put_macro {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+}
+
+# Snap a height up, or a position down, to whole rows above the core's edge.
+proc row_ceil {value} {
+    return [expr {ceil($value / 0.27 - 1e-6) * 0.27}]
+}
+proc row_floor {y} {
+    global core_lly
+    return [expr {$core_lly + floor(($y - $core_lly) / 0.27 + 1e-6) * 0.27}]
+}
+
+# -----------------------------------------------------------------------------
+# Groups by query
+# -----------------------------------------------------------------------------
+foreach {group master pattern count} $macro_groups {
+    set macro_sets($group) [macros_of $master $pattern]
+    if {[llength $macro_sets($group)] != $count} {
+        error "macro group $group: found [llength $macro_sets($group)] instances of $master matching $pattern, expected $count"
+    }
+}
+
+if {$level eq "ctr_slice"} {
+
+    # -------------------------------------------------------------------------
+    # Slice: regfile columns on the west and east edges
+    # -------------------------------------------------------------------------
+    # The west column faces east (mirrored about y) and the east column
+    # faces west, so every regfile's pins open onto an inner channel.
+    lassign [macro_size [lindex $macro_sets(flow) 0]] rf_width rf_height
+    set west [concat $macro_sets(flow) [lindex $macro_sets(tenant) 0]]
+    set east [concat $macro_sets(vf) [lindex $macro_sets(tenant) 1]]
+
+    set y $core_ury
+    foreach inst $west {
+        lassign [macro_size $inst] width height
+        set y [row_floor [expr {$y - $height}]]
+        put_macro $inst $core_llx $y MY
+    }
+    set column_bottom $y
+
+    set y $core_ury
+    foreach inst $east {
+        lassign [macro_size $inst] width height
+        set y [row_floor [expr {$y - $height}]]
+        put_macro $inst [expr {$core_urx - $width}] $y R0
+    }
+    set column_bottom [expr {min($column_bottom, $y)}]
+
+    # -------------------------------------------------------------------------
+    # Slice: wide tier as two back-to-back pairs under the north strip
+    # -------------------------------------------------------------------------
+    lassign [macro_size [lindex $macro_sets(wide) 0]] wide_width wide_height
+    set free [expr {$core_width - 2 * $rf_width - 4 * $wide_width}]
+    lassign $channel_shares west_share middle_share east_share
+    set west_channel   [expr {floor($west_share * $free / 0.054) * 0.054}]
+    set middle_channel [expr {floor($middle_share * $free / 0.054) * 0.054}]
+
+    set wide_y [row_floor [expr {$core_ury - $north_strip - $wide_height}]]
+    set x [expr {$core_llx + $rf_width + $west_channel}]
+    foreach {left right} $macro_sets(wide) {
+        put_macro $left  $x $wide_y R0
+        put_macro $right [expr {$x + $wide_width}] $wide_y MY
+        set x [expr {$x + 2 * $wide_width + $middle_channel}]
+    }
+
+    # -------------------------------------------------------------------------
+    # Slice: last two tenant regfiles back to back under the wide tier
+    # -------------------------------------------------------------------------
+    lassign [macro_size [lindex $macro_sets(tenant) 2]] tenant_width tenant_height
+    set centre [expr {$core_llx + $rf_width + $west_channel + 2 * $wide_width + $middle_channel / 2.0}]
+    set centre [expr {$core_llx + round(($centre - $core_llx) / 0.054) * 0.054}]
+    set tenant_y [row_floor [expr {$wide_y - $tenant_gap - $tenant_height}]]
+    put_macro [lindex $macro_sets(tenant) 2] [expr {$centre - $tenant_width}] $tenant_y R0
+    put_macro [lindex $macro_sets(tenant) 3] $centre $tenant_y MY
+
+    puts [format "MACROS columns from y %.2f, south band %.2f um, channels %.2f / %.2f / %.2f um" \
+        $column_bottom [expr {$column_bottom - $core_lly}] $west_channel $middle_channel \
+        [expr {$free - $west_channel - $middle_channel}]]
+
+} else {
+
+    # -------------------------------------------------------------------------
+    # Top: slices in a row above the south strip
+    # -------------------------------------------------------------------------
+    set slices [macros_of $slice_master *]
+    lassign [macro_size [lindex $slices 0]] slice_width slice_height
+    set row_width [expr {[llength $slices] * $slice_width + ([llength $slices] - 1) * $slice_channel}]
+    if {$row_width > $core_width} {
+        error "slices need $row_width um in a core of $core_width um"
+    }
+    set x [expr {$core_llx + floor(($core_width - $row_width) / 2.0 / 0.054) * 0.054}]
+    set slice_y [expr {$core_lly + [row_ceil $south_strip]}]
+    foreach inst $slices {
+        put_macro $inst $x $slice_y R0
+        set x [expr {$x + $slice_width + $slice_channel}]
+    }
+    set slice_top [expr {$slice_y + $slice_height}]
+
+    # The channels between slices carry wires alone.
+    set x [expr {$core_llx + floor(($core_width - $row_width) / 2.0 / 0.054) * 0.054}]
+    for {set i 1} {$i < [llength $slices]} {incr i} {
+        set left [expr {$x + $i * $slice_width + ($i - 1) * $slice_channel}]
+        create_blockage -region [list $left $slice_y [expr {$left + $slice_channel}] $slice_top]
+    }
+
+    # -------------------------------------------------------------------------
+    # Top: wide tiers back to back in the band above the slices
+    # -------------------------------------------------------------------------
+    set groups {}
+    foreach {left right} $macro_sets(vf) {
+        lappend groups [list $left $right]
+    }
+    lappend groups $macro_sets(tenant)
+    lappend groups $macro_sets(pc)
+
+    set groups_width [expr {([llength $groups] - 1) * $macro_gap}]
+    set band_height 0.0
+    foreach group $groups {
+        foreach inst $group {
+            lassign [macro_size $inst] width height
+            set groups_width [expr {$groups_width + $width}]
+            set band_height [expr {max($band_height, $height)}]
+        }
+    }
+    if {$slice_top + $band_below + $band_height > $core_ury} {
+        error "the band above the slices is too low for the wide tiers"
+    }
+
+    set x [expr {$core_llx + floor(($core_width - $groups_width) / 2.0 / 0.054) * 0.054}]
+    set band_y [row_floor [expr {$slice_top + $band_below}]]
+    foreach group $groups {
+        set orient R0
+        foreach inst $group {
+            lassign [macro_size $inst] width height
+            put_macro $inst $x $band_y $orient
+            set x [expr {$x + $width}]
+            set orient MY
+        }
+        set x [expr {$x + $macro_gap}]
+    }
+
+    puts [format "MACROS slices at y %.2f to %.2f, band %.2f um, tiers from y %.2f" \
+        $slice_y $slice_top [expr {$core_ury - $slice_top}] $band_y]
+}

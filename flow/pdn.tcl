@@ -1,0 +1,56 @@
+# =============================================================================
+# pdn.tcl  --  power grid of rails, straps and macro connections
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+lassign $strap_layout(vertical) width spacing offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $strap_pitch -offset $offset
+lassign $strap_layout(horizontal) width spacing offset
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $strap_pitch -offset $offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The top's upper straps and mesh. Cut pitches keep the stacked vias at the
+# deck's spacing, which the default arrays break above M6.
+foreach {layer width spacing pitch offset} $upper_straps {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach {lower upper cut_pitch} $upper_connects {
+    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+}
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+# Their supply pins are horizontal M4 bars, joined by the M5 straps above.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fake.*} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+# A slice brings its supply pins on M6, reached from the top's M7 straps.
+if {[info exists slice_master]} {
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $slice_master] \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen

@@ -1,0 +1,77 @@
+# =============================================================================
+# ctr_slice.tcl  --  layout settings of the slice partition
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Core height over width, taken from the macro columns: the west and east
+# columns stand 162.4 um tall and leave a south band for the event logic.
+set utilization      0.66
+set aspect_ratio     1.23
+set core_margin      0.54
+set die_ratio        0
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# Each group is found by master and by a pattern on the instance path.
+# Banks are ordered by the index in their path.
+set macro_groups {
+    flow    fakeregfile_128x64  {*flow*}    4
+    vf      fakeregfile_128x64  {*vf*}      4
+    tenant  fakeregfile_64x64   {*tenant*}  4
+    wide    fakeram_256x128     {*}         4
+}
+
+set macro_halo       1.5
+set north_strip      6.0
+set tenant_gap       4.0
+
+# Shares of the free width for the three pin channels (west, middle, east),
+# in proportion to the macro pins that each serves: five regfiles and one
+# wide macro on each side, two wide macros in the middle.
+set channel_shares   {0.41 0.18 0.41}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Each interface takes a stretch of its edge, given as shares of the width.
+# The up link stands over the wide tier, which sends the FLOW records.
+set pin_layer        M5
+set pin_groups {
+    south  0.04  0.48  {ing_*}
+    south  0.52  0.96  {egr_*}
+    north  0.02  0.33  {ctl_req_*}
+    north  0.34  0.40  {clk rst_n scan_en scan_mode scan_in* scan_out*}
+    north  0.41  0.70  {up_*}
+    north  0.71  0.98  {ctl_rsp_* ctl_epoch ctl_init_done}
+}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+# Straps are given as width, spacing between the VDD and VSS strap, and
+# offset from the core's edge.
+set supply_pin_layer M6
+set strap_pitch      5.4
+set strap_layout(vertical)    {0.12  0.096 1.35}
+set strap_layout(horizontal)  {0.288 0.096 1.35}
+set upper_straps     {}
+set upper_connects   {}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Eight chains, each stitched through one vertical strip of the core.
+set scan_chains {
+    clk  {0 1 2 3 4 5 6 7}
+}
+set sync_first_stage {}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set tap_distance     25
+set place_density    0.70
+set extra_layer_rc   {}
