@@ -103,7 +103,7 @@ source $flow_dir/pins.tcl
 
 tapcell -distance $tap_distance \
     -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
 source $flow_dir/pdn.tcl
 

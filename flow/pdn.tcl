@@ -32,7 +32,11 @@ foreach {layer width spacing pitch offset} $upper_straps {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 foreach {lower upper cut_pitch} $upper_connects {
-    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+    if {$cut_pitch eq ""} {
+        add_pdn_connect -grid core -layers [list $lower $upper]
+    } else {
+        add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -40,7 +44,7 @@ foreach {lower upper cut_pitch} $upper_connects {
 # -----------------------------------------------------------------------------
 # Their supply pins are horizontal M4 bars, joined by the M5 straps above.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fake.*} \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo $macro_halo
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # -----------------------------------------------------------------------------
@@ -49,7 +53,7 @@ add_pdn_connect -grid memories -layers {M4 M5}
 # A slice brings its supply pins on M6, reached from the top's M7 straps.
 if {[info exists slice_master]} {
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $slice_master] \
-        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+        -halo $macro_halo
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 }
 

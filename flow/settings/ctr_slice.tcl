@@ -24,7 +24,7 @@ set macro_groups {
     wide    fakeram_256x128     {*}         4
 }
 
-set macro_halo       1.5
+set macro_halo       {1.5 1.5}
 set north_strip      6.0
 set tenant_gap       4.0
 

@@ -1,0 +1,92 @@
+# =============================================================================
+# kerrera_ctr.tcl  --  layout settings of the top level
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The die is held at 2:1 and sized for the starting utilization, counting
+# the slices as macros.
+set utilization      0.66
+set die_ratio        2.0
+set aspect_ratio     0.5
+set core_margin      0.54
+
+# -----------------------------------------------------------------------------
+# Partitions and macros
+# -----------------------------------------------------------------------------
+# Slices stand in a row above a strip of rows on the south edge, which holds
+# the event ports' buffers. The channels between them carry wires alone.
+set slice_master     ctr_slice
+set slice_channel    10.0
+set south_strip      5.0
+
+# Wide tiers stand back to back above the slices: VF, VF, tenant, and the
+# port-class tier alone. The spill queues and tier pipelines fill the gaps
+# between them and the rows below, the snapshot engine the rows above.
+set macro_groups {
+    vf      fakeram7_256x256  {*vf*}      4
+    tenant  fakeram7_256x256  {*tenant*}  2
+    pc      fakeram7_64x256   {*}         1
+}
+# Keep-outs in x and y. The x keep-out is half a channel, so no row is left
+# between two slices.
+set macro_halo       {5.0 1.08}
+set band_below       16.0
+set macro_gap        36.0
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# The ring pins stand at the east end of the north edge, near the ring node.
+set pin_layer        M5
+set pin_groups {
+    north  0.10  0.28  {clk rst_n scan_en scan_mode scan_in* scan_out*}
+    north  0.30  0.78  {snap_*}
+    north  0.82  0.96  {ring_clk ring_rst_n ring_in_* ring_out_*}
+}
+set pin_follow       {south ev* *}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+# M7 straps reach down to the slices' M6 pins. The M8 and M9 mesh carries
+# the bumps' current and has the cut pitches that the deck's via spacing
+# needs above M6.
+set supply_pin_layer M9
+set strap_pitch      5.4
+set strap_layout(vertical)    {0.12  0.096 1.35}
+set strap_layout(horizontal)  {0.288 0.096 1.35}
+set upper_straps {
+    M7  0.544  0.192  10.8  2.7
+    M8  1.6    1.0    21.6  5.4
+    M9  1.6    1.0    21.6  5.4
+}
+set upper_connects {
+    M6  M7  0.078
+    M7  M8  {}
+    M8  M9  0.114
+}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Seven chains on the core clock and one on the ring clock. The slices'
+# chains pass straight to scan_in and scan_out [31:0].
+set scan_chains {
+    clk       {32 33 34 35 36 37 38}
+    ring_clk  {39}
+}
+set sync_first_stage {*sync1*}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# The kit gives M8 and M9 no resistance, which the grid's drop analysis
+# needs; these are the extraction rules' values.
+set tap_distance     25
+set place_density    0.60
+set extra_layer_rc {
+    M8  8.4e-3
+    M9  8.9e-3
+}
