@@ -48,8 +48,20 @@ module ctr_secded_enc
       hamming[k] = ^(data & check_mask(k));
   end
 
-  assign word[NW_DATA_W-1:0]  = data;
+  // The overall parity is taken straight from the data bits whose position
+  // has an even weight, so it does not wait for the check bits
+  function automatic logic [NW_DATA_W-1:0] parity_mask();
+    logic [NW_DATA_W-1:0] mask;
+    logic [5:0]           position;
+    for (int i = 0; i < NW_DATA_W; i++) begin
+      position = data_position(i);
+      mask[i]  = !(^position);
+    end
+    return mask;
+  endfunction
+
+  assign word[NW_DATA_W-1:0]   = data;
   assign word[62:NW_CHECK_LSB] = hamming;
-  assign word[63]              = ^{data, hamming};
+  assign word[63]              = ^(data & parity_mask());
 
 endmodule
