@@ -1,0 +1,41 @@
+# =============================================================================
+# tools.mk  --  tool names and command lines
+# =============================================================================
+# The flow's make files name no tool. They run the commands below, so a
+# change of tool stays inside this folder.
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The script reads its inputs from SYNTH_* variables in the environment.
+SYNTH_TOOL    := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# -----------------------------------------------------------------------------
+# Place and route
+# -----------------------------------------------------------------------------
+# Usage: $(LAYOUT_RUN) script.tcl, with the script's inputs in the environment
+LAYOUT_TOOL   := laypnr
+LAYOUT_RUN     = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+
+# Usage: $(LAYOUT_LOGGED) log_file script.tcl
+LAYOUT_LOGGED  = $(LAYOUT_RUN) -log
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+# Four-state event simulation: $(SIM_RUN) -f files.f --top tb --seed N
+SIM_TOOL      := poppy
+SIM_RUN        = $(SIM_TOOL) sim
+SIM_VERILATE   = $(SIM_TOOL) verilate
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# Usage: $(EQUIV_RUN) job.yaml, run in the job's own folder
+EQUIV_TOOL    := eqcheck
+EQUIV_RUN      = $(EQUIV_TOOL) --config
+
+# Reference netlist for the equivalence job: $(EQUIV_REF) --top T -o ref.v sources
+EQUIV_REF      = $(SYNTH_TOOL) ref --threads $(THREADS)
