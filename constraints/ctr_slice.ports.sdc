@@ -1,0 +1,75 @@
+# =============================================================================
+# ctr_slice.ports.sdc  --  slice port drivers, loads and budgets
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+# The slice's timing views are written with without_drivers set, because
+# the clock port's driver would otherwise be counted into every arc.
+if {![info exists without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# -----------------------------------------------------------------------------
+# Event links (south edge)
+# -----------------------------------------------------------------------------
+# The top's 45% budget on its event ports, plus its port buffer and the
+# wire to this pin. No top register sits on the path, and the top's tree
+# feeds the slice early by its insertion delay, so both ends count from
+# the same mean arrival.
+set event_share   0.45
+set event_route   25.0
+set event_delay   [expr {$event_share * $clk_period + $event_route}]
+
+set event_inputs  [get_ports {ing_valid ing_data* egr_valid egr_data*}]
+set event_outputs [get_ports {ing_ready egr_ready}]
+
+set_input_delay  {*}$outside -max $event_delay $event_inputs
+set_input_delay  {*}$outside -min 0.0          $event_inputs
+set_output_delay {*}$outside -max $event_delay $event_outputs
+set_output_delay {*}$outside -min 0.0          $event_outputs
+
+# -----------------------------------------------------------------------------
+# Up link and control port (north edge)
+# -----------------------------------------------------------------------------
+# Both ends are registers, and the top keeps half the period for its
+# clock-to-output, the wire to its next link stage and setup.
+set link_share    0.50
+set link_delay    [expr {$link_share * $clk_period}]
+
+set link_inputs   [get_ports {up_credit* ctl_req_valid ctl_req_data* ctl_epoch}]
+set link_outputs  [get_ports {up_valid up_data* ctl_req_ready ctl_rsp_valid ctl_rsp_data* ctl_init_done}]
+
+set_input_delay  {*}$outside -max $link_delay $link_inputs
+set_input_delay  {*}$outside -min 0.0         $link_inputs
+set_output_delay {*}$outside -max $link_delay $link_outputs
+set_output_delay {*}$outside -min 0.0         $link_outputs
+
+# -----------------------------------------------------------------------------
+# Scan ports
+# -----------------------------------------------------------------------------
+set scan_share    0.40
+set scan_delay    [expr {$scan_share * $clk_period}]
+
+set scan_inputs   [get_ports {scan_en scan_in*}]
+set scan_outputs  [get_ports {scan_out*}]
+
+set_input_delay  {*}$outside -max $scan_delay $scan_inputs
+set_input_delay  {*}$outside -min 0.0         $scan_inputs
+set_output_delay {*}$outside -max $scan_delay $scan_outputs
+set_output_delay {*}$outside -min 0.0         $scan_outputs
+
+# -----------------------------------------------------------------------------
+# Reset
+# -----------------------------------------------------------------------------
+# rst_n is asserted asynchronously and released by the slice's own reset
+# synchronizer, so its path needs only a bound of one period of the mode.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+
+# rst_n has no launching clock, so a hold check on it has no meaning.
+set_false_path -hold -from [get_ports rst_n]
