@@ -5,7 +5,7 @@
 proc macros_of {master pattern} {
     set named {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+        if {[[$inst getMaster] getName] eq $master && [regexp -- $pattern [$inst getName]]} {
             lappend named [list [$inst getName] $inst]
         }
     }
@@ -109,25 +109,30 @@ if {$level eq "ctr_slice"} {
     # -------------------------------------------------------------------------
     # Top: slices in a row above the south strip
     # -------------------------------------------------------------------------
-    set slices [macros_of $slice_master *]
+    set slices [macros_of $slice_master .]
     lassign [macro_size [lindex $slices 0]] slice_width slice_height
     set row_width [expr {[llength $slices] * $slice_width + ([llength $slices] - 1) * $slice_channel}]
     if {$row_width > $core_width} {
         error "slices need $row_width um in a core of $core_width um"
     }
-    set x [expr {$core_llx + floor(($core_width - $row_width) / 2.0 / 0.054) * 0.054}]
+    # Slice origins fall on the 48 nm grid of the vertical pin tracks, so a
+    # channel is rounded down, never up, from its width.
+    set pitch 0.048
+    set x [expr {floor(($core_llx + ($core_width - $row_width) / 2.0) / $pitch) * $pitch}]
     set slice_y [expr {$core_lly + [row_ceil $south_strip]}]
+    set slice_top [expr {$slice_y + $slice_height}]
+    set previous_right ""
     foreach inst $slices {
         put_macro $inst $x $slice_y R0
-        set x [expr {$x + $slice_width + $slice_channel}]
-    }
-    set slice_top [expr {$slice_y + $slice_height}]
+        set placed_x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+        set right [expr {$placed_x + $slice_width}]
 
-    # The channels between slices carry wires alone.
-    set x [expr {$core_llx + floor(($core_width - $row_width) / 2.0 / 0.054) * 0.054}]
-    for {set i 1} {$i < [llength $slices]} {incr i} {
-        set left [expr {$x + $i * $slice_width + ($i - 1) * $slice_channel}]
-        create_blockage -region [list $left $slice_y [expr {$left + $slice_channel}] $slice_top]
+        # The channels between slices carry wires alone.
+        if {$previous_right ne ""} {
+            create_blockage -region [list $previous_right $slice_y $placed_x $slice_top]
+        }
+        set previous_right $right
+        set x [expr {floor(($right + $slice_channel) / $pitch) * $pitch}]
     }
 
     # -------------------------------------------------------------------------

@@ -86,8 +86,8 @@ foreach {side from to patterns} $pin_groups {
 # -----------------------------------------------------------------------------
 # Event ports stand straight under the slice pin that they feed.
 if {[info exists pin_follow]} {
-    lassign $pin_follow side pattern slice_pattern
-    set slices [macros_of $slice_master $slice_pattern]
+    lassign $pin_follow side pattern
+    set slices [macros_of $slice_master .]
     set used {}
     set placed 0
     foreach name [ports_matching [list $pattern]] {

@@ -15,13 +15,14 @@ set die_ratio        0
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
-# Each group is found by master and by a pattern on the instance path.
-# Banks are ordered by the index in their path.
+# Each group is found by master and by a regular expression on the instance
+# path: level 0 is the flow group, 1 the VF and 2 the tenant. Banks are
+# ordered by the index in their path.
 set macro_groups {
-    flow    fakeregfile_128x64  {*flow*}    4
-    vf      fakeregfile_128x64  {*vf*}      4
-    tenant  fakeregfile_64x64   {*tenant*}  4
-    wide    fakeram_256x128     {*}         4
+    flow    fakeregfile_128x64  {^g_level\W+0\W}  4
+    vf      fakeregfile_128x64  {^g_level\W+1\W}  4
+    tenant  fakeregfile_64x64   {^g_level\W+2\W}  4
+    wide    fakeram_256x128     {^u_flow_wide\.}   4
 }
 
 set macro_halo       {1.5 1.5}

@@ -22,13 +22,15 @@ set slice_channel    10.0
 set south_strip      5.0
 
 # Wide tiers stand back to back above the slices: VF, VF, tenant, and the
-# port-class tier alone. The spill queues and tier pipelines fill the gaps
-# between them and the rows below, the snapshot engine the rows above.
+# port-class tier alone. Tiers 0 to 3 are the VF banks, 4 and 5 the tenant
+# banks and 6 the port classes. The spill queues and tier pipelines fill the
+# gaps between them and the rows below, the snapshot engine the rows above.
 set macro_groups {
-    vf      fakeram7_256x256  {*vf*}      4
-    tenant  fakeram7_256x256  {*tenant*}  2
-    pc      fakeram7_64x256   {*}         1
+    vf      fakeram7_256x256  {^g_tier\W+[0-3]\W}  4
+    tenant  fakeram7_256x256  {^g_tier\W+[45]\W}   2
+    pc      fakeram7_64x256   {^g_tier\W+6\W}      1
 }
+
 # Keep-outs in x and y. The x keep-out is half a channel, so no row is left
 # between two slices.
 set macro_halo       {5.0 1.08}
@@ -45,7 +47,7 @@ set pin_groups {
     north  0.30  0.78  {snap_*}
     north  0.82  0.96  {ring_clk ring_rst_n ring_in_* ring_out_*}
 }
-set pin_follow       {south ev* *}
+set pin_follow       {south ev*}
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -77,7 +79,7 @@ set scan_chains {
     clk       {32 33 34 35 36 37 38}
     ring_clk  {39}
 }
-set sync_first_stage {*sync1*}
+set sync_first_stage {*_sync.meta*}
 
 # -----------------------------------------------------------------------------
 # Placement
