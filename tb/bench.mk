@@ -1,0 +1,69 @@
+# =============================================================================
+# bench.mk  --  testbench runs on the RTL
+# =============================================================================
+
+BENCH_DIR   ?= $(BUILD)/bench
+BENCH_TOP   := kerrera_ctr_tb
+BENCH_CLOCK := +period_ns=0.6896
+ICG_MODEL   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# -----------------------------------------------------------------------------
+# Sources and runs
+# -----------------------------------------------------------------------------
+BENCH_RTL   := rtl/ctr_pkg.sv $(filter-out rtl/ctr_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+               $(sort $(wildcard rtl/models/*.v))
+BENCH_FILES := model/ctr_ref_model.sv tb/ctr_ring_master.sv tb/ctr_stream_sink.sv tb/kerrera_ctr_tb.sv
+BENCH_RUNS  := workload:1 spacing:2 hot:3 offsets:4 backpressure:5 ring:6 resets:7 crossing:8
+
+run_test = $(word 1,$(subst :, ,$(1)))
+run_seed = $(word 2,$(subst :, ,$(1)))
+
+.PHONY: bench bench-build bench-sim
+
+# -----------------------------------------------------------------------------
+# Verilator, as sign-off builds and runs it
+# -----------------------------------------------------------------------------
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES) tb/kerrera_ctr_runs.svh FORCE
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' +incdir+tb $(BENCH_RTL) $(ICG_MODEL) $(BENCH_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(BENCH_DIR)/obj/bench: $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_FILES) tb/kerrera_ctr_runs.svh
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	  --Mdir $(BENCH_DIR)/obj -o bench -j $(THREADS) -Itb \
+	  $(BENCH_RTL) $(ICG_MODEL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -20 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_DIR)/obj/bench
+
+bench: $(BENCH_DIR)/obj/bench
+	@status=0; for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_DIR)/$$test.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/bench +verilator+seed+1 +test=$$test +seed=$$seed $(BENCH_CLOCK) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^ *$$' | tail -1); \
+	  printf '%-14s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  grep '^FIGURE ' $$log | sed 's/^/               /'; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	  if grep -q 'BENCH FAIL\|%Error' $$log; then status=1; fi; \
+	done; exit $$status
+
+# -----------------------------------------------------------------------------
+# Four-state simulator
+# -----------------------------------------------------------------------------
+# The simulator's command line is kept with the other tool settings, which
+# define BENCH_SIM_RUN as a command taking the file list, run and seed.
+bench-sim: $(BENCH_DIR)/files.f
+	@test -n "$(BENCH_SIM_RUN)" || (echo "BENCH_SIM_RUN is not defined by the tool settings"; exit 1)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_DIR)/sim_$$test.log; \
+	  start=$$(date +%s.%N); \
+	  $(call BENCH_SIM_RUN,$(BENCH_DIR)/files.f,$$test,$$seed) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v '^ *$$' $$log | grep -v '^FIGURE ' | tail -1); \
+	  printf '%-14s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  case "$$verdict" in *"BENCH PASS"*) ;; *) status=1 ;; esac; \
+	  if grep -q 'BENCH FAIL' $$log; then status=1; fi; \
+	done; exit $$status

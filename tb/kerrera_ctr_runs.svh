@@ -1,0 +1,602 @@
+// =============================================================================
+// kerrera_ctr_runs.svh  --  directed and random runs of the testbench
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Lowest accepted rate of the four slices over a measured window
+  task automatic measure_rate(int window, output real lowest);
+    for (int s = 0; s < 4; s++)
+      taken[s] = 0;
+    for (int st = 0; st < 8; st++)
+      stalls[st] = 0;
+    measured_cycles = 0;
+    measuring = 1;
+    wait_cycles(window);
+    measuring = 0;
+    lowest = 2.0;
+    for (int s = 0; s < 4; s++) begin
+      real rate = real'(taken[s]) / real'(measured_cycles);
+      if (rate < lowest)
+        lowest = rate;
+    end
+  endtask
+
+  function automatic traffic_t single_entry(int flow, int vf, int tenant, int port_class);
+    traffic_t t = full_traffic();
+    int index[4] = '{flow, vf, tenant, port_class};
+    for (int l = 0; l < 4; l++) begin
+      t.lo[l]   = index[l];
+      t.span[l] = 1;
+    end
+    t.packet_percent = 100;
+    return t;
+  endfunction
+
+  function automatic traffic_t avoiding(int flow, int vf, int tenant, int port_class, int offer);
+    traffic_t t = full_traffic();
+    t.avoid         = '{flow, vf, tenant, port_class};
+    t.offer_percent = offer;
+    return t;
+  endfunction
+
+  task automatic check_status_bits(logic [31:0] mask, logic [31:0] want, string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if ((status & mask) != want)
+      fail($sformatf("STATUS is %08h, expected %08h under mask %08h (%s)", status, want, mask, what));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: both streams of every slice offered every cycle
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    real lowest;
+    start_up();
+    set_all_streams(RANDOM, full_traffic());
+    wait_cycles(200);
+
+    measure_rate(3000, lowest);
+    $display("FIGURE slice_events_per_cycle %0.4f", lowest);
+    if (lowest < 2.0)
+      fail($sformatf("a slice took %0.4f events per cycle with both streams offered every cycle", lowest));
+
+    advance_expect_done();
+    wait_cycles(600);
+    stop_streams();
+    wait_snapshot();
+    $display("FIGURE epoch_change_stall_cycles %0d", worst_change_stalls);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // spacing: one entry hit at every spacing from 1 to 6 cycles
+  // ---------------------------------------------------------------------------
+  task automatic run_spacing();
+    logic [255:0] data;
+    logic [15:0]  status;
+    counts_t      value;
+    start_up();
+    for (int d = 1; d <= 6; d++) begin
+      int s       = d % 4;
+      int flow    = 17 * d;
+      int vf      = 33 * d + 1;
+      int tenant  = 11 * d + 2;
+      int pc      = d % 8;
+      int targets[4] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC};
+      int index[4]   = '{flow, vf, tenant, pc};
+
+      // Hits on one entry, other traffic around it
+      for (int st = 0; st < 8; st++) begin
+        stream_mode[st] = RANDOM;
+        traffic[st]     = avoiding(-1, -1, -1, -1, 50);
+      end
+      traffic[2*s+1] = avoiding(flow, vf, tenant, pc, 60);
+      stream_mode[2*s] = SCRIPT;
+      for (int i = 0; i < 72; i++)
+        add_script(2*s, i == 0 ? 0 : d - 1, make_event(flow, vf, tenant, pc, 900 + 7 * d + i, 1));
+      wait_cycles(30 * d);
+
+      // A control access on the same bank while the hits go on
+      counter_op(OP_READ, TARGET_VF, s, 0, vf ^ 4, data, status);
+      if (status != RING_DONE)
+        fail($sformatf("READ of a neighbour of VF %0d answered %s", vf, status_text(status)));
+      if (d % 2 == 1)
+        advance_expect_done();
+      else
+        clear_counter(targets[(d / 2) % 4], s, index[(d / 2) % 4], 1, value);
+
+      wait (script[2*s].size() == 0 && !offered[2*s]);
+      stop_streams();
+      wait_cycles(60);
+      if (snapshot_open)
+        wait_snapshot();
+      for (int l = 0; l < 4; l++)
+        check_narrow(targets[l], s, index[l]);
+    end
+    advance_expect_done();
+    wait_snapshot();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // hot: one hot entry per level at full rate across several advances
+  // ---------------------------------------------------------------------------
+  task automatic run_hot();
+    real lowest;
+    real worst_rate = 2.0;
+    start_up();
+    for (int s = 0; s < 4; s++) begin
+      stream_mode[2*s]   = RANDOM;
+      stream_mode[2*s+1] = RANDOM;
+      traffic[2*s]       = single_entry(100 + s, 7, 9, 2);
+      traffic[2*s+1]     = single_entry(100 + s, 7, 9, 2);
+    end
+    wait_cycles(100);
+    for (int round = 0; round < 3; round++) begin
+      measure_rate(600, lowest);
+      if (lowest < worst_rate)
+        worst_rate = lowest;
+      advance_expect_done();
+      wait_snapshot();
+    end
+    stop_streams();
+    $display("FIGURE hot_events_per_cycle %0.4f", worst_rate);
+    $display("FIGURE epoch_change_stall_cycles %0d", worst_change_stalls);
+    if (worst_rate < 2.0)
+      fail($sformatf("a slice took %0.4f events per cycle on a hot entry outside the epoch change", worst_rate));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // offsets: advances against events entering the skid buffers
+  // ---------------------------------------------------------------------------
+  task automatic run_offsets();
+    logic [15:0] status;
+    logic [31:0] word;
+    start_up();
+    for (int offset = 0; offset < 7; offset++) begin
+      traffic_t sparse = full_traffic();
+      sparse.offer_percent = 35;
+      set_all_streams(RANDOM, sparse);
+      wait_cycles(80);
+
+      // Every stream offers on every cycle around the advance, starting a
+      // given number of core cycles after a ring edge.
+      @(posedge ring_clk);
+      wait_cycles(offset);
+      for (int st = 0; st < 8; st++) begin
+        stream_mode[st] = SCRIPT;
+        for (int i = 0; i < 90; i++)
+          add_script(st, 0, random_event(full_traffic()));
+      end
+      advance_expect_done();
+
+      // A second advance and an epoch write while the snapshot runs
+      if (offset == 3) begin
+        advance(status);
+        if (status != RING_REFUSED)
+          fail($sformatf("ADVANCE during a snapshot answered %s, expected REFUSED", status_text(status)));
+        reg_write(REG_EPOCH, 32'h0000_1000, RING_REFUSED);
+        check_status_bits(32'h6, 32'h6, "snapshot running, advance refused");
+        reg_write(REG_STATUS, 32'h4);
+        check_status_bits(32'h4, 32'h0, "refused bit cleared by writing one");
+      end
+      drain_streams();
+      wait_snapshot();
+      check_status_bits(32'h3, 32'h1, "initialized, no snapshot");
+    end
+
+    // The epoch number written takes bits 31:1 and keeps the parity
+    reg_write(REG_EPOCH, 32'h0001_2344);
+    epoch_number = {31'h0000_91a2, epoch_number[0]};
+    model.set_epoch_number(epoch_number);
+    reg_read(REG_EPOCH, word);
+    expect_equal(word, epoch_number, "EPOCH after a write");
+    set_all_streams(RANDOM, full_traffic());
+    wait_cycles(300);
+    advance_expect_done();
+    stop_streams();
+    wait_snapshot();
+    reg_read(REG_EPOCH, word);
+    expect_equal(word, epoch_number, "EPOCH after an advance");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // backpressure: stream held, overflows at every level, largest counts
+  // ---------------------------------------------------------------------------
+  task automatic run_backpressure();
+    counts_t      biggest;
+    counts_t      near_full;
+    counts_t      four;
+    logic [63:0]  count;
+    real          lowest;
+    start_up();
+
+    // Largest counts of a maximum-length epoch, planted in the current copy
+    biggest.ing_packets = (64'd1 << 24) - 1 - 200;
+    biggest.ing_bytes   = biggest.ing_packets * 16383;
+    biggest.egr_packets = (64'd1 << 24) - 1 - 300;
+    biggest.egr_bytes   = biggest.egr_packets * 16383 - 12345;
+    four.ing_packets  = biggest.ing_packets * 4;
+    four.ing_bytes    = biggest.ing_bytes * 4;
+    four.egr_packets  = biggest.egr_packets * 4;
+    four.egr_bytes    = biggest.egr_bytes * 4;
+    for (int s = 0; s < 4; s++) begin
+      raw_write(TARGET_FLOW_WIDE, s, parity(), 500 + s, {128'd0, count_block(biggest)});
+      model.plant(LVL_FLOW, s, 500 + s, biggest, 0);
+      raw_write(TARGET_TOP_PC, 0, parity(), 8 * s + 6, top_word(biggest));
+      model.plant(LVL_PC, s, 6, biggest, 0);
+    end
+    raw_write(TARGET_TOP_VF, 0, parity(), 300, top_word(four));
+    model.plant(LVL_VF, 0, 300, four, 0);
+    raw_write(TARGET_TOP_TENANT, 0, parity(), 200, top_word(four));
+    model.plant(LVL_TENANT, 0, 200, four, 0);
+
+    // Traffic into the planted entries, and byte-only overflows
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 150; i++) begin
+        add_script(2*s, 0, make_event(500 + s, 300, 200, 6, 16383, 1));
+        add_script(2*s+1, 0, make_event(500 + s, 300, 200, 6, 16000 + i, 1));
+      end
+    for (int i = 0; i < 300; i++)
+      add_script(0, 0, make_event(3, 5, 6, 1, 16383, 0));
+    for (int st = 0; st < 8; st++)
+      stream_mode[st] = SCRIPT;
+    drain_streams();
+    wait_cycles(50);
+
+    // Snapshot under a held stream while the events go on
+    set_all_streams(RANDOM, avoiding(-1, -1, -1, -1, 100));
+    set_stream_ready(READY_LOW);
+    advance_expect_done();
+    wait_cycles(2500);
+    measure_rate(1000, lowest);
+    $display("FIGURE held_stream_events_per_cycle %0.4f", lowest);
+    if (lowest < 1.9)
+      fail($sformatf("a slice took %0.4f events per cycle while the stream was held", lowest));
+    if (sink.records.size() != 0)
+      fail("records were taken while snap_tready was low");
+    stop_streams();
+    set_stream_ready(READY_RANDOM);
+    wait_snapshot();
+    set_stream_ready(READY_ALWAYS);
+
+    // A slice wide count driven into saturation
+    near_full = zero_counts();
+    near_full.ing_packets = (64'd1 << 24) - 3;
+    raw_write(TARGET_FLOW_WIDE, 1, parity(), 444, {128'd0, count_block(near_full)});
+    model.plant(LVL_FLOW, 1, 444, near_full, 0);
+    model.expect_saturation(LVL_FLOW, 1, 444);
+    for (int i = 0; i < 40; i++)
+      add_script(2, 1, make_event(444, 10, 11, 3, 100, 1));
+    stream_mode[2] = SCRIPT;
+    drain_streams();
+    advance_expect_done();
+    wait_snapshot();
+    read_status(1, 5, count);
+    if (count == 0)
+      fail("the slice counted no wide saturation");
+    check_status_bits(32'h8, 32'h8, "saturated record streamed");
+    reg_write(REG_STATUS, 32'h8);
+    check_status_bits(32'h8, 32'h0, "saturation bit cleared by writing one");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring: registers, reads, clears, planted errors, refusals and BUSY
+  // ---------------------------------------------------------------------------
+  task automatic run_ring();
+    logic [31:0]  word;
+    logic [255:0] data;
+    logic [15:0]  status;
+    logic [63:0]  value;
+    counts_t      amount;
+    counts_t      cleared;
+    logic [63:0]  planted;
+    logic [63:0]  bad_event;
+    int           tag;
+    traffic_t     low_half;
+    start_up();
+
+    // Registers
+    reg_read(REG_ID, word);
+    expect_equal(word, BLOCK_ID, "ID");
+    reg_read(REG_EPOCH, word);
+    expect_equal(word, 0, "EPOCH after reset");
+    check_status_bits(32'hf, 32'h1, "after initialization");
+    for (int w = 0; w < 8; w++)
+      reg_write(REG_DATA + 16'(w), 32'h1111_1111 * (w + 1));
+    for (int w = 0; w < 8; w++) begin
+      reg_read(REG_DATA + 16'(w), word);
+      expect_equal(word, 32'h1111_1111 * (w + 1), $sformatf("DATA%0d", w));
+    end
+    reg_read(16'h0050, word, RING_REFUSED);
+    reg_write(REG_ID, 32'h1, RING_REFUSED);
+    reg_read(REG_COMMAND, word, RING_REFUSED);
+
+    // Foreign frames pass unchanged
+    ring.send_foreign({2'd1, 6'h05, 1'b0, 7'd3, 16'h0001}, 32'hdead_beef);
+    ring.send_foreign({2'd2, 6'h11, 1'b1, 7'd9, 16'h0000}, 32'h0);
+    ring.send_foreign({2'd3, 6'h2a, 1'b0, 7'd1, 16'h1234}, 32'h5555_aaaa);
+
+    // Bad commands
+    command(0, 0, 0, 0, 0, status);
+    expect_equal(status, RING_REFUSED, "status of op 0");
+    command(9, 0, 0, 0, 0, status);
+    expect_equal(status, RING_REFUSED, "status of op 9");
+    command(OP_READ, 9, 0, 0, 0, status);
+    expect_equal(status, RING_REFUSED, "status of target 9");
+    command(OP_READ, TARGET_TENANT, 0, 0, 300, status);
+    expect_equal(status, RING_REFUSED, "status of tenant index 300");
+    command(OP_READ, TARGET_PC, 0, 0, 8, status);
+    expect_equal(status, RING_REFUSED, "status of port class index 8");
+    command(OP_READ, TARGET_TOP_PC, 0, 0, 32, status);
+    expect_equal(status, RING_REFUSED, "status of top port class index 32");
+    command(OP_READ, TARGET_TOP_TENANT, 0, 0, 256, status);
+    expect_equal(status, RING_REFUSED, "status of top tenant index 256");
+    command(OP_READ_STATUS, 0, 0, 0, 6, status);
+    expect_equal(status, RING_REFUSED, "status of READ_STATUS 6");
+
+    // BUSY for a request sent while one is pending
+    tag = ring.send_request(1, REG_COMMAND, command_word(OP_READ, TARGET_FLOW, 0, 0, 0));
+    begin
+      int second = ring.send_request(0, REG_ID, 0);
+      logic [15:0] second_status;
+      logic [31:0] second_data;
+      ring.wait_answer(second, 400, second_status, second_data);
+      if (second_status != RING_BUSY || !ring.answer_in_place[second])
+        fail($sformatf("request behind a pending one answered %s, expected BUSY in place", status_text(second_status)));
+    end
+    ring.wait_answer(tag, 2000, status, word);
+    expect_equal(status, RING_DONE, "status of the pending request");
+
+    // Traffic on the lower half of every level, so the upper half stays clean
+    low_half = full_traffic();
+    low_half.span = '{256, 256, 128, 6};
+    low_half.offer_percent = 70;
+    set_all_streams(RANDOM, low_half);
+    wait_cycles(1500);
+
+    // Clears at every level in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        clear_counter(TARGET_FLOW, s, 10 + round + 4 * s, 1, cleared);
+        clear_counter(TARGET_VF, s, 20 + round, 1, cleared);
+        clear_counter(TARGET_TENANT, s, 30 + round, 1, cleared);
+        clear_counter(TARGET_PC, s, round + 2 * s % 6, 1, cleared);
+      end
+      clear_counter(TARGET_FLOW_WIDE, round, 40 + round, 1, cleared);
+      clear_counter(TARGET_TOP_VF, 0, 50 + round, 1, cleared);
+      clear_counter(TARGET_TOP_TENANT, 0, 60 + round, 1, cleared);
+      clear_counter(TARGET_TOP_PC, 0, 8 * round + 3, 1, cleared);
+      wait_cycles(500);
+    end
+    for (int s = 0; s < 4; s++) begin
+      check_narrow(TARGET_FLOW, s, 100 + s);
+      check_narrow(TARGET_PC, s, 5);
+    end
+
+    // Refused events
+    bad_event = make_event(1, 2, 3, 4, 5, 1) | (64'd1 << 50);
+    add_script(3, 5, bad_event);
+    add_script(3, 5, make_event(1, 2, 3, 4, 5, 1) | (64'd1 << 63));
+    add_script(2, 5, make_event(7, 8, 9, 1, 10, 1) | (64'd1 << 44));
+    stream_mode[2] = SCRIPT;
+    stream_mode[3] = SCRIPT;
+    wait (script[2].size() == 0 && script[3].size() == 0 && !offered[2] && !offered[3]);
+    set_all_streams(RANDOM, low_half);
+    wait_cycles(200);
+    read_status(1, 2, value);
+    expect_equal(value, model.refused_events[1], "refused events of slice 1");
+    read_status(1, 4, value);
+    if (value != model.last_refused[1])
+      fail($sformatf("last refused event of slice 1 is %016h, expected %016h", value, model.last_refused[1]));
+
+    // Planted words in the clean upper half, the same amount at every level
+    amount.ing_packets = 5;
+    amount.ing_bytes   = 4321;
+    amount.egr_packets = 3;
+    amount.egr_bytes   = 765;
+    planted = encode_narrow(amount, parity());
+    raw_write(TARGET_FLOW, 2, 0, 300, {192'd0, planted ^ (64'd1 << 7)});
+    model.plant(LVL_FLOW, 2, 300, amount, 1);
+    raw_write(TARGET_VF, 2, 0, 301, {192'd0, planted});
+    model.plant(LVL_VF, 2, 301, amount, 1);
+    raw_write(TARGET_TENANT, 2, 0, 200, {192'd0, planted ^ (64'd1 << 60)});
+    model.plant(LVL_TENANT, 2, 200, amount, 1);
+    raw_write(TARGET_PC, 2, 0, 7, {192'd0, planted});
+    model.plant(LVL_PC, 2, 7, amount, 1);
+    check_narrow(TARGET_FLOW, 2, 300);
+    check_narrow(TARGET_VF, 2, 301);
+    check_narrow(TARGET_TENANT, 2, 200);
+    check_narrow(TARGET_PC, 2, 7);
+    read_status(2, 0, value);
+    expect_equal(value, 2, "single-bit errors of slice 2");
+
+    // A double-bit error found by a READ, then by an update
+    raw_write(TARGET_VF, 3, 0, 400, {192'd0, planted ^ (64'd3 << 20)});
+    counter_op(OP_READ, TARGET_VF, 3, 0, 400, data, status);
+    expect_equal(status, RING_ERROR, "status of a READ of a double-bit error");
+    if (data[63:0] != (planted ^ (64'd3 << 20)))
+      fail($sformatf("READ of a double-bit error returned %016h, not the raw word", data[63:0]));
+    check_narrow(TARGET_VF, 3, 400);
+    read_status(3, 1, value);
+    expect_equal(value, 1, "double-bit errors of slice 3");
+    read_status(3, 3, value);
+    expect_equal(value[12:0], {1'b1, 1'b1, 9'd400, 2'(LVL_VF)}, "error log of slice 3");
+    raw_write(TARGET_TENANT, 3, 0, 250, {192'd0, planted ^ (64'd5 << 40)});
+    add_script(6, 0, make_event(400, 400, 250, 7, 1234, 1));
+    stream_mode[6] = SCRIPT;
+    wait (script[6].size() == 0 && !offered[6]);
+    set_all_streams(RANDOM, low_half);
+    wait_cycles(100);
+    check_narrow(TARGET_TENANT, 3, 250);
+    read_status(3, 1, value);
+    expect_equal(value, 2, "double-bit errors of slice 3 after an update met one");
+    read_status(3, 3, value);
+    expect_equal(value[12:0], {1'b1, 1'b1, 9'd250, 2'(LVL_TENANT)}, "error log of slice 3 after the update");
+
+    // The epoch closes with every clear in its cleared totals
+    advance_expect_done();
+    wait_cycles(400);
+    stop_streams();
+    wait_snapshot();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic, both together, minimum length
+  // ---------------------------------------------------------------------------
+  task automatic check_first_access();
+    logic [31:0] word;
+    reg_read(REG_ID, word);
+    expect_equal(word, BLOCK_ID, "ID in the first access after a reset");
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] word;
+    logic [15:0] status;
+    int          tag;
+    start_up();
+
+    // Core reset alone in mid-traffic, an event offered at the release
+    set_all_streams(RANDOM, full_traffic());
+    wait_cycles(700);
+    #(0.21);
+    pulse_core_reset(reset_ns);
+    wait_init();
+    wait_cycles(300);
+    reg_read(REG_EPOCH, word);
+    expect_equal(word, 0, "EPOCH after the core reset");
+    advance_expect_done();
+    wait_cycles(100);
+    stop_streams();
+    wait_snapshot();
+
+    // Ring reset alone in mid-traffic, with a request in the first frame
+    // after it; counters and epoch keep their values
+    set_all_streams(RANDOM, full_traffic());
+    wait_cycles(400);
+    tag = ring.send_request(0, REG_STATUS, 0);
+    #(1.3);
+    pulse_ring_reset(reset_ns);
+    check_first_access();
+    reg_read(REG_EPOCH, word);
+    expect_equal(word, epoch_number, "EPOCH after the ring reset");
+    wait_cycles(300);
+    advance_expect_done();
+    wait_cycles(100);
+    stop_streams();
+    wait_snapshot();
+
+    // Both together
+    set_all_streams(RANDOM, full_traffic());
+    wait_cycles(500);
+    pulse_both_resets(reset_ns);
+    check_first_access();
+    wait_init();
+    reg_read(REG_EPOCH, word);
+    expect_equal(word, 0, "EPOCH after both resets");
+    wait_cycles(300);
+    advance_expect_done();
+    wait_cycles(100);
+    stop_streams();
+    wait_snapshot();
+
+    // Ring reset while a slice read is outstanding: a later read must not
+    // return the stale value
+    begin
+      counts_t a_value;
+      counts_t b_value;
+      logic [255:0] data;
+      a_value = zero_counts();
+      a_value.ing_packets = 9;
+      b_value = zero_counts();
+      b_value.egr_packets = 4;
+      b_value.egr_bytes   = 99;
+      raw_write(TARGET_VF, 1, 0, 450, {192'd0, encode_narrow(a_value, parity())});
+      raw_write(TARGET_VF, 1, 0, 451, {192'd0, encode_narrow(b_value, parity())});
+      for (int delay = 0; delay < 8; delay++) begin
+        tag = ring.send_request(1, REG_COMMAND, command_word(OP_READ, TARGET_VF, 1, 0, 450));
+        wait (ring.consumed[tag] || ring.answered[tag]);
+        repeat (delay) @(posedge clk);
+        pulse_ring_reset(reset_ns);
+        counter_op(OP_READ, TARGET_VF, 1, 0, 451, data, status);
+        expect_equal(status, RING_DONE, "status of the read after the ring reset");
+        if (data[63:0] != encode_narrow(b_value, parity()))
+          fail($sformatf("read after a ring reset returned %016h, expected %016h (delay %0d)",
+                         data[63:0], encode_narrow(b_value, parity()), delay));
+      end
+      // Both planted words are dropped by a core reset at the end
+    end
+    pulse_core_reset(reset_ns);
+    wait_init();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // crossing: core reset in each cycle of a ring access and its response
+  // ---------------------------------------------------------------------------
+  task automatic run_crossing();
+    logic [31:0] word;
+    logic [15:0] status;
+    longint      consumed_cycle;
+    int          span;
+    int          tag;
+    start_up();
+
+    // Length of one ADVANCE from its consumption to its answer
+    tag = ring.send_request(1, REG_COMMAND, command_word(OP_ADVANCE, 0, 0, 0, 0));
+    model.begin_advance();
+    wait (ring.consumed[tag] || ring.answered[tag]);
+    consumed_cycle = cycle;
+    ring.wait_answer(tag, 2000, status, word);
+    span = int'(cycle - consumed_cycle) + 12;
+    expect_equal(status, RING_DONE, "status of the timing ADVANCE");
+    epoch_number++;
+    model.end_advance(1, epoch_number);
+    snapshot_open = 1;
+    wait_snapshot();
+    $display("an ADVANCE takes %0d core cycles from the node to its answer", span - 12);
+
+    // A core reset at each cycle offset from the request's consumption
+    for (int offset = 0; offset < span; offset++) begin
+      tag = ring.send_request(1, REG_COMMAND, command_word(OP_ADVANCE, 0, 0, 0, 0));
+      model.begin_advance();
+      wait (ring.consumed[tag] || ring.answered[tag]);
+      repeat (offset) @(posedge clk);
+      #(0.1);
+      pulse_core_reset(reset_ns);
+      ring.wait_answer(tag, 2000, status, word);
+      if (status != RING_DONE && status != RING_ERROR)
+        fail($sformatf("ADVANCE cut by a core reset %0d cycles in answered %s", offset, status_text(status)));
+      wait_init();
+      reg_read(REG_EPOCH, word);
+      expect_equal(word, 0, $sformatf("EPOCH after a core reset %0d cycles into an ADVANCE", offset));
+      wait_cycles(40);
+      if (sink.records.size() != 0 || snap_tvalid)
+        fail($sformatf("a snapshot started after a core reset %0d cycles into an ADVANCE", offset));
+    end
+
+    // Reads: the answer is the ID or an ERROR, never a reset value
+    for (int offset = 0; offset < span; offset += 2) begin
+      tag = ring.send_request(0, REG_ID, 0);
+      wait (ring.consumed[tag] || ring.answered[tag]);
+      repeat (offset) @(posedge clk);
+      #(0.1);
+      pulse_core_reset(reset_ns);
+      ring.wait_answer(tag, 2000, status, word);
+      if (!(status == RING_ERROR || (status == RING_DONE && word == BLOCK_ID)))
+        fail($sformatf("ID read cut by a core reset %0d cycles in answered %s with %08h", offset, status_text(status), word));
+      wait_init();
+      check_first_access();
+    end
+
+    // The block still counts correctly
+    set_all_streams(RANDOM, full_traffic());
+    wait_cycles(300);
+    advance_expect_done();
+    stop_streams();
+    wait_snapshot();
+  endtask
