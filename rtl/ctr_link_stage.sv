@@ -1,0 +1,35 @@
+// =============================================================================
+// ctr_link_stage.sv  --  one register stage of an up link
+// =============================================================================
+
+module ctr_link_stage
+  import ctr_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+
+  input  logic            up_valid_in,
+  input  logic [UP_W-1:0] up_data_in,
+  output logic            up_valid_out,
+  output logic [UP_W-1:0] up_data_out,
+
+  input  logic [1:0]      credit_in,
+  output logic [1:0]      credit_out
+);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      up_valid_out <= 1'b0;
+      credit_out   <= 2'b00;
+    end else begin
+      up_valid_out <= up_valid_in;
+      credit_out   <= credit_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (up_valid_in)
+      up_data_out <= up_data_in;
+  end
+
+endmodule

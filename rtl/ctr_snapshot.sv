@@ -1,0 +1,400 @@
+// =============================================================================
+// ctr_snapshot.sv  --  epoch snapshot engine and stream output
+// =============================================================================
+
+module ctr_snapshot
+  import ctr_pkg::*;
+#(
+  localparam int TIERS  = TOP_VF_BANKS + TOP_TENANT_BANKS + 1,
+  localparam int WORD_W = TW_COUNT_W + 1
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+
+  input  logic                          start,
+  input  logic [31:0]                   start_epoch,
+  output logic                          busy,
+  output logic                          old_parity,
+  output logic                          saturated_seen,
+
+  // FLOW records, class 1 queue heads
+  input  logic [SLICES-1:0]             flow_valid,
+  input  logic [SLICES-1:0][UP_W-1:0]   flow_data,
+  output logic [SLICES-1:0]             flow_ready,
+
+  input  logic [SLICES-1:0]             done_valid,
+  input  logic [SLICES-1:0]             done_parity,
+  input  logic                          old_work,
+
+  // Tier banks: VF, tenant, port class
+  output logic [TIERS-1:0]              tier_valid,
+  input  logic [TIERS-1:0]              tier_ready,
+  output logic [7:0]                    tier_addr,
+  input  logic [TIERS-1:0]              tier_rsp_valid,
+  input  logic [TIERS-1:0][WORD_W-1:0]  tier_rsp_word,
+
+  output logic                          cleared_read,
+  output logic [1:0]                    cleared_level,
+  input  logic [WORD_W-1:0]             cleared_word,
+  input  logic                          cleared_busy,
+
+  output logic                          snap_tvalid,
+  input  logic                          snap_tready,
+  output logic [255:0]                  snap_tdata,
+  output logic                          snap_tlast
+);
+
+  localparam int PC_TIER = TIERS - 1;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT,
+    VF,
+    TENANT,
+    PORT_CLASS,
+    CLEARED,
+    TRAILER,
+    FINISH
+  } phase_t;
+
+  phase_t phase;
+
+  logic        gclk;
+  logic [31:0] epoch;
+
+  ctr_clock_gate u_gate (
+    .clk     (clk),
+    .en      (rst || start || busy),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  function automatic logic [255:0] make_record(input logic [WORD_W-1:0] word,
+                                               input logic [3:0]        kind,
+                                               input logic [1:0]        port,
+                                               input logic [15:0]       index,
+                                               input logic [31:0]       number);
+    logic [255:0] record;
+    record = '0;
+    record[TW_COUNT_W-1:0]             = word[TW_COUNT_W-1:0];
+    record[REC_TYPE_LSB +: 4]          = kind;
+    record[REC_PORT_LSB +: 2]          = port;
+    record[REC_INDEX_LSB +: 16]        = index;
+    record[REC_EPOCH_LSB +: 32]        = number;
+    record[REC_FLAGS_LSB]              = word[TW_SAT_BIT];
+    return record;
+  endfunction
+
+  function automatic logic [WORD_W-1:0] widen(input logic [CB_W-1:0] counts,
+                                              input logic            saturated);
+    return {saturated,
+            8'b0, counts[CB_EGR_PKTS  +: CB_PKTS_W],
+            8'b0, counts[CB_EGR_BYTES +: CB_BYTES_W],
+            8'b0, counts[CB_ING_PKTS  +: CB_PKTS_W],
+            8'b0, counts[CB_ING_BYTES +: CB_BYTES_W]};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+  // The record register feeds a two-entry skid stage, so snap_tready only
+  // loads the output flops and never reaches the record sources.
+  logic         record_valid;
+  logic [255:0] record_data;
+  logic         record_last;
+  logic         record_move;
+
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic         skid_last;
+
+  assign record_move = record_valid && !skid_valid;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      snap_tvalid <= 1'b0;
+      skid_valid  <= 1'b0;
+    end else if (!snap_tvalid || snap_tready) begin
+      if (skid_valid) begin
+        snap_tvalid <= 1'b1;
+        skid_valid  <= 1'b0;
+      end else begin
+        snap_tvalid <= record_move;
+      end
+    end else if (record_move) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!snap_tvalid || snap_tready) begin
+      if (skid_valid) begin
+        snap_tdata <= skid_data;
+        snap_tlast <= skid_last;
+      end else if (record_move) begin
+        snap_tdata <= record_data;
+        snap_tlast <= record_last;
+      end
+    end else if (record_move) begin
+      skid_data <= record_data;
+      skid_last <= record_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // FLOW records
+  // ---------------------------------------------------------------------------
+  logic [SLICES-1:0] flow_grant;
+  logic [SLICES-1:0] flow_sat;
+  logic [1:0]        flow_turn;
+  logic              record_free;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_sat
+    assign flow_sat[s] = flow_data[s][UP_SATURATED];
+  end
+
+  assign record_free = !record_valid || record_move;
+
+  always_comb begin
+    flow_grant = '0;
+    if (phase == WAIT && record_free) begin
+      for (int k = SLICES - 1; k >= 0; k--) begin
+        if (flow_valid[(int'(flow_turn) + k) % SLICES]) begin
+          flow_grant = '0;
+          flow_grant[(int'(flow_turn) + k) % SLICES] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign flow_ready = flow_grant;
+
+  // ---------------------------------------------------------------------------
+  // Completion of the old epoch
+  // ---------------------------------------------------------------------------
+  logic [SLICES-1:0]       done_seen;
+  logic [SLICES-1:0][9:0]  flow_count;
+  logic [SLICES-1:0]       flow_complete;
+  logic [1:0]              settle;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_complete
+    assign flow_complete[s] = flow_count[s] == 10'(FLOW_ENTRIES);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tier reads
+  // ---------------------------------------------------------------------------
+  logic [9:0]               entry;
+  logic                     request;
+  logic [$clog2(TIERS)-1:0] request_tier;
+  logic                     outstanding;
+  logic                     cleared_pending;
+  logic [11:0]              record_count;
+  logic                     last_entry;
+  logic                     issue;
+  logic [1:0]               record_kind;
+  logic [9:0]               record_entry;
+
+  always_comb begin
+    last_entry = 1'b0;
+    case (phase)
+      VF:         last_entry = entry == 10'(VF_ENTRIES - 1);
+      TENANT:     last_entry = entry == 10'(TENANT_ENTRIES - 1);
+      PORT_CLASS: last_entry = entry == 10'(SLICES * PC_ENTRIES - 1);
+      CLEARED:    last_entry = entry == 10'd3;
+      default:    last_entry = 1'b0;
+    endcase
+  end
+
+  assign issue = !request && !outstanding && !cleared_read && !cleared_pending && !record_valid;
+
+  always_comb begin
+    tier_valid = '0;
+    tier_valid[request_tier] = request;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequencer
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      phase           <= IDLE;
+      busy            <= 1'b0;
+      old_parity      <= 1'b1;
+      done_seen       <= '0;
+      flow_count      <= '0;
+      flow_turn       <= '0;
+      settle          <= '0;
+      entry           <= '0;
+      request         <= 1'b0;
+      outstanding     <= 1'b0;
+      cleared_pending <= 1'b0;
+      cleared_read    <= 1'b0;
+      record_valid    <= 1'b0;
+      record_count    <= '0;
+      saturated_seen  <= 1'b0;
+    end else begin
+      cleared_read   <= 1'b0;
+      saturated_seen <= 1'b0;
+
+      if (record_move)
+        record_valid <= 1'b0;
+
+      // Tier request handshake and response
+      if (request && tier_ready[request_tier]) begin
+        request     <= 1'b0;
+        outstanding <= 1'b1;
+      end
+      if (outstanding && |tier_rsp_valid) begin
+        outstanding  <= 1'b0;
+        record_valid <= 1'b1;
+        record_count <= record_count + 1'b1;
+        saturated_seen <= tier_rsp_word[request_tier][TW_SAT_BIT];
+      end
+      cleared_pending <= cleared_read;
+      if (cleared_pending) begin
+        record_valid    <= 1'b1;
+        record_count    <= record_count + 1'b1;
+        saturated_seen  <= cleared_word[TW_SAT_BIT];
+      end
+
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            phase        <= WAIT;
+            busy         <= 1'b1;
+            old_parity   <= start_epoch[0];
+            done_seen    <= '0;
+            flow_count   <= '0;
+            settle       <= '0;
+            record_count <= '0;
+          end
+        end
+
+        WAIT: begin
+          for (int s = 0; s < SLICES; s++) begin
+            if (done_valid[s] && done_parity[s] == old_parity)
+              done_seen[s] <= 1'b1;
+            if (flow_grant[s]) begin
+              flow_count[s] <= flow_count[s] + 1'b1;
+              flow_turn     <= 2'(s + 1);
+            end
+          end
+          if (|flow_grant) begin
+            record_valid   <= 1'b1;
+            record_count   <= record_count + 1'b1;
+            saturated_seen <= |(flow_grant & flow_sat);
+          end
+
+          // Spills of the old epoch may still be on their way to a tier
+          // when the last marker arrives, so the flag must stay low for
+          // three cycles in a row.
+          if (&done_seen && &flow_complete && !old_work) begin
+            settle <= settle + 1'b1;
+            if (settle == 2'd3) begin
+              phase <= VF;
+              entry <= '0;
+            end
+          end else begin
+            settle <= '0;
+          end
+        end
+
+        VF, TENANT, PORT_CLASS: begin
+          if (issue) begin
+            request <= 1'b1;
+            entry   <= entry + 1'b1;
+            if (phase == VF)
+              request_tier <= $bits(request_tier)'(int'(entry) % TOP_VF_BANKS);
+            else if (phase == TENANT)
+              request_tier <= $bits(request_tier)'(TOP_VF_BANKS + int'(entry) % TOP_TENANT_BANKS);
+            else
+              request_tier <= $bits(request_tier)'(PC_TIER);
+            if (last_entry) begin
+              entry <= '0;
+              phase <= phase == VF ? TENANT : phase == TENANT ? PORT_CLASS : CLEARED;
+            end
+          end
+        end
+
+        CLEARED: begin
+          if (issue && !cleared_busy) begin
+            cleared_read    <= 1'b1;
+            entry           <= entry + 1'b1;
+            if (last_entry)
+              phase <= TRAILER;
+          end
+        end
+
+        TRAILER: begin
+          if (issue) begin
+            record_valid <= 1'b1;
+            phase        <= FINISH;
+          end
+        end
+
+        default: begin
+          if (snap_tvalid && snap_tready && snap_tlast) begin
+            phase <= IDLE;
+            busy  <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request address and record contents
+  // ---------------------------------------------------------------------------
+  assign cleared_level = record_entry[1:0];
+
+  always_ff @(posedge gclk) begin
+    if (phase == IDLE && start)
+      epoch <= start_epoch;
+
+    if (issue && (phase == VF || phase == TENANT || phase == PORT_CLASS)) begin
+      record_entry <= entry;
+      record_kind  <= phase == VF ? 2'd0 : phase == TENANT ? 2'd1 : 2'd2;
+      if (phase == VF)
+        tier_addr <= {old_parity, 7'(entry / TOP_VF_BANKS)};
+      else if (phase == TENANT)
+        tier_addr <= {old_parity, 7'(entry / TOP_TENANT_BANKS)};
+      else
+        tier_addr <= {2'b00, old_parity, entry[4:0]};
+    end
+    if (issue && phase == CLEARED)
+      record_entry <= entry;
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (flow_grant[s]) begin
+        record_data <= make_record(widen(flow_data[s][CB_W-1:0], flow_data[s][UP_SATURATED]),
+                                   REC_FLOW, 2'(s), 16'(flow_data[s][UP_INDEX_LSB +: 9]), epoch);
+        record_last <= 1'b0;
+      end
+    end
+
+    if (outstanding && |tier_rsp_valid) begin
+      record_last <= 1'b0;
+      case (record_kind)
+        2'd0:    record_data <= make_record(tier_rsp_word[request_tier], REC_VF, 2'd0,
+                                            16'(record_entry), epoch);
+        2'd1:    record_data <= make_record(tier_rsp_word[request_tier], REC_TENANT, 2'd0,
+                                            16'(record_entry), epoch);
+        default: record_data <= make_record(tier_rsp_word[request_tier], REC_PC, record_entry[4:3],
+                                            16'(record_entry[2:0]), epoch);
+      endcase
+    end
+
+    if (cleared_pending) begin
+      record_data <= make_record(cleared_word, REC_CLEARED, 2'd0, 16'(record_entry[1:0]), epoch);
+      record_last <= 1'b0;
+    end
+
+    if (phase == TRAILER && issue) begin
+      record_data <= make_record(WORD_W'(record_count), REC_TRAILER, 2'd0, 16'd0, epoch);
+      record_last <= 1'b1;
+    end
+  end
+
+endmodule

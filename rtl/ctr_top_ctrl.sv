@@ -1,0 +1,329 @@
+// =============================================================================
+// ctr_top_ctrl.sv  --  top registers, epoch and command execution
+// =============================================================================
+
+module ctr_top_ctrl
+  import ctr_pkg::*;
+#(
+  localparam int TIERS  = TOP_VF_BANKS + TOP_TENANT_BANKS + 1,
+  localparam int WORD_W = TW_COUNT_W + 1
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+
+  // Requests from the ring bridge
+  output logic                              req_ready,
+  input  logic                              req_valid,
+  input  logic                              req_write,
+  input  logic [15:0]                       req_addr,
+  input  logic [31:0]                       req_wdata,
+  output logic                              rsp_valid,
+  output logic [1:0]                        rsp_status,
+  output logic [31:0]                       rsp_data,
+
+  // Epoch and snapshot
+  output logic                              ctl_epoch,
+  output logic                              snap_start,
+  output logic [31:0]                       snap_epoch,
+  input  logic                              snap_busy,
+  input  logic                              snap_saturated,
+  input  logic [SLICES-1:0]                 slice_init_done,
+  input  logic                              tiers_init_done,
+
+  // Slice control ports
+  output logic [SLICES-1:0]                 slice_req_valid,
+  input  logic [SLICES-1:0]                 slice_req_ready,
+  output logic [CTL_REQ_W-1:0]              slice_req_data,
+  input  logic [SLICES-1:0]                 slice_rsp_valid,
+  input  logic [SLICES-1:0][CTL_RSP_W-1:0]  slice_rsp_data,
+
+  // Top tier control ports
+  output logic [TIERS-1:0]                  tier_valid,
+  input  logic [TIERS-1:0]                  tier_ready,
+  output logic [1:0]                        tier_op,
+  output logic [7:0]                        tier_addr,
+  output logic [WORD_W-1:0]                 tier_wdata,
+  input  logic [TIERS-1:0]                  tier_rsp_valid,
+  input  logic [TIERS-1:0][WORD_W-1:0]      tier_rsp_word,
+
+  // Cleared top tier values
+  output logic                              cleared_valid,
+  input  logic                              cleared_ready,
+  output logic [1:0]                        cleared_level,
+  output logic                              cleared_parity,
+  output logic [WORD_W-1:0]                 cleared_value
+);
+
+  localparam logic [1:0] ST_DONE    = 2'd0;
+  localparam logic [1:0] ST_REFUSED = 2'd1;
+  localparam logic [1:0] ST_ERROR   = 2'd2;
+
+  localparam logic [3:0] CMD_ADVANCE     = 4'd1;
+  localparam logic [3:0] CMD_READ        = 4'd2;
+  localparam logic [3:0] CMD_CLEAR       = 4'd3;
+  localparam logic [3:0] CMD_RAW_WRITE   = 4'd4;
+  localparam logic [3:0] CMD_READ_STATUS = 4'd5;
+
+  localparam logic [15:0] ADDR_ID      = 16'h0000;
+  localparam logic [15:0] ADDR_EPOCH   = 16'h0001;
+  localparam logic [15:0] ADDR_COMMAND = 16'h0002;
+  localparam logic [15:0] ADDR_STATUS  = 16'h0003;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SLICE_REQUEST,
+    SLICE_RESPONSE,
+    TIER_REQUEST,
+    TIER_RESPONSE,
+    CLEARED_ADD
+  } state_t;
+
+  state_t       state;
+  logic [31:0]  epoch;
+  logic [255:0] data;
+  logic         advance_refused;
+  logic         saturated_seen;
+  logic         init_done;
+
+  logic [1:0]                  slice_sel;
+  logic [$clog2(TIERS)-1:0]    tier_sel;
+  logic [3:0]                  command_op;
+  logic [1:0]                  clear_level;
+  logic                        clear_parity;
+  logic                        wide_flow;
+
+  assign ctl_epoch = epoch[0];
+
+  // Requests wait for the end of memory initialization
+  assign req_ready = init_done;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      init_done <= 1'b0;
+    else
+      init_done <= &slice_init_done && tiers_init_done;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command decode
+  // ---------------------------------------------------------------------------
+  logic [3:0] op;
+  logic [3:0] target;
+  logic [1:0] slice;
+  logic       parity;
+  logic [8:0] index;
+  logic       index_ok;
+  logic [2:0] slice_op;
+
+  assign op     = req_wdata[3:0];
+  assign target = req_wdata[7:4];
+  assign slice  = req_wdata[9:8];
+  assign parity = req_wdata[10];
+  assign index  = req_wdata[24:16];
+
+  always_comb begin
+    case (target)
+      4'd5:    index_ok = 32'(index) < VF_ENTRIES;
+      4'd6:    index_ok = 32'(index) < TENANT_ENTRIES;
+      default: index_ok = 32'(index) < SLICES * PC_ENTRIES;
+    endcase
+  end
+
+  always_comb begin
+    case (op)
+      CMD_READ:      slice_op = CTL_READ;
+      CMD_CLEAR:     slice_op = CTL_CLEAR;
+      CMD_RAW_WRITE: slice_op = CTL_RAW_WRITE;
+      default:       slice_op = CTL_READ_STATUS;
+    endcase
+  end
+
+  logic [$clog2(TIERS)-1:0] tier_sel_next;
+  logic [7:0]               tier_addr_next;
+
+  logic [31:0] status_word;
+
+  assign status_word = {28'd0, saturated_seen, advance_refused, snap_busy, init_done};
+
+  // ---------------------------------------------------------------------------
+  // Execution
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state           <= IDLE;
+      epoch           <= '0;
+      advance_refused <= 1'b0;
+      saturated_seen  <= 1'b0;
+      rsp_valid       <= 1'b0;
+      snap_start      <= 1'b0;
+      slice_req_valid <= '0;
+      tier_valid      <= '0;
+      cleared_valid   <= 1'b0;
+    end else begin
+      rsp_valid  <= 1'b0;
+      snap_start <= 1'b0;
+      if (snap_saturated)
+        saturated_seen <= 1'b1;
+
+      case (state)
+        IDLE: begin
+          if (req_valid) begin
+            rsp_valid  <= 1'b1;
+            rsp_status <= ST_REFUSED;
+            if (req_addr == ADDR_EPOCH && req_write && !snap_busy) begin
+              epoch[31:1] <= req_wdata[31:1];
+              rsp_status  <= ST_DONE;
+            end else if (req_addr == ADDR_STATUS && req_write) begin
+              if (req_wdata[2])
+                advance_refused <= 1'b0;
+              if (req_wdata[3])
+                saturated_seen <= 1'b0;
+              rsp_status <= ST_DONE;
+            end else if (req_addr[15:3] == 13'h0002 && req_write) begin
+              rsp_status <= ST_DONE;
+            end else if (!req_write && (req_addr <= ADDR_STATUS && req_addr != ADDR_COMMAND
+                                        || req_addr[15:3] == 13'h0002)) begin
+              rsp_status <= ST_DONE;
+            end else if (req_addr == ADDR_COMMAND && req_write) begin
+              if (op == CMD_ADVANCE) begin
+                if (snap_busy) begin
+                  advance_refused <= 1'b1;
+                end else begin
+                  epoch      <= epoch + 1'b1;
+                  snap_start <= 1'b1;
+                  snap_epoch <= epoch;
+                  rsp_status <= ST_DONE;
+                end
+              end else if (op == CMD_READ_STATUS
+                           || (op >= CMD_READ && op <= CMD_RAW_WRITE && target <= 4'(TGT_FLOW_WIDE))) begin
+                rsp_valid          <= 1'b0;
+                slice_req_valid    <= '0;
+                slice_req_valid[slice] <= 1'b1;
+                state              <= SLICE_REQUEST;
+              end else if (op >= CMD_READ && op <= CMD_RAW_WRITE && target >= 4'd5
+                           && target <= 4'd7 && index_ok) begin
+                rsp_valid <= 1'b0;
+                tier_valid[tier_sel_next] <= 1'b1;
+                state     <= TIER_REQUEST;
+              end
+            end
+          end
+        end
+
+        SLICE_REQUEST: begin
+          if (slice_req_ready[slice_sel]) begin
+            slice_req_valid <= '0;
+            state           <= SLICE_RESPONSE;
+          end
+        end
+
+        SLICE_RESPONSE: begin
+          if (slice_rsp_valid[slice_sel]) begin
+            rsp_valid <= 1'b1;
+            case (slice_rsp_data[slice_sel][129:128])
+              RSP_ERROR:   rsp_status <= ST_ERROR;
+              RSP_REFUSED: rsp_status <= ST_REFUSED;
+              default:     rsp_status <= ST_DONE;
+            endcase
+            state <= IDLE;
+          end
+        end
+
+        TIER_REQUEST: begin
+          if (tier_ready[tier_sel]) begin
+            tier_valid <= '0;
+            state      <= TIER_RESPONSE;
+          end
+        end
+
+        TIER_RESPONSE: begin
+          if (tier_rsp_valid[tier_sel]) begin
+            if (command_op == CMD_CLEAR) begin
+              cleared_valid <= 1'b1;
+              state         <= CLEARED_ADD;
+            end else begin
+              rsp_valid  <= 1'b1;
+              rsp_status <= ST_DONE;
+              state      <= IDLE;
+            end
+          end
+        end
+
+        default: begin
+          if (cleared_ready) begin
+            cleared_valid <= 1'b0;
+            rsp_valid     <= 1'b1;
+            rsp_status    <= ST_DONE;
+            state         <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request fields and data registers
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    case (target)
+      4'd5: begin
+        tier_sel_next  = $bits(tier_sel)'(int'(index) % TOP_VF_BANKS);
+        tier_addr_next = {parity, 7'(index / TOP_VF_BANKS)};
+      end
+      4'd6: begin
+        tier_sel_next  = $bits(tier_sel)'(TOP_VF_BANKS + int'(index) % TOP_TENANT_BANKS);
+        tier_addr_next = {parity, 7'(index / TOP_TENANT_BANKS)};
+      end
+      default: begin
+        tier_sel_next  = $bits(tier_sel)'(TIERS - 1);
+        tier_addr_next = {2'b00, parity, index[4:0]};
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && req_valid) begin
+      command_op     <= op;
+      slice_sel      <= slice;
+      tier_sel       <= tier_sel_next;
+      tier_addr      <= tier_addr_next;
+      tier_op        <= op == CMD_READ ? 2'd0 : op == CMD_CLEAR ? 2'd1 : 2'd2;
+      clear_level    <= target[1:0] == 2'd1 ? LVL_VF : target[1:0] == 2'd2 ? LVL_TENANT : LVL_PC;
+      clear_parity   <= parity;
+      wide_flow      <= target == 4'(TGT_FLOW_WIDE);
+      slice_req_data <= {data[CB_W-1:0], index, parity, target[2:0], slice_op};
+      if (req_write) begin
+        rsp_data <= '0;
+      end else begin
+        case (req_addr)
+          ADDR_ID:     rsp_data <= BLOCK_ID;
+          ADDR_EPOCH:  rsp_data <= epoch;
+          ADDR_STATUS: rsp_data <= status_word;
+          default:     rsp_data <= data[32 * req_addr[2:0] +: 32];
+        endcase
+      end
+      if (req_write && req_addr[15:3] == 13'h0002)
+        data[32 * req_addr[2:0] +: 32] <= req_wdata;
+    end
+
+    if (state == SLICE_RESPONSE && slice_rsp_valid[slice_sel]) begin
+      rsp_data <= '0;
+      if (command_op == CMD_READ_STATUS || command_op != CMD_RAW_WRITE && !wide_flow)
+        data <= {192'd0, slice_rsp_data[slice_sel][63:0]};
+      else if (command_op != CMD_RAW_WRITE)
+        data <= {128'd0, slice_rsp_data[slice_sel][CB_W-1:0]};
+    end
+
+    if (state == TIER_RESPONSE && tier_rsp_valid[tier_sel]) begin
+      rsp_data <= '0;
+      if (command_op != CMD_RAW_WRITE)
+        data <= 256'(tier_rsp_word[tier_sel]);
+    end
+  end
+
+  assign tier_wdata     = data[WORD_W-1:0];
+  assign cleared_level  = clear_level;
+  assign cleared_parity = clear_parity;
+  assign cleared_value  = data[WORD_W-1:0];
+
+endmodule

@@ -1,0 +1,107 @@
+// =============================================================================
+// ctr_uplink_rx.sv  --  up-link receive queues and credit return
+// =============================================================================
+
+module ctr_uplink_rx
+  import ctr_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+
+  input  logic            up_valid,
+  input  logic [UP_W-1:0] up_data,
+  output logic [1:0]      up_credit,
+
+  // Class 0: spills and DONE
+  output logic            spill_valid,
+  output logic [UP_W-1:0] spill_data,
+  input  logic            spill_ready,
+
+  // Class 1: FLOW records
+  output logic            flow_valid,
+  output logic [UP_W-1:0] flow_data,
+  input  logic            flow_ready,
+
+  input  logic            old_parity,
+  output logic            old_spill
+);
+
+  localparam int DEPTH = UP_CREDITS;
+  localparam int PTR_W = $clog2(DEPTH);
+
+  logic [1:0]      push;
+  logic [1:0]      pop;
+  logic [1:0]      head_valid;
+  logic [UP_W-1:0] head_data [2];
+  logic [DEPTH-1:0] old_entry;
+
+  assign push[1] = up_valid && up_data[UP_TYPE_LSB +: 2] == UP_FLOW;
+  assign push[0] = up_valid && up_data[UP_TYPE_LSB +: 2] != UP_FLOW;
+
+  assign pop[0] = spill_valid && spill_ready;
+  assign pop[1] = flow_valid && flow_ready;
+
+  // ---------------------------------------------------------------------------
+  // Class queues
+  // ---------------------------------------------------------------------------
+  for (genvar c = 0; c < 2; c++) begin : g_class
+    logic [UP_W-1:0]  slot [DEPTH];
+    logic [DEPTH-1:0] filled;
+    logic [PTR_W-1:0] write_ptr;
+    logic [PTR_W-1:0] read_ptr;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_ptr <= '0;
+        read_ptr  <= '0;
+        filled    <= '0;
+      end else begin
+        if (push[c])
+          write_ptr <= write_ptr + 1'b1;
+        if (pop[c])
+          read_ptr <= read_ptr + 1'b1;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (push[c] && write_ptr == PTR_W'(i))
+            filled[i] <= 1'b1;
+          else if (pop[c] && read_ptr == PTR_W'(i))
+            filled[i] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push[c])
+        slot[write_ptr] <= up_data;
+    end
+
+    assign head_valid[c] = filled[read_ptr];
+    assign head_data[c]  = slot[read_ptr];
+
+    if (c == 0) begin : g_old
+      for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        assign old_entry[i] = filled[i]
+                           && slot[i][UP_TYPE_LSB +: 2] == UP_SPILL
+                           && slot[i][UP_PARITY] == old_parity;
+      end
+    end
+  end
+
+  assign spill_valid = head_valid[0];
+  assign spill_data  = head_data[0];
+  assign flow_valid  = head_valid[1];
+  assign flow_data   = head_data[1];
+
+  // ---------------------------------------------------------------------------
+  // Credit return and old-epoch flag
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      up_credit <= 2'b00;
+      old_spill <= 1'b0;
+    end else begin
+      up_credit <= pop;
+      old_spill <= |old_entry;
+    end
+  end
+
+endmodule

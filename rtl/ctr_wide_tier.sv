@@ -1,0 +1,311 @@
+// =============================================================================
+// ctr_wide_tier.sv  --  one bank of a top wide tier
+// =============================================================================
+
+module ctr_wide_tier
+  import ctr_pkg::*;
+#(
+  parameter int ADDR_W = 8
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  output logic                init_done,
+
+  // Spill adds into the copy of its parity
+  input  logic                spill_valid,
+  output logic                spill_ready,
+  input  logic [ADDR_W-2:0]   spill_row,
+  input  logic                spill_parity,
+  input  logic [CB_W-1:0]     spill_counts,
+
+  // Snapshot read and clear
+  input  logic                snap_valid,
+  output logic                snap_ready,
+  input  logic [ADDR_W-1:0]   snap_addr,
+  output logic                snap_rsp_valid,
+
+  // Control access: 0 READ, 1 CLEAR, 2 RAW_WRITE
+  input  logic                ctl_valid,
+  output logic                ctl_ready,
+  input  logic [1:0]          ctl_op,
+  input  logic [ADDR_W-1:0]   ctl_addr,
+  input  logic [TW_COUNT_W:0] ctl_wdata,
+  output logic                ctl_rsp_valid,
+
+  output logic [TW_COUNT_W:0] rsp_word,
+  output logic [1:0]          pending
+);
+
+  localparam int ROWS   = 1 << ADDR_W;
+  localparam int WORD_W = TW_COUNT_W + 1;
+
+  localparam logic [1:0] OP_ADD   = 2'd0;
+  localparam logic [1:0] OP_READ  = 2'd1;
+  localparam logic [1:0] OP_CLEAR = 2'd2;
+  localparam logic [1:0] OP_WRITE = 2'd3;
+
+  localparam logic [1:0] SRC_SPILL = 2'd0;
+  localparam logic [1:0] SRC_SNAP  = 2'd1;
+  localparam logic [1:0] SRC_CTL   = 2'd2;
+
+  logic gclk;
+
+  // ---------------------------------------------------------------------------
+  // Pipeline state
+  // ---------------------------------------------------------------------------
+  logic              s1_valid, s2_valid, s3_valid, s4_valid;
+  logic [1:0]        s1_op, s2_op, s3_op, s4_op;
+  logic [1:0]        s1_src, s2_src, s3_src;
+  logic              s1_parity, s2_parity, s3_parity, s4_parity;
+  logic [ADDR_W-1:0] s1_addr, s2_addr, s3_addr;
+  logic [WORD_W-1:0] s1_operand, s2_operand, s3_operand;
+
+  logic [WORD_W-1:0] read_word;
+  logic [WORD_W-1:0] sum_word;
+  logic [ADDR_W-1:0] last_addr;
+  logic              last_valid;
+
+  logic [ADDR_W-1:0] init_row;
+  logic [255:0]      macro_rdata;
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  logic active;
+
+  assign active = rst
+               || !init_done
+               || s1_valid || s2_valid || s3_valid || s4_valid
+               || snap_rsp_valid || ctl_rsp_valid
+               || spill_valid || snap_valid || ctl_valid;
+
+  ctr_clock_gate u_gate (
+    .clk     (clk),
+    .en      (active),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Accept
+  // ---------------------------------------------------------------------------
+  // One op every two cycles: an op reads the macro in its first cycle and
+  // writes it three cycles later, so a new op may not start while the last
+  // one is in its first or third cycle.
+  logic accept_ok;
+  logic take_ctl;
+  logic take_snap;
+  logic take_spill;
+
+  assign accept_ok   = init_done && !s1_valid && !s3_valid;
+  assign ctl_ready   = accept_ok;
+  assign snap_ready  = accept_ok && !ctl_valid;
+  assign spill_ready = accept_ok && !ctl_valid && !snap_valid;
+
+  assign take_ctl   = ctl_valid && ctl_ready;
+  assign take_snap  = snap_valid && snap_ready;
+  assign take_spill = spill_valid && spill_ready;
+
+  logic [WORD_W-1:0] spill_word;
+
+  assign spill_word = {1'b0,
+                       8'b0,  spill_counts[CB_EGR_PKTS  +: CB_PKTS_W],
+                       8'b0,  spill_counts[CB_EGR_BYTES +: CB_BYTES_W],
+                       8'b0,  spill_counts[CB_ING_PKTS  +: CB_PKTS_W],
+                       8'b0,  spill_counts[CB_ING_BYTES +: CB_BYTES_W]};
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      s1_valid <= 1'b0;
+    else
+      s1_valid <= take_ctl || take_snap || take_spill;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (take_ctl) begin
+      s1_src     <= SRC_CTL;
+      s1_op      <= ctl_op == 2'd0 ? OP_READ : ctl_op == 2'd1 ? OP_CLEAR : OP_WRITE;
+      s1_addr    <= ctl_addr;
+      s1_operand <= ctl_wdata;
+      s1_parity  <= ctl_addr[ADDR_W-1];
+    end else if (take_snap) begin
+      s1_src     <= SRC_SNAP;
+      s1_op      <= OP_CLEAR;
+      s1_addr    <= snap_addr;
+      s1_parity  <= snap_addr[ADDR_W-1];
+    end else if (take_spill) begin
+      s1_src     <= SRC_SPILL;
+      s1_op      <= OP_ADD;
+      s1_addr    <= {spill_parity, spill_row};
+      s1_operand <= spill_word;
+      s1_parity  <= spill_parity;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macro port
+  // ---------------------------------------------------------------------------
+  logic              macro_en;
+  logic              macro_we;
+  logic [ADDR_W-1:0] macro_addr;
+  logic [255:0]      macro_wdata;
+
+  assign macro_en    = !init_done || s1_valid || s4_valid;
+  assign macro_we    = !init_done || s4_valid;
+  assign macro_addr  = !init_done ? init_row : s4_valid ? last_addr : s1_addr;
+  assign macro_wdata = {{(256 - WORD_W){1'b0}}, sum_word & {WORD_W{init_done}}};
+
+  if (ADDR_W == 8) begin : g_ram_256
+    ctr_ram_256x256 u_ram (
+      .clk   (gclk),
+      .en    (macro_en),
+      .we    (macro_we),
+      .addr  (macro_addr),
+      .wdata (macro_wdata),
+      .rdata (macro_rdata)
+    );
+  end else begin : g_ram_64
+    ctr_ram_64x256 u_ram (
+      .clk   (gclk),
+      .en    (macro_en),
+      .we    (macro_we),
+      .addr  (macro_addr),
+      .wdata (macro_wdata),
+      .rdata (macro_rdata)
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Init after reset
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      init_row  <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_row <= init_row + 1'b1;
+      if (init_row == ADDR_W'(ROWS - 1))
+        init_done <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: macro read registered
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s1_valid) begin
+      s2_op      <= s1_op;
+      s2_src     <= s1_src;
+      s2_addr    <= s1_addr;
+      s2_operand <= s1_operand;
+      s2_parity  <= s1_parity;
+    end
+    if (s2_valid) begin
+      s3_op      <= s2_op;
+      s3_src     <= s2_src;
+      s3_addr    <= s2_addr;
+      s3_operand <= s2_operand;
+      s3_parity  <= s2_parity;
+      read_word  <= macro_rdata[WORD_W-1:0];
+    end
+    if (s3_valid) begin
+      s4_op     <= s3_op;
+      s4_parity <= s3_parity;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: newest word, saturating add
+  // ---------------------------------------------------------------------------
+  // The op two cycles ahead writes its row only after this op's read, so
+  // its result is taken from the write register when the rows match.
+  logic [WORD_W-1:0] newest;
+  logic [WORD_W-1:0] added;
+  logic [3:0]        carry;
+
+  assign newest = last_valid && last_addr == s3_addr ? sum_word : read_word;
+
+  always_comb begin
+    logic [TW_BYTES_W:0] bytes_sum;
+    logic [TW_PKTS_W:0]  pkts_sum;
+
+    added = '0;
+
+    bytes_sum = {1'b0, newest[TW_ING_BYTES +: TW_BYTES_W]} + {1'b0, s3_operand[TW_ING_BYTES +: TW_BYTES_W]};
+    carry[0]  = bytes_sum[TW_BYTES_W];
+    added[TW_ING_BYTES +: TW_BYTES_W] = carry[0] ? '1 : bytes_sum[TW_BYTES_W-1:0];
+
+    pkts_sum  = {1'b0, newest[TW_ING_PKTS +: TW_PKTS_W]} + {1'b0, s3_operand[TW_ING_PKTS +: TW_PKTS_W]};
+    carry[1]  = pkts_sum[TW_PKTS_W];
+    added[TW_ING_PKTS +: TW_PKTS_W] = carry[1] ? '1 : pkts_sum[TW_PKTS_W-1:0];
+
+    bytes_sum = {1'b0, newest[TW_EGR_BYTES +: TW_BYTES_W]} + {1'b0, s3_operand[TW_EGR_BYTES +: TW_BYTES_W]};
+    carry[2]  = bytes_sum[TW_BYTES_W];
+    added[TW_EGR_BYTES +: TW_BYTES_W] = carry[2] ? '1 : bytes_sum[TW_BYTES_W-1:0];
+
+    pkts_sum  = {1'b0, newest[TW_EGR_PKTS +: TW_PKTS_W]} + {1'b0, s3_operand[TW_EGR_PKTS +: TW_PKTS_W]};
+    carry[3]  = pkts_sum[TW_PKTS_W];
+    added[TW_EGR_PKTS +: TW_PKTS_W] = carry[3] ? '1 : pkts_sum[TW_PKTS_W-1:0];
+
+    added[TW_SAT_BIT] = newest[TW_SAT_BIT] || |carry;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      last_valid <= 1'b0;
+    else if (s3_valid)
+      last_valid <= 1'b1;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s3_valid) begin
+      last_addr <= s3_addr;
+      rsp_word  <= newest;
+      case (s3_op)
+        OP_ADD:   sum_word <= added;
+        OP_READ:  sum_word <= newest;
+        OP_CLEAR: sum_word <= '0;
+        default:  sum_word <= s3_operand;
+      endcase
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      snap_rsp_valid <= 1'b0;
+      ctl_rsp_valid  <= 1'b0;
+    end else begin
+      snap_rsp_valid <= s3_valid && s3_src == SRC_SNAP;
+      ctl_rsp_valid  <= s3_valid && s3_src == SRC_CTL;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Spills in flight, by parity
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    pending = '0;
+    if (s1_valid && s1_op == OP_ADD)
+      pending[s1_parity] = 1'b1;
+    if (s2_valid && s2_op == OP_ADD)
+      pending[s2_parity] = 1'b1;
+    if (s3_valid && s3_op == OP_ADD)
+      pending[s3_parity] = 1'b1;
+    if (s4_valid && s4_op == OP_ADD)
+      pending[s4_parity] = 1'b1;
+  end
+
+endmodule
