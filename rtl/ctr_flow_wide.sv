@@ -175,7 +175,7 @@ module ctr_flow_wide
         issue_op    = ctl_code;
         issue_row   = {ctl_parity, ctl_row};
         issue_index = ctl_index;
-        issue_data  = ctl_wdata;
+        issue_data  = (ctl_code == OP_RAW) ? ctl_wdata : 128'd0;
       end else if (issue_spill) begin
         issue_op    = OP_ADD;
         issue_row   = {spill_data[bank][UP_PARITY], 7'(spill_index >> BANK_BITS)};
@@ -222,28 +222,33 @@ module ctr_flow_wide
     // Pipeline clock gate
     logic s1_valid_q;
     logic s2_valid_q;
-    logic s3_write_q;
+    logic s3_valid_q;
     logic gclk;
 
     ctr_clock_gate u_gate (
       .clk     (clk),
-      .en      (issue || s1_valid_q || s2_valid_q),
+      .en      (issue || s1_valid_q || s2_valid_q || s3_valid_q),
       .test_en (scan_en),
       .gclk    (gclk)
     );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s1_valid_q <= 1'b0;
+        s2_valid_q <= 1'b0;
+        s3_valid_q <= 1'b0;
+      end else begin
+        s1_valid_q <= issue;
+        s2_valid_q <= s1_valid_q;
+        s3_valid_q <= s2_valid_q;
+      end
+    end
 
     // Stage 1: read issued
     logic [2:0]   s1_op_q;
     logic [7:0]   s1_row_q;
     logic [8:0]   s1_index_q;
     logic [127:0] s1_data_q;
-
-    always_ff @(posedge clk) begin
-      if (rst)
-        s1_valid_q <= 1'b0;
-      else
-        s1_valid_q <= issue;
-    end
 
     always_ff @(posedge gclk) begin
       if (issue) begin
@@ -254,45 +259,43 @@ module ctr_flow_wide
       end
     end
 
-    // Stage 2: read data registered
+    // Stage 2: read data registered, forwarding decided
+    // The op two cycles ahead writes one cycle after this op's read, so its
+    // result is taken from the last-result register when the rows match.
+    // The match is found a stage early to keep it off the add.
     logic [2:0]   s2_op_q;
     logic [7:0]   s2_row_q;
     logic [8:0]   s2_index_q;
     logic [127:0] s2_data_q;
+    logic         s2_forward_q;
     logic [127:0] read_q;
     logic [127:0] rdata;
-
-    always_ff @(posedge clk) begin
-      if (rst)
-        s2_valid_q <= 1'b0;
-      else
-        s2_valid_q <= s1_valid_q;
-    end
+    logic [2:0]   s3_op_q;
+    logic [7:0]   s3_row_q;
+    logic [8:0]   s3_index_q;
 
     always_ff @(posedge gclk) begin
       if (s1_valid_q) begin
-        s2_op_q    <= s1_op_q;
-        s2_row_q   <= s1_row_q;
-        s2_index_q <= s1_index_q;
-        s2_data_q  <= s1_data_q;
-        read_q     <= rdata;
+        s2_op_q      <= s1_op_q;
+        s2_row_q     <= s1_row_q;
+        s2_index_q   <= s1_index_q;
+        s2_data_q    <= s1_data_q;
+        s2_forward_q <= s3_valid_q && (s3_row_q == s1_row_q);
+        read_q       <= rdata;
       end
     end
 
-    // Stage 2 work: newest word, add and outcome
-    // The op two cycles ahead writes one cycle after this op's read, so its
-    // result is taken from the last-result register when the rows match.
-    logic [7:0]   last_row_q;
-    logic         last_valid_q;
+    // Stage 2 work: newest word and add
+    // A raw write adds its word to zero. Other ops carry a zero delta, so the
+    // sum is the stored value.
     logic [127:0] last_word_q;
     logic [127:0] base;
+    logic [127:0] addend;
     logic [127:0] sum;
-    logic [3:0]   field_full;
-    logic [127:0] result;
-    logic         writes;
-    logic         record_sat;
+    logic [3:0]   carry;
 
-    assign base = (last_valid_q && (last_row_q == s2_row_q)) ? last_word_q : read_q;
+    assign base   = s2_forward_q ? last_word_q : read_q;
+    assign addend = (s2_op_q == OP_RAW) ? 128'd0 : base;
 
     for (genvar field = 0; field < 4; field++) begin : g_field
       localparam int LSB   = (field == 0) ? CB_ING_BYTES : (field == 1) ? CB_ING_PKTS
@@ -300,50 +303,55 @@ module ctr_flow_wide
       localparam int WIDTH = (field == 0 || field == 2) ? CB_BYTES_W : CB_PKTS_W;
       logic [WIDTH:0] total;
 
-      assign total = {1'b0, base[LSB +: WIDTH]} + {1'b0, s2_data_q[LSB +: WIDTH]};
-      assign sum[LSB +: WIDTH] = total[WIDTH] ? {WIDTH{1'b1}} : total[WIDTH-1:0];
-      assign field_full[field] = total[WIDTH];
+      assign total = {1'b0, addend[LSB +: WIDTH]} + {1'b0, s2_data_q[LSB +: WIDTH]};
+      assign sum[LSB +: WIDTH] = total[WIDTH-1:0];
+      assign carry[field]      = total[WIDTH];
     end
 
-    assign record_sat = (&base[CB_ING_BYTES +: CB_BYTES_W]) || (&base[CB_ING_PKTS +: CB_PKTS_W])
-                     || (&base[CB_EGR_BYTES +: CB_BYTES_W]) || (&base[CB_EGR_PKTS +: CB_PKTS_W]);
-
-    always_comb begin
-      case (s2_op_q)
-        OP_ADD:  result = sum;
-        OP_READ: result = base;
-        OP_RAW:  result = s2_data_q;
-        default: result = '0;
-      endcase
-    end
-
-    assign writes = s2_valid_q && (s2_op_q != OP_READ);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        s3_write_q   <= 1'b0;
-        last_valid_q <= 1'b0;
-      end else begin
-        s3_write_q <= writes;
-        if (s2_valid_q)
-          last_valid_q <= 1'b1;
-      end
-    end
+    // Stage 3: saturate and write
+    logic [127:0] s3_sum_q;
+    logic [3:0]   s3_carry_q;
+    logic [127:0] result;
+    logic         s3_write;
+    logic         record_sat;
 
     always_ff @(posedge gclk) begin
       if (s2_valid_q) begin
-        last_row_q  <= s2_row_q;
-        last_word_q <= result;
+        s3_op_q    <= s2_op_q;
+        s3_row_q   <= s2_row_q;
+        s3_index_q <= s2_index_q;
+        s3_sum_q   <= sum;
+        s3_carry_q <= carry;
       end
     end
 
-    // Stage 3: write
+    always_comb begin
+      result = s3_sum_q;
+      if (s3_carry_q[0])
+        result[CB_ING_BYTES +: CB_BYTES_W] = '1;
+      if (s3_carry_q[1])
+        result[CB_ING_PKTS +: CB_PKTS_W] = '1;
+      if (s3_carry_q[2])
+        result[CB_EGR_BYTES +: CB_BYTES_W] = '1;
+      if (s3_carry_q[3])
+        result[CB_EGR_PKTS +: CB_PKTS_W] = '1;
+      if (s3_op_q == OP_DRAIN || s3_op_q == OP_CLEAR)
+        result = '0;
+    end
+
+    assign s3_write = s3_valid_q && (s3_op_q != OP_READ);
+
+    always_ff @(posedge gclk) begin
+      if (s3_valid_q)
+        last_word_q <= result;
+    end
+
     ctr_ram_256x128 u_ram (
       .clk   (clk),
-      .en    (init_active_q || issue || s3_write_q),
-      .we    (init_active_q || s3_write_q),
-      .addr  (init_active_q ? init_row_q : (s3_write_q ? last_row_q : issue_row)),
-      .wdata (init_active_q ? 128'd0 : last_word_q),
+      .en    (init_active_q || issue || s3_write),
+      .we    (init_active_q || s3_write),
+      .addr  (init_active_q ? init_row_q : (s3_write ? s3_row_q : issue_row)),
+      .wdata (init_active_q ? 128'd0 : result),
       .rdata (rdata)
     );
 
@@ -352,20 +360,23 @@ module ctr_flow_wide
       if (rst)
         saturated[bank] <= 1'b0;
       else
-        saturated[bank] <= s2_valid_q && (s2_op_q == OP_ADD) && (|field_full);
+        saturated[bank] <= s3_valid_q && (s3_op_q == OP_ADD) && (|s3_carry_q);
     end
 
+    assign record_sat = (&s3_sum_q[CB_ING_BYTES +: CB_BYTES_W]) || (&s3_sum_q[CB_ING_PKTS +: CB_PKTS_W])
+                     || (&s3_sum_q[CB_EGR_BYTES +: CB_BYTES_W]) || (&s3_sum_q[CB_EGR_PKTS +: CB_PKTS_W]);
+
     // Control response and cleared value
-    assign rsp_valid[bank]  = s2_valid_q && (s2_op_q inside {OP_READ, OP_CLEAR, OP_RAW});
-    assign rsp_data[bank]   = (s2_op_q == OP_RAW) ? 128'd0 : base;
-    assign clear_load[bank] = s2_valid_q && (s2_op_q == OP_CLEAR);
+    assign rsp_valid[bank]  = s3_valid_q && (s3_op_q inside {OP_READ, OP_CLEAR, OP_RAW});
+    assign rsp_data[bank]   = (s3_op_q == OP_RAW) ? 128'd0 : s3_sum_q;
+    assign clear_load[bank] = s3_valid_q && (s3_op_q == OP_CLEAR);
 
     always_comb begin
       clear_word[bank]                      = '0;
-      clear_word[bank][127:0]               = base;
-      clear_word[bank][UP_INDEX_LSB +: 9]   = s2_index_q;
+      clear_word[bank][127:0]               = s3_sum_q;
+      clear_word[bank][UP_INDEX_LSB +: 9]   = s3_index_q;
       clear_word[bank][UP_LEVEL_LSB +: 2]   = LVL_FLOW;
-      clear_word[bank][UP_PARITY]           = s2_row_q[7];
+      clear_word[bank][UP_PARITY]           = s3_row_q[7];
       clear_word[bank][UP_CLEARED]          = 1'b1;
       clear_word[bank][UP_TYPE_LSB +: 2]    = UP_SPILL;
     end
@@ -379,15 +390,15 @@ module ctr_flow_wide
     logic         record_pop;
     logic [143:0] record_word;
 
-    assign record_load = s2_valid_q && (s2_op_q == OP_DRAIN);
+    assign record_load = s3_valid_q && (s3_op_q == OP_DRAIN);
     assign record_pop  = record_valid[bank] && record_ready[bank];
 
     always_comb begin
       record_word                      = '0;
-      record_word[127:0]               = base;
-      record_word[UP_INDEX_LSB +: 9]   = s2_index_q;
+      record_word[127:0]               = s3_sum_q;
+      record_word[UP_INDEX_LSB +: 9]   = s3_index_q;
       record_word[UP_LEVEL_LSB +: 2]   = LVL_FLOW;
-      record_word[UP_PARITY]           = s2_row_q[7];
+      record_word[UP_PARITY]           = s3_row_q[7];
       record_word[UP_SATURATED]        = record_sat;
       record_word[UP_TYPE_LSB +: 2]    = UP_FLOW;
     end

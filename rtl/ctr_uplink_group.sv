@@ -1,5 +1,5 @@
 // =============================================================================
-// ctr_uplink_group.sv  --  round-robin pick into a holding register
+// ctr_uplink_group.sv  --  round-robin pick into two holding entries
 // =============================================================================
 
 module ctr_uplink_group #(
@@ -22,9 +22,12 @@ module ctr_uplink_group #(
   logic [IW-1:0] pick_after;
   logic [IW-1:0] pick_first;
   logic          any_after;
-  logic          any;
-  logic          free;
   logic          load;
+  logic          take;
+  logic [143:0]  entry_q [2];
+  logic [1:0]    full_q;
+  logic          head_q;
+  logic          tail_q;
 
   // ---------------------------------------------------------------------------
   // Round-robin choice
@@ -43,10 +46,11 @@ module ctr_uplink_group #(
     end
   end
 
-  assign any  = |in_valid;
+  // A source is taken only while an entry is free at the start of the cycle,
+  // so its ready does not wait for the link's own choice.
   assign pick = any_after ? pick_after : pick_first;
-  assign free = !out_valid || out_take;
-  assign load = any && free;
+  assign load = (|in_valid) && !(&full_q);
+  assign take = out_take && out_valid;
 
   always_comb begin
     in_ready = '0;
@@ -55,25 +59,33 @@ module ctr_uplink_group #(
   end
 
   // ---------------------------------------------------------------------------
-  // Holding register
+  // Two holding entries
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      last_q    <= '0;
+      full_q <= 2'b00;
+      head_q <= 1'b0;
+      tail_q <= 1'b0;
+      last_q <= '0;
     end else begin
       if (load) begin
-        out_valid <= 1'b1;
-        last_q    <= pick;
-      end else if (out_take) begin
-        out_valid <= 1'b0;
+        full_q[tail_q] <= 1'b1;
+        tail_q         <= !tail_q;
+        last_q         <= pick;
+      end
+      if (take) begin
+        full_q[head_q] <= 1'b0;
+        head_q         <= !head_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load)
-      out_data <= in_data[pick];
+      entry_q[tail_q] <= in_data[pick];
   end
+
+  assign out_valid = full_q[head_q];
+  assign out_data  = entry_q[head_q];
 
 endmodule
