@@ -44,38 +44,48 @@ module ctr_uplink_rx
   // ---------------------------------------------------------------------------
   // Class queues
   // ---------------------------------------------------------------------------
+  // The queue head sits in a register of its own, so the spill routing
+  // behind it starts from a flop rather than from the slot multiplexer.
   for (genvar c = 0; c < 2; c++) begin : g_class
     logic [UP_W-1:0]  slot [DEPTH];
     logic [DEPTH-1:0] filled;
     logic [PTR_W-1:0] write_ptr;
     logic [PTR_W-1:0] read_ptr;
+    logic             refill;
+    logic             head_old;
+
+    assign refill = filled[read_ptr] && (!head_valid[c] || pop[c]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_ptr <= '0;
-        read_ptr  <= '0;
-        filled    <= '0;
+        write_ptr     <= '0;
+        read_ptr      <= '0;
+        filled        <= '0;
+        head_valid[c] <= 1'b0;
       end else begin
         if (push[c])
           write_ptr <= write_ptr + 1'b1;
-        if (pop[c])
+        if (refill)
           read_ptr <= read_ptr + 1'b1;
         for (int i = 0; i < DEPTH; i++) begin
           if (push[c] && write_ptr == PTR_W'(i))
             filled[i] <= 1'b1;
-          else if (pop[c] && read_ptr == PTR_W'(i))
+          else if (refill && read_ptr == PTR_W'(i))
             filled[i] <= 1'b0;
         end
+        if (refill)
+          head_valid[c] <= 1'b1;
+        else if (pop[c])
+          head_valid[c] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (push[c])
         slot[write_ptr] <= up_data;
+      if (refill)
+        head_data[c] <= slot[read_ptr];
     end
-
-    assign head_valid[c] = filled[read_ptr];
-    assign head_data[c]  = slot[read_ptr];
 
     if (c == 0) begin : g_old
       for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -83,6 +93,11 @@ module ctr_uplink_rx
                            && slot[i][UP_TYPE_LSB +: 2] == UP_SPILL
                            && slot[i][UP_PARITY] == old_parity;
       end
+      assign head_old = head_valid[c]
+                     && head_data[c][UP_TYPE_LSB +: 2] == UP_SPILL
+                     && head_data[c][UP_PARITY] == old_parity;
+    end else begin : g_no_old
+      assign head_old = 1'b0;
     end
   end
 
@@ -100,7 +115,7 @@ module ctr_uplink_rx
       old_spill <= 1'b0;
     end else begin
       up_credit <= pop;
-      old_spill <= |old_entry;
+      old_spill <= |old_entry || g_class[0].head_old;
     end
   end
 
