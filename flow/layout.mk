@@ -47,7 +47,7 @@ $(call layout_dir,$(1))/place.md5: $(call layout_dir,$(1))/floorplan.odb FORCE
 $(call layout_dir,$(1))/placed.odb: $(call layout_dir,$(1))/place.md5
 	$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/place.tcl > $(call layout_dir,$(1))/place.log 2>&1 \
 		|| { tail -20 $(call layout_dir,$(1))/place.log; exit 1; }
-	@grep -E '^(SCAN|PLACED|worst|tns)' $(call layout_dir,$(1))/place.log
+	@grep -E '^(SCAN|PLACED|FUNCTIONAL|worst|tns)' $(call layout_dir,$(1))/place.log
 
 $(call layout_dir,$(1))/placed.def: $(call layout_dir,$(1))/placed.odb
 

@@ -77,3 +77,12 @@ report_worst_slack -min -digits 1
 
 write_db  $out_dir/placed.odb
 write_def $out_dir/placed.def
+
+# Functional timing with scan shift off, as the functional mode has it.
+# The scan enable paths above are timed at the core clock's period only
+# because the flow leaves the enable free for hold repair.
+set_case_analysis 0 [get_ports scan_en]
+puts "FUNCTIONAL timing with scan_en held at 0"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 1 -format end
