@@ -65,6 +65,7 @@ module ctr_wide_tier
   logic [WORD_W-1:0] sum_word;
   logic [ADDR_W-1:0] last_addr;
   logic              last_valid;
+  logic              s3_forward;
 
   logic [ADDR_W-1:0] init_row;
   logic [255:0]      macro_rdata;
@@ -220,6 +221,7 @@ module ctr_wide_tier
       s3_operand <= s2_operand;
       s3_parity  <= s2_parity;
       read_word  <= macro_rdata[WORD_W-1:0];
+      s3_forward <= last_valid && last_addr == s2_addr;
     end
     if (s3_valid) begin
       s4_op     <= s3_op;
@@ -231,12 +233,14 @@ module ctr_wide_tier
   // Stage 3: newest word, saturating add
   // ---------------------------------------------------------------------------
   // The op two cycles ahead writes its row only after this op's read, so
-  // its result is taken from the write register when the rows match.
+  // its result is taken from the write register when the rows match. The
+  // match is decided in stage 2, where the write register already holds
+  // the previous op's result.
   logic [WORD_W-1:0] newest;
   logic [WORD_W-1:0] added;
   logic [3:0]        carry;
 
-  assign newest = last_valid && last_addr == s3_addr ? sum_word : read_word;
+  assign newest = s3_forward ? sum_word : read_word;
 
   always_comb begin
     logic [TW_BYTES_W:0] bytes_sum;
