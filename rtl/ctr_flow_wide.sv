@@ -227,7 +227,7 @@ module ctr_flow_wide
 
     ctr_clock_gate u_gate (
       .clk     (clk),
-      .en      (issue || s1_valid_q || s2_valid_q || s3_valid_q),
+      .en      (s1_valid_q || s2_valid_q || s3_valid_q),
       .test_en (scan_en),
       .gclk    (gclk)
     );
@@ -245,12 +245,14 @@ module ctr_flow_wide
     end
 
     // Stage 1: read issued
+    // These registers stay on the free clock, so the gate enable comes from
+    // valid flops alone and not from the issue choice.
     logic [2:0]   s1_op_q;
     logic [7:0]   s1_row_q;
     logic [8:0]   s1_index_q;
     logic [127:0] s1_data_q;
 
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge clk) begin
       if (issue) begin
         s1_op_q    <= issue_op;
         s1_row_q   <= issue_row;

@@ -30,7 +30,7 @@ module ctr_skid
   logic [1:0]  count;
   logic [1:0]  count_next;
 
-  assign accept = in_valid && ready_q && !rst;
+  assign accept = in_valid && ready_q;
   assign pop    = out_pop && valid_q[head_q];
 
   assign count      = {1'b0, valid_q[0]} + {1'b0, valid_q[1]};

@@ -190,7 +190,7 @@ module ctr_slice_ctrl
   logic [127:0]         status_word;
   logic [BANK_BITS-1:0] req_bank;
 
-  assign accept = ctl_req_valid && ready_q && !rst;
+  assign accept = ctl_req_valid && ready_q;
 
   always_ff @(posedge clk) begin
     if (accept)

@@ -123,8 +123,8 @@ module ctr_steer
   assign egr_wait = ing_valid && !ing_bad && !egr_bad
                  && (ing_pc == egr_pc) && (ing_stamp != egr_stamp);
 
-  assign ing_go  = ing_valid && !rst && (ing_bad || ing_room);
-  assign egr_go  = egr_valid && !rst && (egr_bad || (egr_room && !egr_wait));
+  assign ing_go  = ing_valid && (ing_bad || ing_room);
+  assign egr_go  = egr_valid && (egr_bad || (egr_room && !egr_wait));
   assign ing_pop = ing_go;
   assign egr_pop = egr_go;
 
