@@ -65,8 +65,7 @@
   "flow": {
     "config": "flow/settings/ctr_slice.tcl",
     "sdc": [
-      "constraints/ctr_slice.func.sdc",
-      "constraints/ctr_slice.shift.sdc"
+      "constraints/ctr_slice.func.sdc"
     ]
   },
   "goal": {

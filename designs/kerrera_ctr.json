@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/settings/kerrera_ctr.tcl",
     "sdc": [
-      "constraints/kerrera_ctr.func.sdc",
-      "constraints/kerrera_ctr.shift.sdc"
+      "constraints/kerrera_ctr.func.sdc"
     ]
   },
   "goal": {
