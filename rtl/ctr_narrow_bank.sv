@@ -88,7 +88,6 @@ module ctr_narrow_bank
   logic [QE_W-1:0] queue_next  [QUEUE_DEPTH];
   logic [3:0]      queue_count;
   logic [3:0]      queue_count_next;
-  logic            room2_next;
   logic [QE_W-1:0] push0_entry;
   logic [QE_W-1:0] push1_entry;
   logic [QE_W-1:0] first_push;
@@ -125,29 +124,29 @@ module ctr_narrow_bank
     endcase
   end
 
-  // At least two free entries next cycle
-  always_comb begin
-    if (push0_valid && push1_valid)
-      room2_next = queue_pop ? queue_count <= 4'd5 : queue_count <= 4'd4;
-    else if (push0_valid || push1_valid)
-      room2_next = queue_pop ? queue_count <= 4'd6 : queue_count <= 4'd5;
-    else
-      room2_next = queue_pop ? queue_count <= 4'd7 : queue_count <= 4'd6;
-  end
-
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++)
       queue_entry[i] <= queue_next[i];
   end
 
+  // Steering registers its pushes, so two more cycles of pushes (four
+  // entries) may be on their way when room2 falls. Room2 keeps four entries
+  // free after this cycle, whatever the issue rate.
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= 4'd0;
       room2       <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      room2       <= room2_next;
+      room2       <= queue_count_next <= 4'(QUEUE_DEPTH - 4);
     end
+  end
+
+  // Queue bound
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (queue_count_next <= 4'(QUEUE_DEPTH))
+        else $error("update queue overflow");
   end
 
   // Head fields
