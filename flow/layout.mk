@@ -9,8 +9,11 @@ CORNERS    := slow typical fast
 SLICE_LEF   := $(VIEWS_DIR)/ctr_slice.lef
 SLICE_LIBS  := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ctr_slice_$(corner).lib)
 
-# Pictures come from the DEF, drawn by OpenROAD without a display.
+# Pictures come from the DEF, drawn by OpenROAD without a display. Cells
+# under a pixel are not drawn, so the wider top gets a wider picture.
 PICTURE_RUN ?= openroad -exit -no_init -threads $(THREADS)
+PICTURE_WIDTH_ctr_slice   := 1000
+PICTURE_WIDTH_kerrera_ctr := 4000
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl
@@ -52,7 +55,7 @@ $(call layout_dir,$(1))/placed.odb: $(call layout_dir,$(1))/place.md5
 $(call layout_dir,$(1))/placed.def: $(call layout_dir,$(1))/placed.odb
 
 $(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/placed.def flow/picture.tcl
-	TECH_TCL=$(call tech_file,$(1)) DEF=$$< PICTURE=$$@ PICTURE_WIDTH=1000 $(LAYOUT_ENV_$(1)) \
+	TECH_TCL=$(call tech_file,$(1)) DEF=$$< PICTURE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) $(LAYOUT_ENV_$(1)) \
 		QT_QPA_PLATFORM=offscreen $$(PICTURE_RUN) flow/picture.tcl > $(call layout_dir,$(1))/picture.log 2>&1 \
 		|| { tail -20 $(call layout_dir,$(1))/picture.log; exit 1; }
 
