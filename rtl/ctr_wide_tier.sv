@@ -58,14 +58,14 @@ module ctr_wide_tier
   logic [1:0]        s1_op, s2_op, s3_op, s4_op;
   logic [1:0]        s1_src, s2_src, s3_src;
   logic              s1_parity, s2_parity, s3_parity, s4_parity;
-  logic [ADDR_W-1:0] s1_addr, s2_addr, s3_addr;
-  logic [WORD_W-1:0] s1_operand, s2_operand, s3_operand;
+  logic [ADDR_W-1:0] s1_addr, s2_addr, s3_addr, s4_addr;
+  logic [WORD_W-1:0] s1_operand, s3_operand;
+  logic              s2_forward;
 
-  logic [WORD_W-1:0] read_word;
-  logic [WORD_W-1:0] sum_word;
-  logic [ADDR_W-1:0] last_addr;
-  logic              last_valid;
-  logic              s3_forward;
+  logic [WORD_W-1:0] newest;
+  logic [WORD_W-2:0] s4_sum;
+  logic [3:0]        s4_carry;
+  logic [WORD_W-1:0] result_word;
 
   logic [ADDR_W-1:0] init_row;
   logic [255:0]      macro_rdata;
@@ -154,8 +154,8 @@ module ctr_wide_tier
 
   assign macro_en    = !init_done || s1_valid || s4_valid;
   assign macro_we    = !init_done || s4_valid;
-  assign macro_addr  = !init_done ? init_row : s4_valid ? last_addr : s1_addr;
-  assign macro_wdata = {{(256 - WORD_W){1'b0}}, sum_word & {WORD_W{init_done}}};
+  assign macro_addr  = !init_done ? init_row : s4_valid ? s4_addr : s1_addr;
+  assign macro_wdata = {{(256 - WORD_W){1'b0}}, result_word & {WORD_W{init_done}}};
 
   if (ADDR_W == 8) begin : g_ram_256
     ctr_ram_256x256 u_ram (
@@ -192,7 +192,7 @@ module ctr_wide_tier
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: macro read registered
+  // Stage valids
   // ---------------------------------------------------------------------------
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -206,84 +206,49 @@ module ctr_wide_tier
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Stage 2: newest word
+  // ---------------------------------------------------------------------------
+  // An op that follows another by two cycles reads its row before the
+  // earlier op writes it. The match is found while the later op is in stage
+  // 1, and in stage 2 the earlier op's result is taken straight from its
+  // write data instead of the macro output.
   always_ff @(posedge gclk) begin
     if (s1_valid) begin
       s2_op      <= s1_op;
       s2_src     <= s1_src;
       s2_addr    <= s1_addr;
-      s2_operand <= s1_operand;
       s2_parity  <= s1_parity;
+      s2_forward <= s3_valid && s3_addr == s1_addr;
     end
     if (s2_valid) begin
       s3_op      <= s2_op;
       s3_src     <= s2_src;
       s3_addr    <= s2_addr;
-      s3_operand <= s2_operand;
       s3_parity  <= s2_parity;
-      read_word  <= macro_rdata[WORD_W-1:0];
-      s3_forward <= last_valid && last_addr == s2_addr;
+      s3_operand <= s1_operand;
+      newest     <= s2_forward ? result_word : macro_rdata[WORD_W-1:0];
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: add
+  // ---------------------------------------------------------------------------
+  // The operand register of stage 1 still holds this op's operand while it
+  // is in stage 2, because the next op is taken no earlier than that cycle.
+  always_ff @(posedge gclk) begin
     if (s3_valid) begin
       s4_op     <= s3_op;
+      s4_addr   <= s3_addr;
       s4_parity <= s3_parity;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 3: newest word, saturating add
-  // ---------------------------------------------------------------------------
-  // The op two cycles ahead writes its row only after this op's read, so
-  // its result is taken from the write register when the rows match. The
-  // match is decided in stage 2, where the write register already holds
-  // the previous op's result.
-  logic [WORD_W-1:0] newest;
-  logic [WORD_W-1:0] added;
-  logic [3:0]        carry;
-
-  assign newest = s3_forward ? sum_word : read_word;
-
-  always_comb begin
-    logic [TW_BYTES_W:0] bytes_sum;
-    logic [TW_PKTS_W:0]  pkts_sum;
-
-    added = '0;
-
-    bytes_sum = {1'b0, newest[TW_ING_BYTES +: TW_BYTES_W]} + {1'b0, s3_operand[TW_ING_BYTES +: TW_BYTES_W]};
-    carry[0]  = bytes_sum[TW_BYTES_W];
-    added[TW_ING_BYTES +: TW_BYTES_W] = carry[0] ? '1 : bytes_sum[TW_BYTES_W-1:0];
-
-    pkts_sum  = {1'b0, newest[TW_ING_PKTS +: TW_PKTS_W]} + {1'b0, s3_operand[TW_ING_PKTS +: TW_PKTS_W]};
-    carry[1]  = pkts_sum[TW_PKTS_W];
-    added[TW_ING_PKTS +: TW_PKTS_W] = carry[1] ? '1 : pkts_sum[TW_PKTS_W-1:0];
-
-    bytes_sum = {1'b0, newest[TW_EGR_BYTES +: TW_BYTES_W]} + {1'b0, s3_operand[TW_EGR_BYTES +: TW_BYTES_W]};
-    carry[2]  = bytes_sum[TW_BYTES_W];
-    added[TW_EGR_BYTES +: TW_BYTES_W] = carry[2] ? '1 : bytes_sum[TW_BYTES_W-1:0];
-
-    pkts_sum  = {1'b0, newest[TW_EGR_PKTS +: TW_PKTS_W]} + {1'b0, s3_operand[TW_EGR_PKTS +: TW_PKTS_W]};
-    carry[3]  = pkts_sum[TW_PKTS_W];
-    added[TW_EGR_PKTS +: TW_PKTS_W] = carry[3] ? '1 : pkts_sum[TW_PKTS_W-1:0];
-
-    added[TW_SAT_BIT] = newest[TW_SAT_BIT] || |carry;
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst)
-      last_valid <= 1'b0;
-    else if (s3_valid)
-      last_valid <= 1'b1;
-  end
-
-  always_ff @(posedge gclk) begin
-    if (s3_valid) begin
-      last_addr <= s3_addr;
-      rsp_word  <= newest;
-      case (s3_op)
-        OP_ADD:   sum_word <= added;
-        OP_READ:  sum_word <= newest;
-        OP_CLEAR: sum_word <= '0;
-        default:  sum_word <= s3_operand;
-      endcase
+      {s4_carry[0], s4_sum[TW_ING_BYTES +: TW_BYTES_W]} <=
+        {1'b0, newest[TW_ING_BYTES +: TW_BYTES_W]} + {1'b0, s3_operand[TW_ING_BYTES +: TW_BYTES_W]};
+      {s4_carry[1], s4_sum[TW_ING_PKTS +: TW_PKTS_W]} <=
+        {1'b0, newest[TW_ING_PKTS +: TW_PKTS_W]} + {1'b0, s3_operand[TW_ING_PKTS +: TW_PKTS_W]};
+      {s4_carry[2], s4_sum[TW_EGR_BYTES +: TW_BYTES_W]} <=
+        {1'b0, newest[TW_EGR_BYTES +: TW_BYTES_W]} + {1'b0, s3_operand[TW_EGR_BYTES +: TW_BYTES_W]};
+      {s4_carry[3], s4_sum[TW_EGR_PKTS +: TW_PKTS_W]} <=
+        {1'b0, newest[TW_EGR_PKTS +: TW_PKTS_W]} + {1'b0, s3_operand[TW_EGR_PKTS +: TW_PKTS_W]};
     end
   end
 
@@ -296,6 +261,31 @@ module ctr_wide_tier
       ctl_rsp_valid  <= s3_valid && s3_src == SRC_CTL;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: saturate, select and write
+  // ---------------------------------------------------------------------------
+  // Stage 4 also reads newest and the stage 3 operand, which the next op
+  // overwrites only at the end of this cycle. The response word is newest
+  // for the same reason, and is valid only with its response strobe.
+  logic [WORD_W-1:0] saturated;
+
+  assign saturated = {newest[TW_SAT_BIT] || |s4_carry,
+                      s4_sum[TW_EGR_PKTS  +: TW_PKTS_W]  | {TW_PKTS_W{s4_carry[3]}},
+                      s4_sum[TW_EGR_BYTES +: TW_BYTES_W] | {TW_BYTES_W{s4_carry[2]}},
+                      s4_sum[TW_ING_PKTS  +: TW_PKTS_W]  | {TW_PKTS_W{s4_carry[1]}},
+                      s4_sum[TW_ING_BYTES +: TW_BYTES_W] | {TW_BYTES_W{s4_carry[0]}}};
+
+  always_comb begin
+    case (s4_op)
+      OP_ADD:   result_word = saturated;
+      OP_READ:  result_word = newest;
+      OP_CLEAR: result_word = '0;
+      default:  result_word = s3_operand;
+    endcase
+  end
+
+  assign rsp_word = newest;
 
   // ---------------------------------------------------------------------------
   // Spills in flight, by parity
