@@ -34,3 +34,39 @@ FORCE:
 -include tb/bench.mk
 -include formal/model.mk
 -include checks/checks.mk
+-include checks/own.mk
+-include tools/equiv.mk
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every partial run gets a folder of its own, because a run empties its folder.
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_FUNCTION := lock,design,bench,mutants
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) function $(addprefix function-,$(LEVELS))
+
+function-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/$*.function
+
+function: $(addprefix function-,$(LEVELS))
+
+signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$*
+
+# The slice is signed off first, since the top's run needs its verdict.
+signoff: signoff-ctr_slice
+	$(MAKE) signoff-kerrera_ctr
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+.PHONY: ci ci-function ci-flow ci-checks
+
+ci-function: function
+
+ci-flow: place pictures
+
+ci-checks: early checks check-selftest
+
+ci: ci-function ci-flow ci-checks
