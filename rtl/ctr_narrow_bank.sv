@@ -45,7 +45,7 @@ module ctr_narrow_bank
 );
 
   localparam int ROW_W       = $clog2(ROWS);
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 12;
   localparam int SPILL_DEPTH = 6;
 
   // Queue entry: row, stamp, ingress and egress deltas ({pkt, bytes})

@@ -52,128 +52,47 @@ module ctr_port_class
   logic [PC_ENTRIES-1:0]       tag_q;
 
   // ---------------------------------------------------------------------------
-  // Update datapath, one per push
-  // ---------------------------------------------------------------------------
-  logic [1:0]        upd_valid;
-  logic [1:0][2:0]   upd_index;
-  logic [1:0]        upd_stamp;
-  logic [1:0][14:0]  upd_ing;
-  logic [1:0][14:0]  upd_egr;
-  logic [1:0]        upd_write;
-  logic [1:0][55:0]  upd_count;
-  logic [1:0]        upd_tag;
-  logic [1:0]        upd_spill;
-  logic [1:0][127:0] upd_spill_counts;
-  logic [1:0]        upd_spill_parity;
-
-  assign upd_valid = {push1_valid, push0_valid};
-  assign upd_index = {push1_index, push0_index};
-  assign upd_stamp = {push1_stamp, push0_stamp};
-  assign upd_ing   = {push1_ing, push0_ing};
-  assign upd_egr   = {push1_egr, push0_egr};
-
-  for (genvar slot = 0; slot < 2; slot++) begin : g_update
-    logic [55:0] current;
-    logic        tag;
-    logic [55:0] delta;
-    logic [22:0] ing_bytes;
-    logic [6:0]  ing_pkts;
-    logic [22:0] egr_bytes;
-    logic [6:0]  egr_pkts;
-    logic [6:0]  threshold;
-    logic        overflow;
-    logic        current_nonzero;
-
-    assign current = count_q[upd_index[slot]];
-    assign tag     = tag_q[upd_index[slot]];
-    assign delta   = {6'(upd_egr[slot][14]), 22'(upd_egr[slot][13:0]),
-                      6'(upd_ing[slot][14]), 22'(upd_ing[slot][13:0])};
-
-    assign ing_bytes = {1'b0, current[NW_ING_BYTES +: NW_BYTES_W]}
-                     + {1'b0, delta[NW_ING_BYTES +: NW_BYTES_W]};
-    assign ing_pkts  = {1'b0, current[NW_ING_PKTS +: NW_PKTS_W]}
-                     + {1'b0, delta[NW_ING_PKTS +: NW_PKTS_W]};
-    assign egr_bytes = {1'b0, current[NW_EGR_BYTES +: NW_BYTES_W]}
-                     + {1'b0, delta[NW_EGR_BYTES +: NW_BYTES_W]};
-    assign egr_pkts  = {1'b0, current[NW_EGR_PKTS +: NW_PKTS_W]}
-                     + {1'b0, delta[NW_EGR_PKTS +: NW_PKTS_W]};
-
-    assign threshold = 7'd32 + 7'(upd_index[slot]);
-    assign overflow  = ing_bytes[22] || egr_bytes[22]
-                    || (ing_pkts > threshold) || (egr_pkts > threshold);
-    assign current_nonzero = |current;
-
-    always_comb begin
-      upd_write[slot]        = upd_valid[slot];
-      upd_count[slot]        = current;
-      upd_tag[slot]          = upd_stamp[slot];
-      upd_spill[slot]        = 1'b0;
-      upd_spill_counts[slot] = {24'(delta[NW_EGR_PKTS +: NW_PKTS_W]),
-                                40'(delta[NW_EGR_BYTES +: NW_BYTES_W]),
-                                24'(delta[NW_ING_PKTS +: NW_PKTS_W]),
-                                40'(delta[NW_ING_BYTES +: NW_BYTES_W])};
-      upd_spill_parity[slot] = upd_stamp[slot];
-
-      if (tag == upd_stamp[slot]) begin
-        // Same epoch: add, spill the sum on overflow
-        upd_count[slot] = {egr_pkts[5:0], egr_bytes[21:0], ing_pkts[5:0], ing_bytes[21:0]};
-        if (overflow) begin
-          upd_count[slot]        = 56'd0;
-          upd_spill[slot]        = upd_valid[slot];
-          upd_spill_counts[slot] = {24'(egr_pkts), 40'(egr_bytes), 24'(ing_pkts), 40'(ing_bytes)};
-        end
-      end else if (upd_stamp[slot] == cur_parity) begin
-        // New epoch meets an old entry: flush it first
-        upd_count[slot]        = delta;
-        upd_spill[slot]        = upd_valid[slot] && current_nonzero;
-        upd_spill_counts[slot] = {24'(current[NW_EGR_PKTS +: NW_PKTS_W]),
-                                  40'(current[NW_EGR_BYTES +: NW_BYTES_W]),
-                                  24'(current[NW_ING_PKTS +: NW_PKTS_W]),
-                                  40'(current[NW_ING_BYTES +: NW_BYTES_W])};
-        upd_spill_parity[slot] = tag;
-      end else begin
-        // Old update meets a new entry: spill it alone
-        upd_write[slot] = 1'b0;
-        upd_spill[slot] = upd_valid[slot];
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Sweep and control slot
   // ---------------------------------------------------------------------------
-  // Steering sends nothing in the cycle after hold, and the sweep or control
-  // operation runs in that free cycle. The slot is asked for one cycle in
-  // four, so a hot port class still lets both through.
+  // An operation runs in any cycle in which neither push hits its entry. If
+  // it has waited three cycles, hold stops steering for one cycle, so the
+  // next cycle is free of pushes and a hot port class cannot starve it.
   logic       sweep_active_q;
   logic [2:0] sweep_index_q;
   logic       sweep_done_q;
-  logic [1:0] slot_count_q;
+  logic [1:0] wait_q;
   logic       hold_q;
-  logic       run_q;
+  logic       op_wanted;
+  logic       op_blocked;
+  logic       run_op;
   logic       run_sweep;
   logic       run_ctl;
-  logic       op_wanted;
+  logic [2:0] op_index;
 
-  assign op_wanted = (sweep_active_q || ctl_valid) && room;
+  assign op_wanted  = (sweep_active_q || ctl_valid) && room;
+  assign op_index   = ctl_valid ? ctl_index : sweep_index_q;
+  assign op_blocked = (push0_valid && (push0_index == op_index))
+                   || (push1_valid && (push1_index == op_index));
+  assign run_op     = op_wanted && !op_blocked;
+
+  // Control goes ahead of the sweep
+  assign run_ctl   = run_op && ctl_valid;
+  assign run_sweep = run_op && !ctl_valid;
+  assign ctl_ready = run_ctl;
+  assign hold      = hold_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_count_q <= 2'd0;
-      hold_q       <= 1'b0;
-      run_q        <= 1'b0;
+      wait_q <= 2'd0;
+      hold_q <= 1'b0;
     end else begin
-      slot_count_q <= slot_count_q + 2'd1;
-      hold_q       <= op_wanted && !hold_q && !run_q && (slot_count_q == 2'd0);
-      run_q        <= hold_q;
+      if (!op_wanted || run_op)
+        wait_q <= 2'd0;
+      else if (wait_q != 2'd3)
+        wait_q <= wait_q + 2'd1;
+      hold_q <= op_wanted && !run_op && (wait_q == 2'd2);
     end
   end
-
-  // Control goes ahead of the sweep
-  assign run_ctl   = run_q && ctl_valid;
-  assign run_sweep = run_q && !ctl_valid && sweep_active_q;
-  assign ctl_ready = run_ctl;
-  assign hold      = hold_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -195,75 +114,143 @@ module ctr_port_class
 
   assign sweep_done = sweep_done_q;
 
-  // Operation datapath
-  logic [2:0]   op_index;
+  // ---------------------------------------------------------------------------
+  // Update datapath, one per entry
+  // ---------------------------------------------------------------------------
+  // Steering never sends two updates of one entry in a cycle, so each entry
+  // adds at most one delta and the add needs no read multiplexer.
+  logic [PC_ENTRIES-1:0]        entry_spill;
+  logic [PC_ENTRIES-1:0][127:0] entry_spill_counts;
+  logic [PC_ENTRIES-1:0]        entry_spill_parity;
+
+  for (genvar entry = 0; entry < PC_ENTRIES; entry++) begin : g_entry
+    logic        hit0;
+    logic        hit1;
+    logic        update;
+    logic        stamp;
+    logic [14:0] ing;
+    logic [14:0] egr;
+    logic [55:0] current;
+    logic        tag;
+    logic [22:0] ing_bytes;
+    logic [6:0]  ing_pkts;
+    logic [22:0] egr_bytes;
+    logic [6:0]  egr_pkts;
+    logic        overflow;
+    logic        run_here;
+    logic        write;
+    logic [55:0] count_next;
+    logic        tag_next;
+
+    assign hit0   = push0_valid && (push0_index == 3'(entry));
+    assign hit1   = push1_valid && (push1_index == 3'(entry));
+    assign update = hit0 || hit1;
+    assign stamp  = hit0 ? push0_stamp : push1_stamp;
+    assign ing    = hit0 ? push0_ing : push1_ing;
+    assign egr    = hit0 ? push0_egr : push1_egr;
+
+    assign current = count_q[entry];
+    assign tag     = tag_q[entry];
+
+    assign ing_bytes = {1'b0, current[NW_ING_BYTES +: NW_BYTES_W]} + 23'(ing[13:0]);
+    assign ing_pkts  = {1'b0, current[NW_ING_PKTS +: NW_PKTS_W]} + 7'(ing[14]);
+    assign egr_bytes = {1'b0, current[NW_EGR_BYTES +: NW_BYTES_W]} + 23'(egr[13:0]);
+    assign egr_pkts  = {1'b0, current[NW_EGR_PKTS +: NW_PKTS_W]} + 7'(egr[14]);
+
+    assign overflow = ing_bytes[22] || egr_bytes[22]
+                   || (ing_pkts > 7'(32 + entry)) || (egr_pkts > 7'(32 + entry));
+
+    assign run_here = run_op && (op_index == 3'(entry));
+
+    always_comb begin
+      write                     = 1'b0;
+      count_next                = current;
+      tag_next                  = tag;
+      entry_spill[entry]        = 1'b0;
+      entry_spill_counts[entry] = {24'(egr[14]), 40'(egr[13:0]), 24'(ing[14]), 40'(ing[13:0])};
+      entry_spill_parity[entry] = stamp;
+
+      if (update) begin
+        write    = 1'b1;
+        tag_next = stamp;
+        if (tag == stamp) begin
+          // Same epoch: add, spill the sum on overflow
+          count_next = {egr_pkts[5:0], egr_bytes[21:0], ing_pkts[5:0], ing_bytes[21:0]};
+          if (overflow) begin
+            count_next                = 56'd0;
+            entry_spill[entry]        = 1'b1;
+            entry_spill_counts[entry] = {24'(egr_pkts), 40'(egr_bytes), 24'(ing_pkts), 40'(ing_bytes)};
+          end
+        end else if (stamp == cur_parity) begin
+          // New epoch meets an old entry: flush it first
+          count_next                = {6'(egr[14]), 22'(egr[13:0]), 6'(ing[14]), 22'(ing[13:0])};
+          entry_spill[entry]        = |current;
+          entry_spill_counts[entry] = {24'(current[NW_EGR_PKTS +: NW_PKTS_W]),
+                                       40'(current[NW_EGR_BYTES +: NW_BYTES_W]),
+                                       24'(current[NW_ING_PKTS +: NW_PKTS_W]),
+                                       40'(current[NW_ING_BYTES +: NW_BYTES_W])};
+          entry_spill_parity[entry] = tag;
+        end else begin
+          // Old update meets a new entry: spill it alone
+          write              = 1'b0;
+          entry_spill[entry] = 1'b1;
+        end
+      end else if (run_here && run_ctl) begin
+        if (ctl_op == 2'd1) begin
+          write      = 1'b1;
+          count_next = 56'd0;
+        end else if (ctl_op == 2'd2) begin
+          write      = 1'b1;
+          count_next = ctl_wdata[55:0];
+          tag_next   = ctl_wdata[NW_TAG_BIT];
+        end
+      end else if (run_here && (tag != cur_parity)) begin
+        write      = 1'b1;
+        count_next = 56'd0;
+        tag_next   = cur_parity;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count_q[entry] <= '0;
+        tag_q[entry]   <= 1'b0;
+      end else if (write) begin
+        count_q[entry] <= count_next;
+        tag_q[entry]   <= tag_next;
+      end
+    end
+  end
+
+  // Spills of the two pushes
+  logic [1:0]        upd_spill;
+  logic [1:0][127:0] upd_spill_counts;
+  logic [1:0]        upd_spill_parity;
+
+  assign upd_spill[0]        = push0_valid && entry_spill[push0_index];
+  assign upd_spill[1]        = push1_valid && entry_spill[push1_index];
+  assign upd_spill_counts[0] = entry_spill_counts[push0_index];
+  assign upd_spill_counts[1] = entry_spill_counts[push1_index];
+  assign upd_spill_parity[0] = entry_spill_parity[push0_index];
+  assign upd_spill_parity[1] = entry_spill_parity[push1_index];
+
+  // Operation spill
   logic [55:0]  op_current;
   logic         op_tag;
-  logic         op_write;
-  logic [55:0]  op_count;
-  logic         op_new_tag;
   logic         op_spill;
   logic         op_cleared;
   logic [127:0] op_spill_counts;
 
-  assign op_index   = run_ctl ? ctl_index : sweep_index_q;
   assign op_current = count_q[op_index];
   assign op_tag     = tag_q[op_index];
+  assign op_cleared = run_ctl;
+  assign op_spill   = run_ctl ? (ctl_op == 2'd1)
+                              : (run_sweep && (op_tag != cur_parity) && (|op_current));
 
   assign op_spill_counts = {24'(op_current[NW_EGR_PKTS +: NW_PKTS_W]),
                             40'(op_current[NW_EGR_BYTES +: NW_BYTES_W]),
                             24'(op_current[NW_ING_PKTS +: NW_PKTS_W]),
                             40'(op_current[NW_ING_BYTES +: NW_BYTES_W])};
-
-  always_comb begin
-    op_write   = 1'b0;
-    op_count   = 56'd0;
-    op_new_tag = op_tag;
-    op_spill   = 1'b0;
-    op_cleared = 1'b0;
-    if (run_ctl) begin
-      case (ctl_op)
-        2'd1: begin
-          op_write   = 1'b1;
-          op_spill   = 1'b1;
-          op_cleared = 1'b1;
-        end
-        2'd2: begin
-          op_write   = 1'b1;
-          op_count   = ctl_wdata[55:0];
-          op_new_tag = ctl_wdata[NW_TAG_BIT];
-        end
-        default: ;
-      endcase
-    end else if (run_sweep && (op_tag != cur_parity)) begin
-      op_write   = 1'b1;
-      op_new_tag = cur_parity;
-      op_spill   = |op_current;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Entry update
-  // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      count_q <= '0;
-      tag_q   <= '0;
-    end else begin
-      for (int entry = 0; entry < PC_ENTRIES; entry++) begin
-        if (upd_write[0] && (upd_index[0] == 3'(entry))) begin
-          count_q[entry] <= upd_count[0];
-          tag_q[entry]   <= upd_tag[0];
-        end else if (upd_write[1] && (upd_index[1] == 3'(entry))) begin
-          count_q[entry] <= upd_count[1];
-          tag_q[entry]   <= upd_tag[1];
-        end else if (op_write && (op_index == 3'(entry))) begin
-          count_q[entry] <= op_count;
-          tag_q[entry]   <= op_new_tag;
-        end
-      end
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Control response
@@ -288,9 +275,9 @@ module ctr_port_class
   // Spill staging
   // ---------------------------------------------------------------------------
   // Spills are registered before the queue, which keeps the add and the
-  // queue write in separate cycles.
-  logic [1:0]        stage_valid_q;
-  logic [1:0][143:0] stage_data_q;
+  // queue write in separate cycles. Slot 2 holds the operation's spill.
+  logic [2:0]        stage_valid_q;
+  logic [2:0][143:0] stage_data_q;
 
   function automatic logic [143:0] spill_word(input logic [127:0] counts,
                                               input logic [2:0]   index,
@@ -309,17 +296,15 @@ module ctr_port_class
 
   always_ff @(posedge clk) begin
     if (rst)
-      stage_valid_q <= 2'b00;
+      stage_valid_q <= 3'b000;
     else
-      stage_valid_q <= {upd_spill[1], upd_spill[0] || op_spill};
+      stage_valid_q <= {op_spill, upd_spill};
   end
 
   always_ff @(posedge clk) begin
-    if (op_spill)
-      stage_data_q[0] <= spill_word(op_spill_counts, op_index, op_tag, op_cleared);
-    else
-      stage_data_q[0] <= spill_word(upd_spill_counts[0], upd_index[0], upd_spill_parity[0], 1'b0);
-    stage_data_q[1] <= spill_word(upd_spill_counts[1], upd_index[1], upd_spill_parity[1], 1'b0);
+    stage_data_q[0] <= spill_word(upd_spill_counts[0], push0_index, upd_spill_parity[0], 1'b0);
+    stage_data_q[1] <= spill_word(upd_spill_counts[1], push1_index, upd_spill_parity[1], 1'b0);
+    stage_data_q[2] <= spill_word(op_spill_counts, op_index, op_tag, op_cleared);
   end
 
   // ---------------------------------------------------------------------------
@@ -331,16 +316,22 @@ module ctr_port_class
   logic [3:0]   count_fifo_q;
   logic         pop;
   logic [1:0]   writes;
+  logic [2:0]   slot1_ptr;
+  logic [2:0]   slot2_ptr;
   logic [3:0]   occupancy_next;
 
-  assign pop    = spill_valid && spill_ready;
-  assign writes = {1'b0, stage_valid_q[0]} + {1'b0, stage_valid_q[1]};
+  assign pop       = spill_valid && spill_ready;
+  assign writes    = 2'(stage_valid_q[0]) + 2'(stage_valid_q[1]) + 2'(stage_valid_q[2]);
+  assign slot1_ptr = wr_ptr_q + 3'(stage_valid_q[0]);
+  assign slot2_ptr = slot1_ptr + 3'(stage_valid_q[1]);
 
   always_ff @(posedge clk) begin
     if (stage_valid_q[0])
       queue_q[wr_ptr_q] <= stage_data_q[0];
     if (stage_valid_q[1])
-      queue_q[wr_ptr_q + 3'(stage_valid_q[0])] <= stage_data_q[1];
+      queue_q[slot1_ptr] <= stage_data_q[1];
+    if (stage_valid_q[2])
+      queue_q[slot2_ptr] <= stage_data_q[2];
   end
 
   always_ff @(posedge clk) begin
@@ -355,17 +346,24 @@ module ctr_port_class
     end
   end
 
-  // Room counts the queue and the staging registers after this cycle. Two
-  // more cycles of pushes (two spills each) can arrive before steering sees
-  // room fall, so room needs four free places.
+  // Room counts the queue and the staging registers after this cycle. Before
+  // steering and the operation slot see room fall, two more cycles of pushes
+  // (two spills each) and one operation spill can arrive, so room needs five
+  // free places.
   assign occupancy_next = count_fifo_q + 4'(writes) - 4'(pop)
-                        + 4'(upd_spill[0] || op_spill) + 4'(upd_spill[1]);
+                        + 4'(upd_spill[0]) + 4'(upd_spill[1]) + 4'(op_spill);
 
   always_ff @(posedge clk) begin
     if (rst)
       room <= 1'b0;
     else
-      room <= occupancy_next <= 4'(DEPTH - 4);
+      room <= occupancy_next <= 4'(DEPTH - 5);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (count_fifo_q <= 4'(DEPTH))
+        else $error("port-class spill queue overflow");
   end
 
   assign spill_valid = (count_fifo_q != 4'd0);
