@@ -285,6 +285,7 @@ package ctr_ref_model;
     counts_t     charged;
     counts_t     planted[4];
     bit          saturating[int];
+    event_t      events[$];
 
     function new(int unsigned epoch_number);
       number  = epoch_number;
@@ -308,6 +309,7 @@ package ctr_ref_model;
       for (int l = 0; l < 4; l++)
         add(level_key(l, e.slice, event_index(e, l)), c);
       charged = add_counts(charged, c);
+      events.push_back(e);
     endfunction
 
     // Expected record of a key, with the wide tier's saturation
@@ -454,13 +456,18 @@ package ctr_ref_model;
     // Epoch advance
     // -------------------------------------------------------------------------
     // Events accepted while an advance is in flight may fall on either side
-    // of it, so they are held until the snapshot shows the cut.
+    // of it, so they are held until the snapshot shows the cut. While the
+    // last snapshot is still open the advance must be refused, and events
+    // stay in the current epoch.
     function void begin_advance();
-      advancing = 1;
+      advancing = closed == null;
     endfunction
 
     function void end_advance(bit done, int unsigned new_number);
-      event_t held[$] = window;
+      event_t held[$];
+      if (!advancing)
+        return;
+      held = window;
       advancing = 0;
       window.delete();
       if (!done) begin

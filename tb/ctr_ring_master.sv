@@ -47,6 +47,7 @@ module ctr_ring_master (
   int          busy_answers;
   int          foreign_frames;
   longint      ring_cycle;
+  bit          trace;
 
   // ---------------------------------------------------------------------------
   // Frame helpers
@@ -202,6 +203,8 @@ module ctr_ring_master (
 
   function automatic void check_output();
     word_t in_word = seen[LATENCY-1];
+    if (trace)
+      $display("ring %0t: in %0b %08h  out %0b %08h", $time, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
     if (settle < LATENCY)
       return;
     if ($isunknown(ring_out_valid)) begin

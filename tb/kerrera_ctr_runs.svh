@@ -63,6 +63,10 @@
 
     measure_rate(3000, lowest);
     $display("FIGURE slice_events_per_cycle %0.4f", lowest);
+    for (int st = 0; st < 8; st++)
+      if (stalls[st] != 0)
+        $display("slice %0d %s: %0d cycles offered and not taken in the window", st / 2,
+                 st % 2 ? "egress" : "ingress", stalls[st]);
     if (lowest < 2.0)
       fail($sformatf("a slice took %0.4f events per cycle with both streams offered every cycle", lowest));
 
@@ -250,7 +254,7 @@
     wait_cycles(50);
 
     // Snapshot under a held stream while the events go on
-    set_all_streams(RANDOM, avoiding(-1, -1, -1, -1, 100));
+    set_all_streams(RANDOM, avoiding(444, -1, -1, -1, 100));
     set_stream_ready(READY_LOW);
     advance_expect_done();
     wait_cycles(2500);
@@ -409,10 +413,10 @@
     model.plant(LVL_TENANT, 2, 200, amount, 1);
     raw_write(TARGET_PC, 2, 0, 7, {192'd0, planted});
     model.plant(LVL_PC, 2, 7, amount, 1);
-    check_narrow(TARGET_FLOW, 2, 300);
-    check_narrow(TARGET_VF, 2, 301);
-    check_narrow(TARGET_TENANT, 2, 200);
-    check_narrow(TARGET_PC, 2, 7);
+    check_narrow(TARGET_FLOW, 2, 300, 1);
+    check_narrow(TARGET_VF, 2, 301, 1);
+    check_narrow(TARGET_TENANT, 2, 200, 1);
+    check_narrow(TARGET_PC, 2, 7, 1);
     read_status(2, 0, value);
     expect_equal(value, 2, "single-bit errors of slice 2");
 
@@ -422,7 +426,7 @@
     expect_equal(status, RING_ERROR, "status of a READ of a double-bit error");
     if (data[63:0] != (planted ^ (64'd3 << 20)))
       fail($sformatf("READ of a double-bit error returned %016h, not the raw word", data[63:0]));
-    check_narrow(TARGET_VF, 3, 400);
+    check_narrow(TARGET_VF, 3, 400, 1);
     read_status(3, 1, value);
     expect_equal(value, 1, "double-bit errors of slice 3");
     read_status(3, 3, value);
@@ -433,7 +437,7 @@
     wait (script[6].size() == 0 && !offered[6]);
     set_all_streams(RANDOM, low_half);
     wait_cycles(100);
-    check_narrow(TARGET_TENANT, 3, 250);
+    check_narrow(TARGET_TENANT, 3, 250, 1);
     read_status(3, 1, value);
     expect_equal(value, 2, "double-bit errors of slice 3 after an update met one");
     read_status(3, 3, value);

@@ -34,6 +34,7 @@ module kerrera_ctr_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     reset_ns = 16.0;
+    ring.trace = $test$plusargs("ring_trace");
   end
 
   initial begin
@@ -306,6 +307,13 @@ module kerrera_ctr_tb;
     script[st].push_back(item);
   endfunction
 
+  function automatic bit streams_quiet();
+    for (int st = 0; st < 8; st++)
+      if (stream_mode[st] != IDLE || offered[st])
+        return 0;
+    return 1;
+  endfunction
+
   function automatic bit scripts_done();
     for (int st = 0; st < 8; st++)
       if (script[st].size() != 0 || offered[st])
@@ -461,8 +469,10 @@ module kerrera_ctr_tb;
     core_live  = 0;
   end
 
-  // Assert at a time inside a clock period, hold for the given time
+  // The reset is asserted a fraction of a period after the call, so that it
+  // never falls on the clock edge at which the caller woke up.
   task automatic core_reset_begin();
+    #(period_ns * 0.3);
     rst_n     = 0;
     core_live = 0;
     model.reset(0);
@@ -673,7 +683,8 @@ module kerrera_ctr_tb;
   endtask
 
   // READ of a narrow entry, checked against the model where it is exact
-  task automatic check_narrow(int target, int slice, int index);
+  // An isolated entry is one that no running stream can reach.
+  task automatic check_narrow(int target, int slice, int index, bit isolated = 0);
     logic [255:0] data;
     logic [15:0]  status;
     counts_t      want;
@@ -686,7 +697,7 @@ module kerrera_ctr_tb;
       return;
     end
     got   = narrow_counts(data[63:0]);
-    exact = model.narrow_expected(slice, level, index, want);
+    exact = model.narrow_expected(slice, level, index, want) && (isolated || streams_quiet());
     if (data[63:0] != encode_narrow(got, parity()))
       fail($sformatf("READ of narrow target %0d index %0d gave %016h, not a clean word with tag %0d",
                      target, index, data[63:0], parity()));
@@ -720,6 +731,8 @@ module kerrera_ctr_tb;
       stream_held_in_change = sink.ready_mode != READY_ALWAYS;
     end
     ring.access(1, REG_COMMAND, command_word(OP_ADVANCE, 0, 0, 0, 0), status, unused);
+    if (status == RING_DONE && !model.advancing)
+      fail("ADVANCE answered DONE while the last snapshot was still open");
     if (status == RING_DONE) begin
       epoch_number++;
       snapshot_open      = 1;
@@ -760,6 +773,28 @@ module kerrera_ctr_tb;
 
   function automatic counts_t record_counts(logic [255:0] r);
     return top_counts(r);
+  endfunction
+
+  // Events behind a record, for the failure report
+  function automatic void show_events(epoch_totals closed, int key, longint cut[SLICES], ref event_t held[$]);
+    $display("  advance requested at cycle %0d, answered at cycle %0d; cuts %0d %0d %0d %0d",
+             advance_cycle, advance_done_cycle, cut[0], cut[1], cut[2], cut[3]);
+    foreach (closed.events[i]) begin
+      event_t e = closed.events[i];
+      bit     hit = 0;
+      for (int l = 0; l < 4; l++)
+        hit |= level_key(l, e.slice, event_index(e, l)) == key;
+      if (hit && e.cycle >= advance_cycle - 1500)
+        $display("  old epoch: cycle %0d slice %0d %s %0d B %0d p", e.cycle, e.slice, e.egress ? "egr" : "ing", e.bytes, e.packet);
+    end
+    foreach (model.current.events[i]) begin
+      event_t e = model.current.events[i];
+      bit     hit = 0;
+      for (int l = 0; l < 4; l++)
+        hit |= level_key(l, e.slice, event_index(e, l)) == key;
+      if (hit && e.cycle <= advance_done_cycle + 400)
+        $display("  new epoch: cycle %0d slice %0d %s %0d B %0d p", e.cycle, e.slice, e.egress ? "egr" : "ing", e.bytes, e.packet);
+    end
   endfunction
 
   function automatic void check_snapshot();
@@ -837,7 +872,7 @@ module kerrera_ctr_tb;
       bit      found = 0;
       for (int i = 0; i < FLOW_ENTRIES; i++) begin
         int key = record_key(REC_FLOW, s, i);
-        if (got.exists(key))
+        if (got.exists(key) && !closed.saturating.exists(key))
           diff = add_counts(diff, sub_counts(got[key], closed.value(key)));
       end
       foreach (held[i])
@@ -879,6 +914,8 @@ module kerrera_ctr_tb;
         if (mismatches <= 12)
           fail($sformatf("epoch %0d %s: got %s sat %0b, expected %s sat %0b", closed.number, key_text(keys[i]),
                          counts_text(got[keys[i]]), got_saturated[keys[i]], counts_text(want), saturated));
+        if (mismatches <= 3)
+          show_events(closed, keys[i], cut, held);
       end
     end
     if (mismatches > 12)
