@@ -145,20 +145,27 @@ module ctr_snapshot
   // ---------------------------------------------------------------------------
   // FLOW records
   // ---------------------------------------------------------------------------
+  // A granted FLOW record waits in a hold register before the record
+  // register, so the round-robin choice loads only the hold register.
   logic [SLICES-1:0] flow_grant;
-  logic [SLICES-1:0] flow_sat;
   logic [1:0]        flow_turn;
   logic              record_free;
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_sat
-    assign flow_sat[s] = flow_data[s][UP_SATURATED];
-  end
+  logic              hold_valid;
+  logic              hold_move;
+  logic              hold_free;
+  logic [1:0]        hold_port;
+  logic [8:0]        hold_index;
+  logic              hold_sat;
+  logic [CB_W-1:0]   hold_counts;
 
   assign record_free = !record_valid || record_move;
+  assign hold_move   = hold_valid && record_free;
+  assign hold_free   = !hold_valid || hold_move;
 
   always_comb begin
     flow_grant = '0;
-    if (phase == WAIT && record_free) begin
+    if (phase == WAIT && hold_free) begin
       for (int k = SLICES - 1; k >= 0; k--) begin
         if (flow_valid[(int'(flow_turn) + k) % SLICES]) begin
           flow_grant = '0;
@@ -169,6 +176,26 @@ module ctr_snapshot
   end
 
   assign flow_ready = flow_grant;
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      hold_valid <= 1'b0;
+    else if (|flow_grant)
+      hold_valid <= 1'b1;
+    else if (hold_move)
+      hold_valid <= 1'b0;
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (flow_grant[s]) begin
+        hold_port   <= 2'(s);
+        hold_index  <= flow_data[s][UP_INDEX_LSB +: 9];
+        hold_sat    <= flow_data[s][UP_SATURATED];
+        hold_counts <= flow_data[s][CB_W-1:0];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Completion of the old epoch
@@ -281,16 +308,16 @@ module ctr_snapshot
               flow_turn     <= 2'(s + 1);
             end
           end
-          if (|flow_grant) begin
+          if (hold_move) begin
             record_valid   <= 1'b1;
             record_count   <= record_count + 1'b1;
-            saturated_seen <= |(flow_grant & flow_sat);
+            saturated_seen <= hold_sat;
           end
 
           // Spills of the old epoch may still be on their way to a tier
           // when the last marker arrives, so the flag must stay low for
           // three cycles in a row.
-          if (&done_seen && &flow_complete && !old_work) begin
+          if (&done_seen && &flow_complete && !hold_valid && !old_work) begin
             settle <= settle + 1'b1;
             if (settle == 2'd3) begin
               phase <= VF;
@@ -366,15 +393,16 @@ module ctr_snapshot
     if (issue && phase == CLEARED)
       record_entry <= entry;
 
-    for (int s = 0; s < SLICES; s++) begin
-      if (flow_grant[s]) begin
-        record_data <= make_record(widen(flow_data[s][CB_W-1:0], flow_data[s][UP_SATURATED]),
-                                   REC_FLOW, 2'(s), 16'(flow_data[s][UP_INDEX_LSB +: 9]), epoch);
-        record_last <= 1'b0;
-      end
+    if (hold_move) begin
+      record_data <= make_record(widen(hold_counts, hold_sat), REC_FLOW, hold_port, 16'(hold_index), epoch);
+      record_last <= 1'b0;
     end
 
-    if (outstanding && |tier_rsp_valid) begin
+    // The record register follows the selected tier's response word for as
+    // long as a read is outstanding, so the response strobe enables none of
+    // its bits. Only the word of the strobe cycle is kept, because the read
+    // ends on that edge and no other source loads the register meanwhile.
+    if (outstanding) begin
       record_last <= 1'b0;
       case (record_kind)
         2'd0:    record_data <= make_record(tier_rsp_word[request_tier], REC_VF, 2'd0,
