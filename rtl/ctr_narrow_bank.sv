@@ -174,7 +174,7 @@ module ctr_narrow_bank
   logic [2:0]       gap_count;
   logic [2:0]       reserved_count;
 
-  assign ctl_ready  = !ctl_busy && init_done && !rst;
+  assign ctl_ready  = !ctl_busy && init_done;
   assign sweep_done = !sweep_active;
 
   // ===========================================================================
@@ -235,7 +235,7 @@ module ctr_narrow_bank
   logic [63:0] macro_rdata;
   logic        macro_ren;
 
-  assign macro_ren = issue && issue_op != OP_INIT && issue_op != OP_RAW && !rst;
+  assign macro_ren = issue && issue_op != OP_INIT && issue_op != OP_RAW;
 
   // Init sequence
   always_ff @(posedge clk) begin
@@ -746,7 +746,7 @@ module ctr_narrow_bank
 
   assign {head_cleared, head_parity, head_spill_row, head_counts} = spill_entry[0];
   assign head_index  = 9'(head_spill_row) * 9'(BANKS) + 9'(BANK);
-  assign spill_valid = spill_count != 3'd0 && !rst;
+  assign spill_valid = spill_count != 3'd0;
 
   always_comb begin
     spill_data = '0;

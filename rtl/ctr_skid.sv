@@ -68,7 +68,7 @@ module ctr_skid
   // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
-  assign in_ready  = ready_q && !rst;
+  assign in_ready  = ready_q;
   assign out_valid = valid_q[head_q];
   assign out_data  = data_q[head_q];
   assign out_stamp = stamp_q[head_q];

@@ -255,7 +255,7 @@ module ctr_slice_ctrl
     end
   end
 
-  assign ctl_req_ready = ready_q && !rst;
+  assign ctl_req_ready = ready_q;
 
   // ---------------------------------------------------------------------------
   // Unit requests

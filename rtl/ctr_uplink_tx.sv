@@ -189,7 +189,7 @@ module ctr_uplink_tx
       up_data <= group_data[pick];
   end
 
-  assign up_valid  = up_valid_q && !rst;
+  assign up_valid  = up_valid_q;
   assign done_sent = send_done;
 
 endmodule
