@@ -16,6 +16,7 @@ module ctr_spill_merge
 
   input  logic [SLICES-1:0]            head_valid,
   input  logic [SLICES-1:0][UP_W-1:0]  head_data,
+  input  logic [SLICES-1:0][DESTS:0]   head_route,
   output logic [SLICES-1:0]            head_ready,
 
   // One register per destination: VF banks, tenant banks, port class, cleared
@@ -43,39 +44,22 @@ module ctr_spill_merge
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      logic [1:0] kind;
       logic [1:0] level;
       logic [8:0] index;
 
-      kind  = head_data[s][UP_TYPE_LSB +: 2];
       level = head_data[s][UP_LEVEL_LSB +: 2];
       index = head_data[s][UP_INDEX_LSB +: 9];
 
-      wants[s]     = '0;
-      head_row[s]  = '0;
-      head_done[s] = head_valid[s] && kind == UP_DONE;
-      head_drop[s] = head_valid[s];
+      wants[s]     = head_route[s][DESTS-1:0] & {DESTS{head_valid[s]}};
+      head_done[s] = head_valid[s] && head_route[s][DESTS];
+      head_drop[s] = head_valid[s] && !(|head_route[s]);
 
-      if (kind == UP_DONE) begin
-        head_drop[s] = 1'b0;
-      end else if (kind == UP_SPILL) begin
-        if (head_data[s][UP_CLEARED]) begin
-          wants[s][CLEARED_DEST] = head_valid[s];
-          head_drop[s]           = 1'b0;
-        end else if (level == LVL_VF) begin
-          wants[s][VF_DEST + int'(index) % TOP_VF_BANKS] = head_valid[s];
-          head_row[s]  = 7'(index / TOP_VF_BANKS);
-          head_drop[s] = 1'b0;
-        end else if (level == LVL_TENANT) begin
-          wants[s][TENANT_DEST + int'(index) % TOP_TENANT_BANKS] = head_valid[s];
-          head_row[s]  = 7'(index / TOP_TENANT_BANKS);
-          head_drop[s] = 1'b0;
-        end else if (level == LVL_PC) begin
-          wants[s][PC_DEST] = head_valid[s];
-          head_row[s]  = 7'({2'(s), index[2:0]});
-          head_drop[s] = 1'b0;
-        end
-      end
+      if (level == LVL_VF)
+        head_row[s] = 7'(index / TOP_VF_BANKS);
+      else if (level == LVL_TENANT)
+        head_row[s] = 7'(index / TOP_TENANT_BANKS);
+      else
+        head_row[s] = 7'({2'(s), index[2:0]});
     end
   end
 
@@ -141,14 +125,23 @@ module ctr_spill_merge
     end
   end
 
+  // An empty destination register loads the granted head, or zero when
+  // nothing is granted, so only the data select and not the enable waits
+  // for the round-robin choice.
   always_ff @(posedge clk) begin
     for (int d = 0; d < DESTS; d++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (grant[d][s]) begin
-          dest_row[d]    <= head_row[s];
-          dest_parity[d] <= head_data[s][UP_PARITY];
-          dest_level[d]  <= head_data[s][UP_LEVEL_LSB +: 2];
-          dest_counts[d] <= head_data[s][CB_W-1:0];
+      if (!dest_valid[d]) begin
+        dest_row[d]    <= '0;
+        dest_parity[d] <= 1'b0;
+        dest_level[d]  <= '0;
+        dest_counts[d] <= '0;
+        for (int s = 0; s < SLICES; s++) begin
+          if (grant[d][s]) begin
+            dest_row[d]    <= head_row[s];
+            dest_parity[d] <= head_data[s][UP_PARITY];
+            dest_level[d]  <= head_data[s][UP_LEVEL_LSB +: 2];
+            dest_counts[d] <= head_data[s][CB_W-1:0];
+          end
         end
       end
     end

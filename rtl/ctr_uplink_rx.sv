@@ -4,7 +4,9 @@
 
 module ctr_uplink_rx
   import ctr_pkg::*;
-(
+#(
+  localparam int DESTS = TOP_VF_BANKS + TOP_TENANT_BANKS + 2
+) (
   input  logic            clk,
   input  logic            rst,
 
@@ -15,6 +17,7 @@ module ctr_uplink_rx
   // Class 0: spills and DONE
   output logic            spill_valid,
   output logic [UP_W-1:0] spill_data,
+  output logic [DESTS:0]  spill_route,
   input  logic            spill_ready,
 
   // Class 1: FLOW records
@@ -34,6 +37,37 @@ module ctr_uplink_rx
   logic [1:0]      head_valid;
   logic [UP_W-1:0] head_data [2];
   logic [DEPTH-1:0] old_entry;
+  logic [DESTS:0]   head_route;
+
+  // ---------------------------------------------------------------------------
+  // Spill destination
+  // ---------------------------------------------------------------------------
+  // One-hot over the merge's destinations (VF banks, tenant banks, port
+  // class, cleared totals), with DONE in the top bit. A message that sets no
+  // bit is dropped by the merge.
+  function automatic logic [DESTS:0] route(input logic [UP_W-1:0] message);
+    logic [1:0] kind;
+    logic [1:0] level;
+    logic [8:0] index;
+
+    kind  = message[UP_TYPE_LSB +: 2];
+    level = message[UP_LEVEL_LSB +: 2];
+    index = message[UP_INDEX_LSB +: 9];
+
+    route = '0;
+    if (kind == UP_DONE)
+      route[DESTS] = 1'b1;
+    else if (kind == UP_SPILL) begin
+      if (message[UP_CLEARED])
+        route[DESTS - 1] = 1'b1;
+      else if (level == LVL_VF)
+        route[int'(index) % TOP_VF_BANKS] = 1'b1;
+      else if (level == LVL_TENANT)
+        route[TOP_VF_BANKS + int'(index) % TOP_TENANT_BANKS] = 1'b1;
+      else if (level == LVL_PC)
+        route[DESTS - 2] = 1'b1;
+    end
+  endfunction
 
   assign push[1] = up_valid && up_data[UP_TYPE_LSB +: 2] == UP_FLOW;
   assign push[0] = up_valid && up_data[UP_TYPE_LSB +: 2] != UP_FLOW;
@@ -88,6 +122,13 @@ module ctr_uplink_rx
     end
 
     if (c == 0) begin : g_old
+      // The destination is decoded as the head is loaded, to keep the
+      // decode off the merge's grant and ready paths.
+      always_ff @(posedge clk) begin
+        if (refill)
+          head_route <= route(slot[read_ptr]);
+      end
+
       for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         assign old_entry[i] = filled[i]
                            && slot[i][UP_TYPE_LSB +: 2] == UP_SPILL
@@ -103,6 +144,7 @@ module ctr_uplink_rx
 
   assign spill_valid = head_valid[0];
   assign spill_data  = head_data[0];
+  assign spill_route = head_route;
   assign flow_valid  = head_valid[1];
   assign flow_data   = head_data[1];
 

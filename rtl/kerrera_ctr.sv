@@ -195,6 +195,7 @@ module kerrera_ctr
   // ---------------------------------------------------------------------------
   logic [SLICES-1:0]            spill_valid;
   logic [SLICES-1:0][UP_W-1:0]  spill_data;
+  logic [SLICES-1:0][DESTS:0]   spill_route;
   logic [SLICES-1:0]            spill_ready;
   logic [SLICES-1:0]            flow_valid;
   logic [SLICES-1:0][UP_W-1:0]  flow_data;
@@ -226,6 +227,7 @@ module kerrera_ctr
       .up_credit   (rx_credit),
       .spill_valid (spill_valid[s]),
       .spill_data  (spill_data[s]),
+      .spill_route (spill_route[s]),
       .spill_ready (spill_ready[s]),
       .flow_valid  (flow_valid[s]),
       .flow_data   (flow_data[s]),
@@ -253,6 +255,7 @@ module kerrera_ctr
     .rst         (rst),
     .head_valid  (spill_valid),
     .head_data   (spill_data),
+    .head_route  (spill_route),
     .head_ready  (spill_ready),
     .dest_valid  (dest_valid),
     .dest_ready  (dest_ready),
