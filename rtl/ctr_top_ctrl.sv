@@ -314,11 +314,15 @@ module ctr_top_ctrl
         data <= {128'd0, slice_rsp_data[slice_sel][CB_W-1:0]};
     end
 
-    if (state == TIER_RESPONSE && tier_rsp_valid[tier_sel]) begin
+    // DATA follows the selected tier's response word while the response is
+    // awaited, which keeps the response strobe off its enable. The tier took
+    // its write data on acceptance, and the state leaves TIER_RESPONSE on the
+    // strobe's edge, so the word of that cycle is the one kept.
+    if (state == TIER_RESPONSE && command_op != CMD_RAW_WRITE)
+      data <= 256'(tier_rsp_word[tier_sel]);
+
+    if (state == TIER_RESPONSE && tier_rsp_valid[tier_sel])
       rsp_data <= '0;
-      if (command_op != CMD_RAW_WRITE)
-        data <= 256'(tier_rsp_word[tier_sel]);
-    end
   end
 
   assign tier_wdata     = data[WORD_W-1:0];
