@@ -23,6 +23,7 @@ module kerrera_ctr_tb;
   string           test_name;
   longint unsigned seed;
   int              errors;
+  longint          cycle;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -115,16 +116,6 @@ module kerrera_ctr_tb;
 
   logic core_live;
 
-  localparam int READY_ALWAYS = 0;
-  localparam int READY_RANDOM = 1;
-  localparam int READY_LOW    = 2;
-
-  function automatic void set_stream_ready(int mode);
-    sink.ready_mode = mode;
-    if (mode != READY_ALWAYS && in_epoch_change)
-      stream_held_in_change = 1;
-  endfunction
-
   ctr_stream_sink sink (
     .clk         (clk),
     .live        (core_live),
@@ -204,7 +195,6 @@ module kerrera_ctr_tb;
   // ===========================================================================
   reference_model model;
   int unsigned    epoch_number;
-  longint         cycle;
 
   initial begin
     model        = new();
@@ -414,6 +404,16 @@ module kerrera_ctr_tb;
       end
     end
   end
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  function automatic void set_stream_ready(int mode);
+    sink.ready_mode = mode;
+    if (mode != READY_ALWAYS && in_epoch_change)
+      stream_held_in_change = 1;
+  endfunction
 
   // Withdraw every offer; the interface allows it before the handshake
   function automatic void stop_streams();
