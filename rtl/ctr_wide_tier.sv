@@ -65,6 +65,7 @@ module ctr_wide_tier
   logic [WORD_W-1:0] newest;
   logic [WORD_W-2:0] s4_sum;
   logic [3:0]        s4_carry;
+  logic              s4_add, s4_read, s4_write;
   logic [WORD_W-1:0] result_word;
 
   logic [ADDR_W-1:0] init_row;
@@ -123,24 +124,29 @@ module ctr_wide_tier
       s1_valid <= take_ctl || take_snap || take_spill;
   end
 
+  // Stage 1 loads in every cycle that could take an op, whether or not one
+  // is taken, to keep the inputs' valids off the enable of its 170 bits.
+  // An op in stage 2 has already copied the operand when that happens.
   always_ff @(posedge gclk) begin
-    if (take_ctl) begin
-      s1_src     <= SRC_CTL;
-      s1_op      <= ctl_op == 2'd0 ? OP_READ : ctl_op == 2'd1 ? OP_CLEAR : OP_WRITE;
-      s1_addr    <= ctl_addr;
-      s1_operand <= ctl_wdata;
-      s1_parity  <= ctl_addr[ADDR_W-1];
-    end else if (take_snap) begin
-      s1_src     <= SRC_SNAP;
-      s1_op      <= OP_CLEAR;
-      s1_addr    <= snap_addr;
-      s1_parity  <= snap_addr[ADDR_W-1];
-    end else if (take_spill) begin
-      s1_src     <= SRC_SPILL;
-      s1_op      <= OP_ADD;
-      s1_addr    <= {spill_parity, spill_row};
-      s1_operand <= spill_word;
-      s1_parity  <= spill_parity;
+    if (accept_ok) begin
+      if (ctl_valid) begin
+        s1_src     <= SRC_CTL;
+        s1_op      <= ctl_op == 2'd0 ? OP_READ : ctl_op == 2'd1 ? OP_CLEAR : OP_WRITE;
+        s1_addr    <= ctl_addr;
+        s1_operand <= ctl_wdata;
+        s1_parity  <= ctl_addr[ADDR_W-1];
+      end else if (snap_valid) begin
+        s1_src     <= SRC_SNAP;
+        s1_op      <= OP_CLEAR;
+        s1_addr    <= snap_addr;
+        s1_parity  <= snap_addr[ADDR_W-1];
+      end else begin
+        s1_src     <= SRC_SPILL;
+        s1_op      <= OP_ADD;
+        s1_addr    <= {spill_parity, spill_row};
+        s1_operand <= spill_word;
+        s1_parity  <= spill_parity;
+      end
     end
   end
 
@@ -155,7 +161,7 @@ module ctr_wide_tier
   assign macro_en    = !init_done || s1_valid || s4_valid;
   assign macro_we    = !init_done || s4_valid;
   assign macro_addr  = !init_done ? init_row : s4_valid ? s4_addr : s1_addr;
-  assign macro_wdata = {{(256 - WORD_W){1'b0}}, result_word & {WORD_W{init_done}}};
+  assign macro_wdata = {{(256 - WORD_W){1'b0}}, result_word};
 
   if (ADDR_W == 8) begin : g_ram_256
     ctr_ram_256x256 u_ram (
@@ -236,6 +242,21 @@ module ctr_wide_tier
   // ---------------------------------------------------------------------------
   // The operand register of stage 1 still holds this op's operand while it
   // is in stage 2, because the next op is taken no earlier than that cycle.
+  // The op select of stage 4 is kept one-hot and cleared by reset, so the
+  // macro's write data is zero during initialization without a gate of its
+  // own.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s4_add   <= 1'b0;
+      s4_read  <= 1'b0;
+      s4_write <= 1'b0;
+    end else if (s3_valid) begin
+      s4_add   <= s3_op == OP_ADD;
+      s4_read  <= s3_op == OP_READ;
+      s4_write <= s3_op == OP_WRITE;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (s3_valid) begin
       s4_op     <= s3_op;
@@ -276,14 +297,9 @@ module ctr_wide_tier
                       s4_sum[TW_ING_PKTS  +: TW_PKTS_W]  | {TW_PKTS_W{s4_carry[1]}},
                       s4_sum[TW_ING_BYTES +: TW_BYTES_W] | {TW_BYTES_W{s4_carry[0]}}};
 
-  always_comb begin
-    case (s4_op)
-      OP_ADD:   result_word = saturated;
-      OP_READ:  result_word = newest;
-      OP_CLEAR: result_word = '0;
-      default:  result_word = s3_operand;
-    endcase
-  end
+  assign result_word = saturated  & {WORD_W{s4_add}}
+                     | newest     & {WORD_W{s4_read}}
+                     | s3_operand & {WORD_W{s4_write}};
 
   assign rsp_word = newest;
 
