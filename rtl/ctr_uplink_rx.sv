@@ -122,11 +122,15 @@ module ctr_uplink_rx
     end
 
     if (c == 0) begin : g_old
-      // The destination is decoded as the head is loaded, to keep the
-      // decode off the merge's grant and ready paths.
+      // The destination is decoded as a message is queued, to keep the
+      // decode off the merge's grant and the queue's refill paths.
+      logic [DESTS:0] slot_route [DEPTH];
+
       always_ff @(posedge clk) begin
+        if (push[c])
+          slot_route[write_ptr] <= route(up_data);
         if (refill)
-          head_route <= route(slot[read_ptr]);
+          head_route <= slot_route[read_ptr];
       end
 
       for (genvar i = 0; i < DEPTH; i++) begin : g_entry
