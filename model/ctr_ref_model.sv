@@ -347,7 +347,6 @@ package ctr_ref_model;
     event_t      window[$];
     bit          advancing;
     narrow_t     narrow[int];
-    longint      spilled[int];
 
     int unsigned refused_events[SLICES];
     logic [63:0] last_refused[SLICES];
@@ -368,7 +367,6 @@ package ctr_ref_model;
       advancing = 0;
       window.delete();
       narrow.delete();
-      spilled.delete();
       for (int s = 0; s < SLICES; s++) begin
         refused_events[s]  = 0;
         last_refused[s]    = '0;
@@ -407,7 +405,6 @@ package ctr_ref_model;
       if (sum.ing_bytes > NARROW_BYTES_MAX || sum.egr_bytes > NARROW_BYTES_MAX ||
           sum.ing_packets > threshold(index) || sum.egr_packets > threshold(index)) begin
         n.value = zero_counts();
-        spilled[key] = spilled.exists(key) ? spilled[key] + 1 : 1;
       end else begin
         n.value = sum;
       end
@@ -444,12 +441,6 @@ package ctr_ref_model;
       narrow_t n = narrow_state(slice, level, index);
       value = n.value;
       return n.exact;
-    endfunction
-
-    // Number of spills the model has seen from one narrow entry
-    function longint spill_count(int slice, int level, int index);
-      int key = narrow_key(slice, level, index);
-      return spilled.exists(key) ? spilled[key] : 0;
     endfunction
 
     // -------------------------------------------------------------------------

@@ -23,7 +23,6 @@ module ctr_stream_sink (
   int             ready_mode;
   logic [256:0]   records[$];
   int             errors;
-  longint         stalled_cycles;
   longint unsigned state;
 
   function automatic longint unsigned next_random();
@@ -67,8 +66,6 @@ module ctr_stream_sink (
         end
         records.push_back({snap_tlast, snap_tdata});
       end
-      if (snap_tvalid === 1'b1 && !snap_tready)
-        stalled_cycles++;
       held      <= snap_tvalid === 1'b1 && !snap_tready;
       held_data <= snap_tdata;
       held_last <= snap_tlast;

@@ -245,7 +245,6 @@ module kerrera_ctr_tb;
   longint worst_change_stalls;
   longint measured_cycles;
   longint taken   [4];
-  longint refused_taken[4];
   longint stalls  [8];
 
   function automatic logic [63:0] make_event(int flow, int vf, int tenant, int port_class, int bytes, int packet);
@@ -321,10 +320,8 @@ module kerrera_ctr_tb;
       offered_data[st] = '0;
       stalls[st]       = 0;
     end
-    for (int s = 0; s < 4; s++) begin
-      taken[s]         = 0;
-      refused_taken[s] = 0;
-    end
+    for (int s = 0; s < 4; s++)
+      taken[s] = 0;
     measuring       = 0;
     measured_cycles = 0;
     in_epoch_change = 0;
@@ -359,10 +356,8 @@ module kerrera_ctr_tb;
       if (took) begin
         taken_event = decode_event(s, egress, offered_data[st], cycle);
         model.charge(taken_event, offered_data[st]);
-        if (measuring) begin
+        if (measuring)
           taken[s]++;
-          refused_taken[s] += taken_event.refused;
-        end
         offered[st] = 0;
       end else if (offered[st]) begin
         if (measuring)
