@@ -62,10 +62,12 @@ module ctr_slice
   logic        ing_head_valid;
   logic [63:0] ing_head_data;
   logic        ing_head_stamp;
+  logic        ing_head_bad;
   logic        ing_pop;
   logic        egr_head_valid;
   logic [63:0] egr_head_data;
   logic        egr_head_stamp;
+  logic        egr_head_bad;
   logic        egr_pop;
   logic [1:0]  skid_old;
 
@@ -80,6 +82,7 @@ module ctr_slice
     .out_valid   (ing_head_valid),
     .out_data    (ing_head_data),
     .out_stamp   (ing_head_stamp),
+    .out_bad     (ing_head_bad),
     .out_pop     (ing_pop),
     .old_pending (skid_old[0])
   );
@@ -95,6 +98,7 @@ module ctr_slice
     .out_valid   (egr_head_valid),
     .out_data    (egr_head_data),
     .out_stamp   (egr_head_stamp),
+    .out_bad     (egr_head_bad),
     .out_pop     (egr_pop),
     .old_pending (skid_old[1])
   );
@@ -136,10 +140,12 @@ module ctr_slice
     .ing_valid      (ing_head_valid),
     .ing_data       (ing_head_data),
     .ing_stamp      (ing_head_stamp),
+    .ing_bad        (ing_head_bad),
     .ing_pop        (ing_pop),
     .egr_valid      (egr_head_valid),
     .egr_data       (egr_head_data),
     .egr_stamp      (egr_head_stamp),
+    .egr_bad        (egr_head_bad),
     .egr_pop        (egr_pop),
     .room2          (room2),
     .pc_room        (pc_room),

@@ -13,10 +13,12 @@ module ctr_steer
   input  logic                          ing_valid,
   input  logic [63:0]                   ing_data,
   input  logic                          ing_stamp,
+  input  logic                          ing_bad,
   output logic                          ing_pop,
   input  logic                          egr_valid,
   input  logic [63:0]                   egr_data,
   input  logic                          egr_stamp,
+  input  logic                          egr_bad,
   output logic                          egr_pop,
 
   // Room at the narrow banks (level 0 flow, 1 VF, 2 tenant) and port classes
@@ -88,21 +90,6 @@ module ctr_steer
   end
 
   // ---------------------------------------------------------------------------
-  // Refusal
-  // ---------------------------------------------------------------------------
-  logic ing_bad;
-  logic egr_bad;
-
-  assign ing_bad = (|ing_data[EV_RSVD_LSB +: EV_RSVD_W])
-                || (10'(ing_index[0]) >= 10'(FLOW_ENTRIES))
-                || (10'(ing_index[1]) >= 10'(VF_ENTRIES))
-                || (10'(ing_index[2]) >= 10'(TENANT_ENTRIES));
-  assign egr_bad = (|egr_data[EV_RSVD_LSB +: EV_RSVD_W])
-                || (10'(egr_index[0]) >= 10'(FLOW_ENTRIES))
-                || (10'(egr_index[1]) >= 10'(VF_ENTRIES))
-                || (10'(egr_index[2]) >= 10'(TENANT_ENTRIES));
-
-  // ---------------------------------------------------------------------------
   // Acceptance
   // ---------------------------------------------------------------------------
   logic ing_room;
@@ -134,12 +121,35 @@ module ctr_steer
   // ---------------------------------------------------------------------------
   // Narrow bank pushes
   // ---------------------------------------------------------------------------
-  logic [2:0] combine;
+  // Push 0 always carries the ingress update and push 1 the egress one, so
+  // the data registers are shared by the banks of a level and need no
+  // select. A bank takes push 1 alone when push 0 is not valid.
+  logic [2:0]       combine;
+  logic [2:0][6:0]  ing_row_q;
+  logic [2:0][6:0]  egr_row_q;
+  logic [2:0][14:0] combined_egr_q;
+  logic             ing_stamp_q;
+  logic             egr_stamp_q;
+  logic [14:0]      ing_delta_q;
+  logic [14:0]      egr_delta_q;
+
+  always_ff @(posedge clk) begin
+    ing_stamp_q <= ing_stamp;
+    egr_stamp_q <= egr_stamp;
+    ing_delta_q <= ing_delta;
+    egr_delta_q <= egr_delta;
+  end
 
   for (genvar level = 0; level < 3; level++) begin : g_level
     assign combine[level] = ing_charge && egr_charge
                          && (ing_index[level] == egr_index[level])
                          && (ing_stamp == egr_stamp);
+
+    always_ff @(posedge clk) begin
+      ing_row_q[level]      <= ing_row[level];
+      egr_row_q[level]      <= egr_row[level];
+      combined_egr_q[level] <= combine[level] ? egr_delta : 15'd0;
+    end
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       logic ing_hit;
@@ -154,29 +164,19 @@ module ctr_steer
           push0_valid[level][bank] <= 1'b0;
           push1_valid[level][bank] <= 1'b0;
         end else begin
-          push0_valid[level][bank] <= ing_hit || egr_hit;
-          push1_valid[level][bank] <= ing_hit && egr_hit;
+          push0_valid[level][bank] <= ing_hit;
+          push1_valid[level][bank] <= egr_hit;
         end
       end
 
-      // Push 0 carries the ingress update, or the egress one alone
-      always_ff @(posedge clk) begin
-        if (ing_hit) begin
-          push0_row[level][bank]   <= ing_row[level];
-          push0_stamp[level][bank] <= ing_stamp;
-          push0_ing[level][bank]   <= ing_delta;
-          push0_egr[level][bank]   <= combine[level] ? egr_delta : 15'd0;
-        end else begin
-          push0_row[level][bank]   <= egr_row[level];
-          push0_stamp[level][bank] <= egr_stamp;
-          push0_ing[level][bank]   <= 15'd0;
-          push0_egr[level][bank]   <= egr_delta;
-        end
-        push1_row[level][bank]   <= egr_row[level];
-        push1_stamp[level][bank] <= egr_stamp;
-        push1_ing[level][bank]   <= 15'd0;
-        push1_egr[level][bank]   <= egr_delta;
-      end
+      assign push0_row[level][bank]   = ing_row_q[level];
+      assign push0_stamp[level][bank] = ing_stamp_q;
+      assign push0_ing[level][bank]   = ing_delta_q;
+      assign push0_egr[level][bank]   = combined_egr_q[level];
+      assign push1_row[level][bank]   = egr_row_q[level];
+      assign push1_stamp[level][bank] = egr_stamp_q;
+      assign push1_ing[level][bank]   = 15'd0;
+      assign push1_egr[level][bank]   = egr_delta_q;
     end
   end
 
@@ -193,28 +193,22 @@ module ctr_steer
       pc_push0_valid <= 1'b0;
       pc_push1_valid <= 1'b0;
     end else begin
-      pc_push0_valid <= ing_charge || egr_charge;
-      pc_push1_valid <= ing_charge && egr_charge && !pc_combine;
+      pc_push0_valid <= ing_charge;
+      pc_push1_valid <= egr_charge && !pc_combine;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ing_charge) begin
-      pc_push0_index <= ing_pc;
-      pc_push0_stamp <= ing_stamp;
-      pc_push0_ing   <= ing_delta;
-      pc_push0_egr   <= pc_combine ? egr_delta : 15'd0;
-    end else begin
-      pc_push0_index <= egr_pc;
-      pc_push0_stamp <= egr_stamp;
-      pc_push0_ing   <= 15'd0;
-      pc_push0_egr   <= egr_delta;
-    end
+    pc_push0_index <= ing_pc;
+    pc_push0_egr   <= pc_combine ? egr_delta : 15'd0;
     pc_push1_index <= egr_pc;
-    pc_push1_stamp <= egr_stamp;
-    pc_push1_ing   <= 15'd0;
-    pc_push1_egr   <= egr_delta;
   end
+
+  assign pc_push0_stamp = ing_stamp_q;
+  assign pc_push0_ing   = ing_delta_q;
+  assign pc_push1_stamp = egr_stamp_q;
+  assign pc_push1_ing   = 15'd0;
+  assign pc_push1_egr   = egr_delta_q;
 
   // ---------------------------------------------------------------------------
   // Refused events
@@ -239,8 +233,6 @@ module ctr_steer
   // ---------------------------------------------------------------------------
   logic ing_sent_q;
   logic egr_sent_q;
-  logic ing_stamp_q;
-  logic egr_stamp_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -250,11 +242,6 @@ module ctr_steer
       ing_sent_q <= ing_charge;
       egr_sent_q <= egr_charge;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    ing_stamp_q <= ing_stamp;
-    egr_stamp_q <= egr_stamp;
   end
 
   assign old_pending = (ing_sent_q && (ing_stamp_q != cur_parity))
