@@ -63,7 +63,18 @@
       "model/*.sv",
       "tb/*.sv"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=spacing +seed=2",
+      "+test=hot +seed=3",
+      "+test=offsets +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=ring +seed=6",
+      "+test=resets +seed=7",
+      "+test=crossing +seed=8"
+    ],
+    "seconds": 40
   },
   "spec": "doc/plan.rst",
   "model": "model/ctr_ref_model.sv",
