@@ -1,0 +1,191 @@
+# =============================================================================
+# own.mk  --  scan, reset, flat timing and clock tree checks
+# =============================================================================
+
+OWN_DIR       ?= $(BUILD)/own
+OWN_CORNERS   := slow typical fast
+OWN_MODES     := func shift
+CTS_DB_NAME   ?= cts.odb
+SLICE_COPIES  := u_slice0 u_slice1 u_slice2 u_slice3
+
+MACRO_MODELS  := $(wildcard rtl/models/*.v)
+KIT_SEQ_MODEL  = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+OWN_SIM        = SIM="$(SIM_RUN) --threads $(THREADS)"
+
+# Newest database of a level: routed, then clock tree, then placed
+last_db     = $(firstword $(wildcard $(addprefix $(call layout_dir,$(1))/,final.odb $(CTS_DB_NAME) placed.odb)))
+tree_db     = $(firstword $(wildcard $(addprefix $(call layout_dir,$(1))/,final.odb $(CTS_DB_NAME))))
+own_netlist = $(OWN_DIR)/$(1)/netlist.v
+own_spef    = $(OWN_DIR)/$(1)/estimated.spef
+scan_chains = $(call layout_dir,$(1))/scan_chains.txt
+
+# Extracted parasitics of the routed level, one file a corner
+routed_spef ?= $(call layout_dir,$(1))/final_$(2).spef
+
+.PHONY: own-checks check-scan check-xreset check-flat check-clocks
+.PHONY: check-own-bad check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad
+.PHONY: $(foreach level,$(LEVELS),check-scan-$(level) check-clocks-$(level))
+
+# -----------------------------------------------------------------------------
+# Netlist and parasitics of the newest database
+# -----------------------------------------------------------------------------
+define own_level_rules
+$(call own_netlist,$(1)): $(call last_db,$(1)) checks/scan_shift/write_netlist.tcl
+	@test -n "$(call last_db,$(1))" || { echo "FAIL: $(1) has no placed database"; exit 1; }
+	@mkdir -p $$(@D)
+	DB=$(call last_db,$(1)) NETLIST_OUT=$$@ $$(LAYOUT_RUN) checks/scan_shift/write_netlist.tcl \
+		> $$(@D)/netlist.log 2>&1 || { tail -20 $$(@D)/netlist.log; exit 1; }
+
+$(call own_spef,$(1)): $(call last_db,$(1)) checks/flat_timing/estimate_spef.tcl
+	@test -n "$(call last_db,$(1))" || { echo "FAIL: $(1) has no placed database"; exit 1; }
+	@mkdir -p $$(@D)
+	LEVEL=$(1) TECH_TCL=$(call tech_file,$(1)) DB=$(call last_db,$(1)) SDC_FILE=constraints/$(1).func.sdc \
+		SPEF_OUT=$$@ $(LAYOUT_ENV_$(1)) $$(LAYOUT_RUN) checks/flat_timing/estimate_spef.tcl \
+		> $$(@D)/estimate_spef.log 2>&1 || { tail -20 $$(@D)/estimate_spef.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call own_level_rules,$(level))))
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+# The top's first 32 chains run through the slices, so the top is simulated
+# with the slice's netlist in each copy.
+check-scan-ctr_slice: $(call own_netlist,ctr_slice)
+	$(OWN_SIM) python3 checks/scan_shift/scan_shift.py --top ctr_slice --netlist $< \
+		--chains $(call scan_chains,ctr_slice) --models $(MACRO_MODELS) --out $(OWN_DIR)/ctr_slice/scan
+
+check-scan-kerrera_ctr: $(call own_netlist,kerrera_ctr) $(call own_netlist,ctr_slice)
+	$(OWN_SIM) python3 checks/scan_shift/scan_shift.py --top kerrera_ctr --netlist $< \
+		--chains $(call scan_chains,kerrera_ctr) --block-netlist $(call own_netlist,ctr_slice) \
+		--block-chains $(call scan_chains,ctr_slice) --block-instances $(words $(SLICE_COPIES)) \
+		--models $(MACRO_MODELS) --out $(OWN_DIR)/kerrera_ctr/scan
+
+check-scan: $(addprefix check-scan-,$(LEVELS))
+
+# A broken link in the netlist, then a chain list one flop short
+check-scan-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@! $(OWN_SIM) python3 checks/scan_shift/scan_shift.py --top scan_case \
+		--netlist tests/cases/scan_broken_link.v --chains tests/cases/scan_broken_link.txt \
+		--out $(OWN_DIR)/bad/scan_link > $(OWN_DIR)/bad/scan_link.txt
+	@cat $(OWN_DIR)/bad/scan_link.txt
+	@grep -q '^SCAN chain 1 .*FAIL' $(OWN_DIR)/bad/scan_link.txt
+	@! grep -q '^SCAN chain 0 .*FAIL' $(OWN_DIR)/bad/scan_link.txt
+	@! $(OWN_SIM) python3 checks/scan_shift/scan_shift.py --top scan_case \
+		--netlist tests/cases/scan_broken_link.v --chains tests/cases/scan_short_list.txt \
+		--out $(OWN_DIR)/bad/scan_list > $(OWN_DIR)/bad/scan_list.txt
+	@cat $(OWN_DIR)/bad/scan_list.txt
+	@grep -q '^SCAN chain 0 .*FAIL' $(OWN_DIR)/bad/scan_list.txt
+	@echo "check-scan-bad: both bad inputs failed on the broken chain"
+
+# -----------------------------------------------------------------------------
+# Control outputs known after reset
+# -----------------------------------------------------------------------------
+XRESET_SOURCES = $(KIT_SEQ_MODEL) $(MACRO_MODELS) $(call design_files,kerrera_ctr)
+XRESET_RUN     = $(SIM_RUN) --threads $(THREADS) -nospecify --top xreset_tb --seed 1
+
+check-xreset:
+	@mkdir -p $(OWN_DIR)/xreset
+	@$(XRESET_RUN) $(XRESET_SOURCES) checks/xreset/xreset_tb.sv > $(OWN_DIR)/xreset/sim.log 2>&1; \
+		status=$$?; grep '^XRESET' $(OWN_DIR)/xreset/sim.log; \
+		test $$status -eq 0 && grep -q '^XRESET PASS' $(OWN_DIR)/xreset/sim.log
+
+# The patch takes the reset off the wide flow tier's init flag in a copy of
+# the RTL, which must leave ctl_init_done unknown.
+XRESET_BAD := $(OWN_DIR)/bad/xreset
+
+check-xreset-bad:
+	@rm -rf $(XRESET_BAD) && mkdir -p $(XRESET_BAD)
+	@cp --parents $(call design_files,kerrera_ctr) $(XRESET_BAD)
+	@cd $(XRESET_BAD) && patch -s -p0 < $(CURDIR)/tests/cases/xreset_unreset_init.patch
+	@! (cd $(XRESET_BAD) && $(XRESET_RUN) $(abspath $(KIT_SEQ_MODEL) $(MACRO_MODELS)) \
+		$(call design_files,kerrera_ctr) $(CURDIR)/checks/xreset/xreset_tb.sv) > $(XRESET_BAD)/sim.log 2>&1
+	@grep '^XRESET' $(XRESET_BAD)/sim.log
+	@grep -q '^XRESET .*ctl_init_done' $(XRESET_BAD)/sim.log
+	@echo "check-xreset-bad: the unreset init flag left ctl_init_done unknown"
+
+# -----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# -----------------------------------------------------------------------------
+# Extracted parasitics are read once both levels have them at every corner.
+# Until then each level's placement estimate serves every corner.
+ROUTED_SPEFS = $(foreach level,$(LEVELS),$(foreach corner,$(OWN_CORNERS),$(call routed_spef,$(level),$(corner))))
+FLAT_ROUTED  = $(filter $(words $(ROUTED_SPEFS)),$(words $(wildcard $(ROUTED_SPEFS))))
+
+flat_extracted = $(foreach corner,$(OWN_CORNERS),$(corner) . $(call routed_spef,kerrera_ctr,$(corner)) \
+	$(foreach copy,$(SLICE_COPIES),$(corner) $(copy) $(call routed_spef,ctr_slice,$(corner))))
+flat_estimated = * . $(call own_spef,kerrera_ctr) $(foreach copy,$(SLICE_COPIES),* $(copy) $(call own_spef,ctr_slice))
+
+FLAT_PARASITICS = $(if $(FLAT_ROUTED),$(flat_extracted),$(flat_estimated))
+FLAT_KIND       = $(if $(FLAT_ROUTED),extracted,estimated from placement)
+FLAT_INPUTS     = $(if $(FLAT_ROUTED),$(ROUTED_SPEFS),$(call own_spef,kerrera_ctr) $(call own_spef,ctr_slice))
+FLAT_PROPAGATED = $(if $(and $(call tree_db,ctr_slice),$(call tree_db,kerrera_ctr)),1,0)
+FLAT_TECH       = $(call tech_file,kerrera_ctr) $(call tech_file,ctr_slice)
+
+# $(call flat_run,top,netlists,parasitics,kind,propagated,sdc,mode,log)
+flat_run = MODE=$(7) TOP=$(1) TECH_TCLS="$(FLAT_TECH)" NETLISTS="$(2)" PARASITICS="$(3)" \
+	PARASITICS_KIND="$(4)" PROPAGATED=$(5) SDC_FILES="$(6)" \
+	$(LAYOUT_RUN) checks/flat_timing/flat_timing.tcl > $(8) 2>&1
+
+check-flat: $(call own_netlist,kerrera_ctr) $(call own_netlist,ctr_slice) $(FLAT_INPUTS)
+	@mkdir -p $(OWN_DIR)/flat
+	@status=0; for mode in $(OWN_MODES); do \
+		$(call flat_run,kerrera_ctr,$(call own_netlist,ctr_slice) $(call own_netlist,kerrera_ctr),$(FLAT_PARASITICS),$(FLAT_KIND),$(FLAT_PROPAGATED),constraints/kerrera_ctr.$$mode.sdc,$$mode,$(OWN_DIR)/flat/$$mode.log); \
+		grep -E '^(FLAT|PASS|FAIL)' $(OWN_DIR)/flat/$$mode.log || tail -20 $(OWN_DIR)/flat/$$mode.log; \
+		grep -q '^PASS flat-timing' $(OWN_DIR)/flat/$$mode.log || status=1; \
+	done; exit $$status
+
+# A small two-level case: at the core period it passes, and with a clock
+# far tighter than its paths it must fail.
+FLAT_CASE = tests/cases/flat_block.v tests/cases/flat_top.v
+
+check-flat-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@$(call flat_run,flat_top,$(FLAT_CASE),,none,0,tests/cases/flat_relaxed.sdc,func,$(OWN_DIR)/bad/flat_relaxed.log)
+	@! $(call flat_run,flat_top,$(FLAT_CASE),,none,0,tests/cases/flat_tight.sdc,func,$(OWN_DIR)/bad/flat_tight.log)
+	@grep -E '^(FLAT|FAIL)' $(OWN_DIR)/bad/flat_tight.log
+	@grep -q '^FAIL flat-timing' $(OWN_DIR)/bad/flat_tight.log
+	@echo "check-flat-bad: the case passed at the core period and failed at the tight clock"
+
+# -----------------------------------------------------------------------------
+# Clock tree insertion delay and skew
+# -----------------------------------------------------------------------------
+# $(call clock_run,level,corner,mode,log): one session a corner, so no view
+# takes another corner's delays.
+clock_run = LEVEL=$(1) CORNER=$(2) MODE=$(3) TECH_TCL=$(call tech_file,$(1)) DB=$(call tree_db,$(1)) \
+	SDC_FILES=constraints/$(1).$(3).sdc SPEF=$(call routed_spef,$(1),$(2)) \
+	$(if $(filter kerrera_ctr,$(1)),BLOCK_LIB=$(VIEWS_DIR)/ctr_slice_$(2).lib) \
+	$(LAYOUT_RUN) checks/clock_tree.tcl > $(4) 2>&1
+
+define clock_rules
+check-clocks-$(1):
+	@test -n "$(call tree_db,$(1))" || { echo "FAIL: $(1) has no clock-tree database yet"; exit 1; }
+	@mkdir -p $(OWN_DIR)/$(1)/clocks
+	@status=0; for corner in $(OWN_CORNERS); do for mode in $(OWN_MODES); do \
+		log=$(OWN_DIR)/$(1)/clocks/$$$$mode.$$$$corner.log; \
+		$$(call clock_run,$(1),$$$$corner,$$$$mode,$$$$log); \
+		grep -E '^(CLOCKS|PASS|FAIL)' $$$$log || tail -20 $$$$log; \
+		grep -q '^PASS clock-tree' $$$$log || status=1; \
+	done; done; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level))))
+
+check-clocks: $(addprefix check-clocks-,$(LEVELS))
+
+# One port register sits four buffers behind the others, so it must fail.
+check-clocks-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@! LEVEL=clock_case CORNER=slow MODE=func TECH_TCL=$(call tech_file,ctr_slice) \
+		NETLIST=tests/cases/clock_skewed.v SDC_FILES=tests/cases/flat_relaxed.sdc \
+		$(LAYOUT_RUN) checks/clock_tree.tcl > $(OWN_DIR)/bad/clocks.log 2>&1
+	@grep -E '^(CLOCKS|FAIL)' $(OWN_DIR)/bad/clocks.log
+	@grep -q '^FAIL clock-tree' $(OWN_DIR)/bad/clocks.log
+	@echo "check-clocks-bad: the late port register failed the limit"
+
+# -----------------------------------------------------------------------------
+# All
+# -----------------------------------------------------------------------------
+own-checks: check-scan check-xreset check-flat check-clocks
+check-own-bad: check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad
