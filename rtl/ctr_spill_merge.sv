@@ -68,6 +68,7 @@ module ctr_spill_merge
   // ---------------------------------------------------------------------------
   // A destination register takes a new spill only when empty, which limits
   // each one to a spill every two cycles, the rate of a tier bank.
+  logic [DESTS-1:0][SLICES-1:0] choice;
   logic [DESTS-1:0][SLICES-1:0] grant;
   logic [DESTS-1:0][1:0]        turn;
   logic [DESTS-1:0]             load;
@@ -90,7 +91,8 @@ module ctr_spill_merge
       logic [SLICES-1:0] requests;
       for (int s = 0; s < SLICES; s++)
         requests[s] = wants[s][d];
-      grant[d] = dest_valid[d] ? '0 : pick(requests, turn[d]);
+      choice[d] = pick(requests, turn[d]);
+      grant[d]  = dest_valid[d] ? '0 : choice[d];
       load[d]  = |grant[d];
     end
   end
@@ -125,8 +127,8 @@ module ctr_spill_merge
     end
   end
 
-  // An empty destination register loads the granted head, or zero when
-  // nothing is granted, so only the data select and not the enable waits
+  // An empty destination register loads the chosen head, or zero when
+  // nothing is chosen, so only the data select and not the enable waits
   // for the round-robin choice.
   always_ff @(posedge clk) begin
     for (int d = 0; d < DESTS; d++) begin
@@ -136,7 +138,7 @@ module ctr_spill_merge
         dest_level[d]  <= '0;
         dest_counts[d] <= '0;
         for (int s = 0; s < SLICES; s++) begin
-          if (grant[d][s]) begin
+          if (choice[d][s]) begin
             dest_row[d]    <= head_row[s];
             dest_parity[d] <= head_data[s][UP_PARITY];
             dest_level[d]  <= head_data[s][UP_LEVEL_LSB +: 2];
