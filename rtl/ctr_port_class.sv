@@ -54,13 +54,15 @@ module ctr_port_class
   // ---------------------------------------------------------------------------
   // Sweep and control slot
   // ---------------------------------------------------------------------------
-  // An operation runs in any cycle in which neither push hits its entry. If
-  // it has waited three cycles, hold stops steering for one cycle, so the
+  // An operation runs in any cycle in which neither push hits its entry.
+  // After seven blocked cycles, hold stops steering for one cycle, so the
   // next cycle is free of pushes and a hot port class cannot starve it.
+  // Uniform traffic blocks an entry in about one cycle in four, so the hold
+  // is seldom needed there.
   logic       sweep_active_q;
   logic [2:0] sweep_index_q;
   logic       sweep_done_q;
-  logic [1:0] wait_q;
+  logic [2:0] wait_q;
   logic       hold_q;
   logic       op_wanted;
   logic       op_blocked;
@@ -83,14 +85,14 @@ module ctr_port_class
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wait_q <= 2'd0;
+      wait_q <= 3'd0;
       hold_q <= 1'b0;
     end else begin
       if (!op_wanted || run_op)
-        wait_q <= 2'd0;
-      else if (wait_q != 2'd3)
-        wait_q <= wait_q + 2'd1;
-      hold_q <= op_wanted && !run_op && (wait_q == 2'd2);
+        wait_q <= 3'd0;
+      else if (wait_q != 3'd7)
+        wait_q <= wait_q + 3'd1;
+      hold_q <= op_wanted && !run_op && (wait_q == 3'd6);
     end
   end
 
@@ -119,9 +121,7 @@ module ctr_port_class
   // ---------------------------------------------------------------------------
   // Steering never sends two updates of one entry in a cycle, so each entry
   // adds at most one delta and the add needs no read multiplexer.
-  logic [PC_ENTRIES-1:0]        entry_spill;
-  logic [PC_ENTRIES-1:0][127:0] entry_spill_counts;
-  logic [PC_ENTRIES-1:0]        entry_spill_parity;
+  logic [PC_ENTRIES-1:0] entry_spill;
 
   for (genvar entry = 0; entry < PC_ENTRIES; entry++) begin : g_entry
     logic        hit0;
@@ -166,9 +166,7 @@ module ctr_port_class
       write                     = 1'b0;
       count_next                = current;
       tag_next                  = tag;
-      entry_spill[entry]        = 1'b0;
-      entry_spill_counts[entry] = {24'(egr[14]), 40'(egr[13:0]), 24'(ing[14]), 40'(ing[13:0])};
-      entry_spill_parity[entry] = stamp;
+      entry_spill[entry] = 1'b0;
 
       if (update) begin
         write    = 1'b1;
@@ -177,19 +175,13 @@ module ctr_port_class
           // Same epoch: add, spill the sum on overflow
           count_next = {egr_pkts[5:0], egr_bytes[21:0], ing_pkts[5:0], ing_bytes[21:0]};
           if (overflow) begin
-            count_next                = 56'd0;
-            entry_spill[entry]        = 1'b1;
-            entry_spill_counts[entry] = {24'(egr_pkts), 40'(egr_bytes), 24'(ing_pkts), 40'(ing_bytes)};
+            count_next         = 56'd0;
+            entry_spill[entry] = 1'b1;
           end
         end else if (stamp == cur_parity) begin
           // New epoch meets an old entry: flush it first
-          count_next                = {6'(egr[14]), 22'(egr[13:0]), 6'(ing[14]), 22'(ing[13:0])};
-          entry_spill[entry]        = |current;
-          entry_spill_counts[entry] = {24'(current[NW_EGR_PKTS +: NW_PKTS_W]),
-                                       40'(current[NW_EGR_BYTES +: NW_BYTES_W]),
-                                       24'(current[NW_ING_PKTS +: NW_PKTS_W]),
-                                       40'(current[NW_ING_BYTES +: NW_BYTES_W])};
-          entry_spill_parity[entry] = tag;
+          count_next         = {6'(egr[14]), 22'(egr[13:0]), 6'(ing[14]), 22'(ing[13:0])};
+          entry_spill[entry] = |current;
         end else begin
           // Old update meets a new entry: spill it alone
           write              = 1'b0;
@@ -222,35 +214,53 @@ module ctr_port_class
     end
   end
 
-  // Spills of the two pushes
-  logic [1:0]        upd_spill;
-  logic [1:0][127:0] upd_spill_counts;
-  logic [1:0]        upd_spill_parity;
+  // Spills of the two pushes. Only the spill decision is late, so the
+  // staging registers keep the stored count and the delta, and the spilled
+  // sum is formed after them.
+  localparam logic [1:0] KIND_SUM     = 2'd0;
+  localparam logic [1:0] KIND_CURRENT = 2'd1;
+  localparam logic [1:0] KIND_DELTA   = 2'd2;
 
-  assign upd_spill[0]        = push0_valid && entry_spill[push0_index];
-  assign upd_spill[1]        = push1_valid && entry_spill[push1_index];
-  assign upd_spill_counts[0] = entry_spill_counts[push0_index];
-  assign upd_spill_counts[1] = entry_spill_counts[push1_index];
-  assign upd_spill_parity[0] = entry_spill_parity[push0_index];
-  assign upd_spill_parity[1] = entry_spill_parity[push1_index];
+  logic [1:0]       upd_spill;
+  logic [1:0][2:0]  upd_index;
+  logic [1:0]       upd_stamp;
+  logic [1:0][29:0] upd_delta;
+  logic [1:0][55:0] upd_current;
+  logic [1:0]       upd_tag;
+  logic [1:0][1:0]  upd_kind;
+  logic [1:0]       upd_parity;
+
+  assign upd_spill[0] = push0_valid && entry_spill[push0_index];
+  assign upd_spill[1] = push1_valid && entry_spill[push1_index];
+  assign upd_index    = {push1_index, push0_index};
+  assign upd_stamp    = {push1_stamp, push0_stamp};
+  assign upd_delta    = {push1_egr, push1_ing, push0_egr, push0_ing};
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    assign upd_current[slot] = count_q[upd_index[slot]];
+    assign upd_tag[slot]     = tag_q[upd_index[slot]];
+
+    always_comb begin
+      if (upd_tag[slot] == upd_stamp[slot])
+        upd_kind[slot] = KIND_SUM;
+      else if (upd_stamp[slot] == cur_parity)
+        upd_kind[slot] = KIND_CURRENT;
+      else
+        upd_kind[slot] = KIND_DELTA;
+    end
+
+    assign upd_parity[slot] = (upd_kind[slot] == KIND_CURRENT) ? upd_tag[slot] : upd_stamp[slot];
+  end
 
   // Operation spill
-  logic [55:0]  op_current;
-  logic         op_tag;
-  logic         op_spill;
-  logic         op_cleared;
-  logic [127:0] op_spill_counts;
+  logic [55:0] op_current;
+  logic        op_tag;
+  logic        op_spill;
 
   assign op_current = count_q[op_index];
   assign op_tag     = tag_q[op_index];
-  assign op_cleared = run_ctl;
   assign op_spill   = run_ctl ? (ctl_op == 2'd1)
                               : (run_sweep && (op_tag != cur_parity) && (|op_current));
-
-  assign op_spill_counts = {24'(op_current[NW_EGR_PKTS +: NW_PKTS_W]),
-                            40'(op_current[NW_EGR_BYTES +: NW_BYTES_W]),
-                            24'(op_current[NW_ING_PKTS +: NW_PKTS_W]),
-                            40'(op_current[NW_ING_BYTES +: NW_BYTES_W])};
 
   // ---------------------------------------------------------------------------
   // Control response
@@ -274,25 +284,15 @@ module ctr_port_class
   // ---------------------------------------------------------------------------
   // Spill staging
   // ---------------------------------------------------------------------------
-  // Spills are registered before the queue, which keeps the add and the
-  // queue write in separate cycles. Slot 2 holds the operation's spill.
-  logic [2:0]        stage_valid_q;
-  logic [2:0][143:0] stage_data_q;
-
-  function automatic logic [143:0] spill_word(input logic [127:0] counts,
-                                              input logic [2:0]   index,
-                                              input logic         parity,
-                                              input logic         cleared);
-    logic [143:0] word;
-    word                          = '0;
-    word[127:0]                   = counts;
-    word[UP_INDEX_LSB +: 9]       = 9'(index);
-    word[UP_LEVEL_LSB +: 2]       = LVL_PC;
-    word[UP_PARITY]               = parity;
-    word[UP_CLEARED]              = cleared;
-    word[UP_TYPE_LSB +: 2]        = UP_SPILL;
-    return word;
-  endfunction
+  // Slot 2 holds the operation's spill.
+  logic [2:0]       stage_valid_q;
+  logic [2:0][1:0]  stage_kind_q;
+  logic [2:0][55:0] stage_current_q;
+  logic [2:0][29:0] stage_delta_q;
+  logic [2:0][2:0]  stage_index_q;
+  logic [2:0]       stage_parity_q;
+  logic [2:0]       stage_cleared_q;
+  logic [2:0][143:0] stage_word;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -302,9 +302,51 @@ module ctr_port_class
   end
 
   always_ff @(posedge clk) begin
-    stage_data_q[0] <= spill_word(upd_spill_counts[0], push0_index, upd_spill_parity[0], 1'b0);
-    stage_data_q[1] <= spill_word(upd_spill_counts[1], push1_index, upd_spill_parity[1], 1'b0);
-    stage_data_q[2] <= spill_word(op_spill_counts, op_index, op_tag, op_cleared);
+    for (int slot = 0; slot < 2; slot++) begin
+      stage_kind_q[slot]    <= upd_kind[slot];
+      stage_current_q[slot] <= upd_current[slot];
+      stage_delta_q[slot]   <= upd_delta[slot];
+      stage_index_q[slot]   <= upd_index[slot];
+      stage_parity_q[slot]  <= upd_parity[slot];
+      stage_cleared_q[slot] <= 1'b0;
+    end
+    stage_kind_q[2]    <= KIND_CURRENT;
+    stage_current_q[2] <= op_current;
+    stage_delta_q[2]   <= 30'd0;
+    stage_index_q[2]   <= op_index;
+    stage_parity_q[2]  <= op_tag;
+    stage_cleared_q[2] <= run_ctl;
+  end
+
+  // Spill words
+  for (genvar slot = 0; slot < 3; slot++) begin : g_stage
+    logic [55:0]  current;
+    logic [29:0]  delta;
+    logic [22:0]  ing_bytes;
+    logic [6:0]   ing_pkts;
+    logic [22:0]  egr_bytes;
+    logic [6:0]   egr_pkts;
+    logic [127:0] counts;
+
+    assign current = (stage_kind_q[slot] == KIND_DELTA) ? 56'd0 : stage_current_q[slot];
+    assign delta   = (stage_kind_q[slot] == KIND_CURRENT) ? 30'd0 : stage_delta_q[slot];
+
+    assign ing_bytes = {1'b0, current[NW_ING_BYTES +: NW_BYTES_W]} + 23'(delta[13:0]);
+    assign ing_pkts  = {1'b0, current[NW_ING_PKTS +: NW_PKTS_W]} + 7'(delta[14]);
+    assign egr_bytes = {1'b0, current[NW_EGR_BYTES +: NW_BYTES_W]} + 23'(delta[28:15]);
+    assign egr_pkts  = {1'b0, current[NW_EGR_PKTS +: NW_PKTS_W]} + 7'(delta[29]);
+
+    assign counts = {24'(egr_pkts), 40'(egr_bytes), 24'(ing_pkts), 40'(ing_bytes)};
+
+    always_comb begin
+      stage_word[slot]                    = '0;
+      stage_word[slot][127:0]             = counts;
+      stage_word[slot][UP_INDEX_LSB +: 9] = 9'(stage_index_q[slot]);
+      stage_word[slot][UP_LEVEL_LSB +: 2] = LVL_PC;
+      stage_word[slot][UP_PARITY]         = stage_parity_q[slot];
+      stage_word[slot][UP_CLEARED]        = stage_cleared_q[slot];
+      stage_word[slot][UP_TYPE_LSB +: 2]  = UP_SPILL;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -327,11 +369,11 @@ module ctr_port_class
 
   always_ff @(posedge clk) begin
     if (stage_valid_q[0])
-      queue_q[wr_ptr_q] <= stage_data_q[0];
+      queue_q[wr_ptr_q] <= stage_word[0];
     if (stage_valid_q[1])
-      queue_q[slot1_ptr] <= stage_data_q[1];
+      queue_q[slot1_ptr] <= stage_word[1];
     if (stage_valid_q[2])
-      queue_q[slot2_ptr] <= stage_data_q[2];
+      queue_q[slot2_ptr] <= stage_word[2];
   end
 
   always_ff @(posedge clk) begin
