@@ -327,8 +327,9 @@ module ctr_slice_ctrl
   // ---------------------------------------------------------------------------
   // Status counters
   // ---------------------------------------------------------------------------
-  // Event pulses are registered first and counted a cycle later, so the
-  // twelve-way count and the 32-bit add sit in separate cycles.
+  // Event pulses are registered, counted in the next cycle and added in the
+  // one after, so the twelve-way count, the 32-bit add and its saturation
+  // each have a cycle of their own.
   logic [2:0][BANKS-1:0]      single_q;
   logic [2:0][BANKS-1:0]      double_q;
   logic [2:0][BANKS-1:0][6:0] row_q;
@@ -337,6 +338,10 @@ module ctr_slice_ctrl
   logic [4:0]                 single_count;
   logic [4:0]                 double_count;
   logic [4:0]                 saturated_count;
+  logic [4:0]                 single_count_q;
+  logic [4:0]                 double_count_q;
+  logic [4:0]                 refused_count_q;
+  logic [4:0]                 saturated_count_q;
   logic [31:0]                single_total_q;
   logic [31:0]                double_total_q;
   logic [31:0]                refused_total_q;
@@ -376,6 +381,20 @@ module ctr_slice_ctrl
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      single_count_q    <= '0;
+      double_count_q    <= '0;
+      refused_count_q   <= '0;
+      saturated_count_q <= '0;
+    end else begin
+      single_count_q    <= single_count;
+      double_count_q    <= double_count;
+      refused_count_q   <= 5'(refused_q[0]) + 5'(refused_q[1]);
+      saturated_count_q <= saturated_count;
+    end
+  end
+
   function automatic logic [31:0] saturating_add(input logic [31:0] total,
                                                  input logic [4:0]  amount);
     logic [32:0] wide;
@@ -390,16 +409,53 @@ module ctr_slice_ctrl
       refused_total_q   <= '0;
       saturated_total_q <= '0;
     end else begin
-      single_total_q    <= saturating_add(single_total_q, single_count);
-      double_total_q    <= saturating_add(double_total_q, double_count);
-      refused_total_q   <= saturating_add(refused_total_q,
-                                          5'(refused_q[0]) + 5'(refused_q[1]));
-      saturated_total_q <= saturating_add(saturated_total_q, saturated_count);
+      single_total_q    <= saturating_add(single_total_q, single_count_q);
+      double_total_q    <= saturating_add(double_total_q, double_count_q);
+      refused_total_q   <= saturating_add(refused_total_q, refused_count_q);
+      saturated_total_q <= saturating_add(saturated_total_q, saturated_count_q);
     end
   end
 
   // Error log keeps the newest error. Within one cycle a double error wins,
-  // then the lowest level and bank.
+  // then the lowest level and bank. Each level first picks its own error,
+  // and the three picks are ranked a cycle later.
+  logic [2:0]       level_load_q;
+  logic [2:0][9:0]  level_word_q;
+
+  for (genvar level = 0; level < 3; level++) begin : g_log_level
+    logic        load;
+    logic [9:0]  word;
+
+    always_comb begin
+      load = 1'b0;
+      word = '0;
+      for (int bank = BANKS - 1; bank >= 0; bank--) begin
+        if (single_q[level][bank]) begin
+          load = 1'b1;
+          word = {1'b0, 9'({row_q[level][bank], BANK_BITS'(bank)})};
+        end
+      end
+      for (int bank = BANKS - 1; bank >= 0; bank--) begin
+        if (double_q[level][bank]) begin
+          load = 1'b1;
+          word = {1'b1, 9'({row_q[level][bank], BANK_BITS'(bank)})};
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        level_load_q[level] <= 1'b0;
+      else
+        level_load_q[level] <= load;
+    end
+
+    always_ff @(posedge clk) begin
+      level_word_q[level] <= word;
+    end
+  end
+
+  // Ranking of the level picks ({double, index})
   logic        log_load;
   logic [12:0] log_word;
 
@@ -407,19 +463,15 @@ module ctr_slice_ctrl
     log_load = 1'b0;
     log_word = '0;
     for (int level = 2; level >= 0; level--) begin
-      for (int bank = BANKS - 1; bank >= 0; bank--) begin
-        if (single_q[level][bank]) begin
-          log_load = 1'b1;
-          log_word = {1'b1, 1'b0, 9'({row_q[level][bank], BANK_BITS'(bank)}), 2'(level)};
-        end
+      if (level_load_q[level] && !level_word_q[level][9]) begin
+        log_load = 1'b1;
+        log_word = {1'b1, 1'b0, level_word_q[level][8:0], 2'(level)};
       end
     end
     for (int level = 2; level >= 0; level--) begin
-      for (int bank = BANKS - 1; bank >= 0; bank--) begin
-        if (double_q[level][bank]) begin
-          log_load = 1'b1;
-          log_word = {1'b1, 1'b1, 9'({row_q[level][bank], BANK_BITS'(bank)}), 2'(level)};
-        end
+      if (level_load_q[level] && level_word_q[level][9]) begin
+        log_load = 1'b1;
+        log_word = {1'b1, 1'b1, level_word_q[level][8:0], 2'(level)};
       end
     end
   end
