@@ -65,6 +65,10 @@ module ctr_narrow_bank
   localparam logic [2:0] OP_CLEAR  = 3'd4;
   localparam logic [2:0] OP_RAW    = 3'd5;
 
+  localparam logic [1:0] SPILL_SUM     = 2'd0;
+  localparam logic [1:0] SPILL_CURRENT = 2'd1;
+  localparam logic [1:0] SPILL_DELTA   = 2'd2;
+
   // Cycles without issue after a raw write, so that the next access to any
   // row reads the raw word from the macro and decodes it
   localparam logic [2:0] RAW_GAP = 3'd4;
@@ -462,14 +466,11 @@ module ctr_narrow_bank
   logic [NW_PKTS_W:0]    sum_egr_pkts;
   logic                  overflow;
   logic                  counts_nonzero;
-  logic [SC_W-1:0]       counts_current;
-  logic [SC_W-1:0]       counts_sum;
-  logic [SC_W-1:0]       counts_delta;
   logic [NW_DATA_W-1:0]  delta_word;
   logic [NW_DATA_W-1:0]  sum_word;
 
   logic            spill_push;
-  logic [SC_W-1:0] spill_counts;
+  logic [1:0]      spill_kind;
   logic            spill_parity;
   logic            spill_cleared;
   logic            s4_spills;
@@ -503,29 +504,25 @@ module ctr_narrow_bank
 
   assign counts_nonzero = newest[NW_TAG_BIT-1:0] != '0;
 
-  // Spill counts, ordered {egress pkts, egress bytes, ingress pkts, ingress bytes}
-  assign counts_current = {1'b0, c_egr_pkts, 1'b0, c_egr_bytes, 1'b0, c_ing_pkts, 1'b0, c_ing_bytes};
-  assign counts_sum     = {sum_egr_pkts, sum_egr_bytes, sum_ing_pkts, sum_ing_bytes};
-  assign counts_delta   = {6'd0, s4_egr[14], 9'd0, s4_egr[13:0], 6'd0, s4_ing[14], 9'd0, s4_ing[13:0]};
-
   assign sum_word   = {s4_stamp, sum_egr_pkts[NW_PKTS_W-1:0], sum_egr_bytes[NW_BYTES_W-1:0], sum_ing_pkts[NW_PKTS_W-1:0], sum_ing_bytes[NW_BYTES_W-1:0]};
   assign delta_word = {s4_stamp, 5'd0, s4_egr[14], 8'd0, s4_egr[13:0], 5'd0, s4_ing[14], 8'd0, s4_ing[13:0]};
 
-  // Outcome by op
+  // Outcome by op. A spilled sum is formed after the spill register, so the
+  // add and the overflow test stay off the spill path.
   always_comb begin
     write_word    = '0;
     write_raw     = 1'b0;
     spill_push    = 1'b0;
-    spill_counts  = counts_current;
+    spill_kind    = SPILL_CURRENT;
     spill_parity  = tag;
     spill_cleared = 1'b0;
     write_word[NW_DATA_W-1:0] = newest;
     case (s4_op)
       OP_UPDATE: begin
         if (tag == s4_stamp) begin
+          spill_kind = SPILL_SUM;
           if (overflow) begin
             spill_push   = 1'b1;
-            spill_counts = counts_sum;
             write_word   = '0;
             write_word[NW_TAG_BIT] = s4_stamp;
           end else begin
@@ -536,7 +533,7 @@ module ctr_narrow_bank
           write_word[NW_DATA_W-1:0] = delta_word;
         end else begin
           spill_push   = 1'b1;
-          spill_counts = counts_delta;
+          spill_kind   = SPILL_DELTA;
           spill_parity = s4_stamp;
         end
       end
@@ -704,27 +701,82 @@ module ctr_narrow_bank
   // ===========================================================================
   // Spill FIFO
   // ===========================================================================
-  logic [SE_W-1:0] spill_entry [SPILL_DEPTH];
-  logic [SE_W-1:0] spill_next  [SPILL_DEPTH];
-  logic [SE_W-1:0] spill_new;
-  logic [2:0]      spill_count;
-  logic            spill_pop;
+  logic [SE_W-1:0]        spill_entry [SPILL_DEPTH];
+  logic [SPILL_DEPTH-1:0] spill_held;
+  logic [2:0]             spill_read;
+  logic [2:0]             spill_write;
+  logic                   spill_new_valid;
+  logic                   spill_new_cleared;
+  logic                   spill_new_parity;
+  logic [ROW_W-1:0]       spill_new_row;
+  logic [1:0]             spill_new_kind;
+  logic [NW_TAG_BIT-1:0]  spill_new_current;
+  logic [29:0]            spill_new_delta;
+  logic [SE_W-1:0]        spill_new;
+  logic [2:0]             spill_count;
+  logic                   spill_pop;
 
-  assign spill_new = {spill_cleared, spill_parity, s4_row, spill_counts};
+  // The stage 4 outcome is registered before it enters the FIFO. The slot
+  // stays reserved meanwhile, so the extra cycle cannot overflow the FIFO.
+  always_ff @(posedge clk) begin
+    if (rst)
+      spill_new_valid <= 1'b0;
+    else
+      spill_new_valid <= spill_push;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    spill_new_cleared <= spill_cleared;
+    spill_new_parity  <= spill_parity;
+    spill_new_row     <= s4_row;
+    spill_new_kind    <= spill_kind;
+    spill_new_current <= newest[NW_TAG_BIT-1:0];
+    spill_new_delta   <= {s4_egr, s4_ing};
+  end
+
+  // Spill counts
+  logic [NW_TAG_BIT-1:0] spill_base;
+  logic [29:0]           spill_delta;
+  logic [NW_BYTES_W:0]   spill_ing_bytes;
+  logic [NW_PKTS_W:0]    spill_ing_pkts;
+  logic [NW_BYTES_W:0]   spill_egr_bytes;
+  logic [NW_PKTS_W:0]    spill_egr_pkts;
+
+  assign spill_base  = (spill_new_kind == SPILL_DELTA) ? '0 : spill_new_current;
+  assign spill_delta = (spill_new_kind == SPILL_CURRENT) ? '0 : spill_new_delta;
+
+  assign spill_ing_bytes = {1'b0, spill_base[NW_ING_BYTES +: NW_BYTES_W]} + 23'(spill_delta[13:0]);
+  assign spill_ing_pkts  = {1'b0, spill_base[NW_ING_PKTS +: NW_PKTS_W]} + 7'(spill_delta[14]);
+  assign spill_egr_bytes = {1'b0, spill_base[NW_EGR_BYTES +: NW_BYTES_W]} + 23'(spill_delta[28:15]);
+  assign spill_egr_pkts  = {1'b0, spill_base[NW_EGR_PKTS +: NW_PKTS_W]} + 7'(spill_delta[29]);
+
+  assign spill_new = {spill_new_cleared, spill_new_parity, spill_new_row,
+                      spill_egr_pkts, spill_egr_bytes, spill_ing_pkts, spill_ing_bytes};
+
   assign spill_pop = spill_count != 3'd0 && spill_ready;
 
-  always_comb begin
-    for (int i = 0; i < SPILL_DEPTH; i++) begin
-      if (spill_pop ? 3'(i + 1) < spill_count : 3'(i) < spill_count)
-        spill_next[i] = (spill_pop && i < SPILL_DEPTH - 1) ? spill_entry[(i + 1) % SPILL_DEPTH] : spill_entry[i];
-      else
-        spill_next[i] = spill_new;
-    end
+  // Entries stay in place and the pointers move, so the pop reaches only
+  // the read pointer and the count.
+  always_ff @(posedge clk) begin
+    if (spill_new_valid)
+      spill_entry[spill_write] <= spill_new;
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < SPILL_DEPTH; i++)
-      spill_entry[i] <= spill_next[i];
+    if (rst) begin
+      spill_read  <= 3'd0;
+      spill_write <= 3'd0;
+      spill_held  <= '0;
+    end else begin
+      if (spill_new_valid) begin
+        spill_write             <= (spill_write == 3'(SPILL_DEPTH - 1)) ? 3'd0 : spill_write + 3'd1;
+        spill_held[spill_write] <= 1'b1;
+      end
+      if (spill_pop) begin
+        spill_read             <= (spill_read == 3'(SPILL_DEPTH - 1)) ? 3'd0 : spill_read + 3'd1;
+        spill_held[spill_read] <= 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -732,9 +784,15 @@ module ctr_narrow_bank
       spill_count    <= 3'd0;
       reserved_count <= 3'd0;
     end else begin
-      spill_count    <= spill_count + 3'(spill_push) - 3'(spill_pop);
+      spill_count    <= spill_count + 3'(spill_new_valid) - 3'(spill_pop);
       reserved_count <= reserved_count + 3'(issue && issue_spills) - 3'(slot_release) - 3'(spill_pop);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (spill_count <= 3'(SPILL_DEPTH))
+        else $error("spill FIFO overflow");
   end
 
   // Up-link message
@@ -744,7 +802,7 @@ module ctr_narrow_bank
   logic             head_cleared;
   logic [8:0]       head_index;
 
-  assign {head_cleared, head_parity, head_spill_row, head_counts} = spill_entry[0];
+  assign {head_cleared, head_parity, head_spill_row, head_counts} = spill_entry[spill_read];
   assign head_index  = 9'(head_spill_row) * 9'(BANKS) + 9'(BANK);
   assign spill_valid = spill_count != 3'd0;
 
@@ -783,9 +841,9 @@ module ctr_narrow_bank
   end
 
   always_comb begin
-    old_in_fifo = 1'b0;
+    old_in_fifo = spill_new_valid && spill_new[SE_PARITY] != parity;
     for (int i = 0; i < SPILL_DEPTH; i++) begin
-      if (3'(i) < spill_count && spill_entry[i][SE_PARITY] != parity)
+      if (spill_held[i] && spill_entry[i][SE_PARITY] != parity)
         old_in_fifo = 1'b1;
     end
   end
