@@ -391,9 +391,10 @@ module ctr_port_class
   // Room counts the queue and the staging registers after this cycle. Before
   // steering and the operation slot see room fall, two more cycles of pushes
   // (two spills each) and one operation spill can arrive, so room needs five
-  // free places.
+  // free places. Every operation run is counted as a spill, to keep the
+  // control request and the entry read off the room flop.
   assign occupancy_next = count_fifo_q + 4'(writes) - 4'(pop)
-                        + 4'(upd_spill[0]) + 4'(upd_spill[1]) + 4'(op_spill);
+                        + 4'(upd_spill[0]) + 4'(upd_spill[1]) + 4'(run_op);
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -198,17 +198,19 @@ module ctr_steer
     end
   end
 
+  // The port classes get their own copy of the deltas, because each of
+  // their eight entries has its own adder.
   always_ff @(posedge clk) begin
     pc_push0_index <= ing_pc;
+    pc_push0_stamp <= ing_stamp;
+    pc_push0_ing   <= ing_delta;
     pc_push0_egr   <= pc_combine ? egr_delta : 15'd0;
     pc_push1_index <= egr_pc;
+    pc_push1_stamp <= egr_stamp;
+    pc_push1_egr   <= egr_delta;
   end
 
-  assign pc_push0_stamp = ing_stamp_q;
-  assign pc_push0_ing   = ing_delta_q;
-  assign pc_push1_stamp = egr_stamp_q;
-  assign pc_push1_ing   = 15'd0;
-  assign pc_push1_egr   = egr_delta_q;
+  assign pc_push1_ing = 15'd0;
 
   // ---------------------------------------------------------------------------
   // Refused events
