@@ -278,13 +278,19 @@ with the same count fields, one set per level and parity.
 4.1 Input and steering
 ----------------------
 
-Both event streams enter two-entry skid buffers (``ctr_skid``) at the south
-edge, so ``ing_ready`` and ``egr_ready`` come from flops. Each event is
-stamped with the slice's epoch parity as it is accepted. The steering unit
-(``ctr_steer``) takes the two buffer heads, refuses a bad event, and splits
-each good event into one update per level, sent to the bank queue chosen by
-the index and to the port-class counters. An event leaves its skid buffer
-only when every queue that it needs has room for two updates.
+Each event stream lands in a plain pin register at the south edge, with
+only its valid and ready in front of it, and then in a four-entry input queue
+(``ctr_skid``) whose head sits in fixed flops. ``ing_ready`` and
+``egr_ready`` come from flops, and stay high while the queue has room for
+the events already in flight. Each event is stamped with the slice's epoch
+parity as it lands in the pin register, and checked for refusal there. The
+steering unit (``ctr_steer``) takes the two queue heads and splits each good
+event into one update per level, sent to the bank queue chosen by the index
+and to the port-class counters. Its first push always carries the ingress
+update and its second the egress update, so a bank may receive the second
+push alone. An event leaves its input queue only when every bank queue that
+it needs has room for two updates. The pin register adds one cycle of
+latency to the plan's skid buffer.
 
 When the ingress and egress events of one cycle hit the same entry of a
 level and carry the same stamp, steering combines them into one update. With
@@ -296,10 +302,15 @@ served a cycle later. That cycle is the cost of a bank collision.
 4.2 Bank queues
 ---------------
 
-Each narrow bank (``ctr_narrow_bank``, 12 per slice) has an 8-deep queue that
-takes two pushes a cycle. Uniform traffic brings 0.5 updates per bank per
-cycle against an issue rate of one, and section 12.2 shows that 8 entries
-make a stall rare.
+Each narrow bank (``ctr_narrow_bank``, 12 per slice) has a 12-deep queue
+that takes two pushes a cycle. Uniform traffic brings 0.5 updates per bank
+per cycle against an issue rate of one. Because steering's pushes are
+registered, up to two more updates are on their way when a bank reports
+room, so a bank reports room only while at most eight entries will be held
+after the current cycle. Section 11.2 derives the depth. The port-class
+counters take their sweep and control operations in any cycle in which no
+push hits the entry concerned, and stop the pushes only after seven blocked
+cycles.
 
 4.3 Bank pipeline
 -----------------
@@ -899,12 +910,15 @@ following table.
 +------------------------+------------------------------------------------------------+
 | Queue depth            | Two events a cycle reach one bank with 0, 1 or 2 updates   |
 |                        | at probabilities 9/16, 6/16 and 1/16, 0.5 per cycle,       |
-|                        | against one issue a cycle. A queue then holds more than    |
-|                        | six updates (too full for two pushes) in about 2 × 10^-7   |
-|                        | of cycles, so with 12 banks a stall comes about once in    |
-|                        | 400,000 cycles. During a sweep the issue rate is 3/4, and  |
-|                        | the figure rises to 3.5 × 10^-3, inside the epoch-change   |
-|                        | window.                                                    |
+|                        | against one issue a cycle, so the queue's occupancy falls  |
+|                        | by about nine times for each further entry. Two pushes are |
+|                        | in flight when room is reported, so a queue of depth D     |
+|                        | stalls the inputs above D - 4 entries. The plan's depth of |
+|                        | 8 stalled about once in 500 cycles (1.9991 to 1.9997       |
+|                        | events per cycle measured). At 12 the queue holds more     |
+|                        | than 8 updates in about 10^-8 of bank-cycles, so a stall   |
+|                        | comes less than once in 10^6 cycles, and the workload run  |
+|                        | measures 2.0000.                                           |
 +------------------------+------------------------------------------------------------+
 | Epoch-change stall     | at most 2,048 cycles per stream and advance (section 5.4)  |
 +------------------------+------------------------------------------------------------+
