@@ -65,6 +65,17 @@ module kerrera_ctr
     .rst_out   (rst)
   );
 
+  // The stream port has a synchronizer of its own, so the gate on its
+  // handshake is a lightly loaded flop rather than the core reset tree.
+  logic stream_rst;
+
+  ctr_reset_sync u_stream_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out   (stream_rst)
+  );
+
   ctr_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
@@ -359,6 +370,7 @@ module kerrera_ctr
   logic        snap_busy;
   logic        snap_saturated;
   logic        snap_valid_q;
+  logic        snap_ready_gated;
   logic        old_work;
   logic [TIERS-1:0] tier_old;
 
@@ -398,12 +410,13 @@ module kerrera_ctr
     .cleared_word   (cleared_read_word),
     .cleared_busy   (cleared_busy),
     .snap_tvalid    (snap_valid_q),
-    .snap_tready    (snap_tready),
+    .snap_tready    (snap_ready_gated),
     .snap_tdata     (snap_tdata),
     .snap_tlast     (snap_tlast)
   );
 
-  assign snap_tvalid = snap_valid_q && !rst;
+  assign snap_tvalid      = snap_valid_q && !stream_rst;
+  assign snap_ready_gated = snap_tready && !stream_rst;
 
   // ---------------------------------------------------------------------------
   // Control
