@@ -86,16 +86,16 @@ module ctr_uplink_rx
     logic [PTR_W-1:0] write_ptr;
     logic [PTR_W-1:0] read_ptr;
     logic             refill;
+    logic             head_free;
     logic             head_old;
 
-    assign refill = filled[read_ptr] && (!head_valid[c] || pop[c]);
+    assign head_free = !head_valid[c] || pop[c];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_ptr     <= '0;
-        read_ptr      <= '0;
-        filled        <= '0;
-        head_valid[c] <= 1'b0;
+        write_ptr <= '0;
+        read_ptr  <= '0;
+        filled    <= '0;
       end else begin
         if (push[c])
           write_ptr <= write_ptr + 1'b1;
@@ -107,30 +107,61 @@ module ctr_uplink_rx
           else if (refill && read_ptr == PTR_W'(i))
             filled[i] <= 1'b0;
         end
-        if (refill)
-          head_valid[c] <= 1'b1;
-        else if (pop[c])
-          head_valid[c] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (push[c])
         slot[write_ptr] <= up_data;
-      if (refill)
-        head_data[c] <= slot[read_ptr];
     end
 
-    if (c == 0) begin : g_old
+    if (c == 0) begin : g_spill
+      // Spill head, two entries deep
+      // The slots refill a spare register behind the head whenever it is
+      // empty, so the refill waits on a flop and not on the merge's grant.
+      // The head takes the spare first, else the slot, and a spill still
+      // leaves every cycle.
+      logic [DESTS:0]  slot_route [DEPTH];
+      logic            spare_valid;
+      logic [UP_W-1:0] spare_data;
+      logic [DESTS:0]  spare_route;
+      logic            spare_old;
+      logic [UP_W-1:0] next_data;
+      logic [DESTS:0]  next_route;
+
+      assign refill = filled[read_ptr] && !spare_valid;
+
       // The destination is decoded as a message is queued, to keep the
       // decode off the merge's grant and the queue's refill paths.
-      logic [DESTS:0] slot_route [DEPTH];
-
       always_ff @(posedge clk) begin
         if (push[c])
           slot_route[write_ptr] <= route(up_data);
-        if (refill)
-          head_route <= slot_route[read_ptr];
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          head_valid[c] <= 1'b0;
+          spare_valid   <= 1'b0;
+        end else if (head_free) begin
+          head_valid[c] <= spare_valid || refill;
+          spare_valid   <= 1'b0;
+        end else if (refill) begin
+          spare_valid   <= 1'b1;
+        end
+      end
+
+      assign next_data  = spare_valid ? spare_data  : slot[read_ptr];
+      assign next_route = spare_valid ? spare_route : slot_route[read_ptr];
+
+      always_ff @(posedge clk) begin
+        if (!spare_valid) begin
+          spare_data  <= slot[read_ptr];
+          spare_route <= slot_route[read_ptr];
+        end
+        if (head_free) begin
+          head_data[c] <= next_data;
+          head_route   <= next_route;
+        end
       end
 
       for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -138,10 +169,28 @@ module ctr_uplink_rx
                            && slot[i][UP_TYPE_LSB +: 2] == UP_SPILL
                            && slot[i][UP_PARITY] == old_parity;
       end
-      assign head_old = head_valid[c]
-                     && head_data[c][UP_TYPE_LSB +: 2] == UP_SPILL
-                     && head_data[c][UP_PARITY] == old_parity;
-    end else begin : g_no_old
+      assign spare_old = spare_valid
+                      && spare_data[UP_TYPE_LSB +: 2] == UP_SPILL
+                      && spare_data[UP_PARITY] == old_parity;
+      assign head_old  = spare_old
+                      || head_valid[c]
+                      && head_data[c][UP_TYPE_LSB +: 2] == UP_SPILL
+                      && head_data[c][UP_PARITY] == old_parity;
+    end else begin : g_flow
+      assign refill = filled[read_ptr] && head_free;
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          head_valid[c] <= 1'b0;
+        else if (head_free)
+          head_valid[c] <= refill;
+      end
+
+      always_ff @(posedge clk) begin
+        if (refill)
+          head_data[c] <= slot[read_ptr];
+      end
+
       assign head_old = 1'b0;
     end
   end
