@@ -98,8 +98,10 @@ module ctr_snapshot
   // ---------------------------------------------------------------------------
   // Output registers
   // ---------------------------------------------------------------------------
-  // The record register feeds a two-entry skid stage, so snap_tready only
-  // loads the output flops and never reaches the record sources.
+  // The record register feeds a skid register and the output register. The
+  // output data sits behind a clock gate that opens on !snap_tvalid or
+  // snap_tready, so snap_tready drives the gate's enable and two flops
+  // instead of every output bit, and snap_tdata comes straight from flops.
   logic         record_valid;
   logic [255:0] record_data;
   logic         record_last;
@@ -108,37 +110,46 @@ module ctr_snapshot
   logic         skid_valid;
   logic [255:0] skid_data;
   logic         skid_last;
+  logic         output_open;
+  logic         output_gclk;
 
   assign record_move = record_valid && !skid_valid;
+  assign output_open = !snap_tvalid || snap_tready;
+
+  ctr_clock_gate u_output_gate (
+    .clk     (gclk),
+    .en      (output_open),
+    .test_en (scan_en),
+    .gclk    (output_gclk)
+  );
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       snap_tvalid <= 1'b0;
       skid_valid  <= 1'b0;
-    end else if (!snap_tvalid || snap_tready) begin
-      if (skid_valid) begin
-        snap_tvalid <= 1'b1;
-        skid_valid  <= 1'b0;
-      end else begin
-        snap_tvalid <= record_move;
-      end
+    end else if (output_open) begin
+      snap_tvalid <= skid_valid || record_move;
+      skid_valid  <= 1'b0;
     end else if (record_move) begin
-      skid_valid <= 1'b1;
+      skid_valid  <= 1'b1;
     end
   end
 
+  // The skid register follows the record register until it holds a record
   always_ff @(posedge gclk) begin
-    if (!snap_tvalid || snap_tready) begin
-      if (skid_valid) begin
-        snap_tdata <= skid_data;
-        snap_tlast <= skid_last;
-      end else if (record_move) begin
-        snap_tdata <= record_data;
-        snap_tlast <= record_last;
-      end
-    end else if (record_move) begin
+    if (!skid_valid) begin
       skid_data <= record_data;
       skid_last <= record_last;
+    end
+  end
+
+  always_ff @(posedge output_gclk) begin
+    if (skid_valid) begin
+      snap_tdata <= skid_data;
+      snap_tlast <= skid_last;
+    end else begin
+      snap_tdata <= record_data;
+      snap_tlast <= record_last;
     end
   end
 
