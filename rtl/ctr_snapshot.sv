@@ -176,12 +176,12 @@ module ctr_snapshot
 
   always_comb begin
     flow_grant = '0;
-    if (phase == WAIT && hold_free) begin
-      for (int k = SLICES - 1; k >= 0; k--) begin
-        if (flow_valid[(int'(flow_turn) + k) % SLICES]) begin
-          flow_grant = '0;
-          flow_grant[(int'(flow_turn) + k) % SLICES] = 1'b1;
-        end
+    for (int k = SLICES - 1; k >= 0; k--) begin
+      logic [1:0] slice;
+      slice = flow_turn + 2'(k);
+      if (phase == WAIT && hold_free && flow_valid[slice]) begin
+        flow_grant        = '0;
+        flow_grant[slice] = 1'b1;
       end
     end
   end
@@ -252,6 +252,16 @@ module ctr_snapshot
     tier_valid[request_tier] = request;
   end
 
+  // Tier responses padded to a power of two, so the select never reads
+  // past the end of the array
+  localparam int TIER_SLOTS = 2 ** $clog2(TIERS);
+
+  logic [TIER_SLOTS-1:0]             slot_ready;
+  logic [TIER_SLOTS-1:0][WORD_W-1:0] slot_word;
+
+  assign slot_ready = TIER_SLOTS'(tier_ready);
+  assign slot_word  = (TIER_SLOTS * WORD_W)'(tier_rsp_word);
+
   // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
@@ -280,7 +290,7 @@ module ctr_snapshot
         record_valid <= 1'b0;
 
       // Tier request handshake and response
-      if (request && tier_ready[request_tier]) begin
+      if (request && slot_ready[request_tier]) begin
         request     <= 1'b0;
         outstanding <= 1'b1;
       end
@@ -288,7 +298,7 @@ module ctr_snapshot
         outstanding  <= 1'b0;
         record_valid <= 1'b1;
         record_count <= record_count + 1'b1;
-        saturated_seen <= tier_rsp_word[request_tier][TW_SAT_BIT];
+        saturated_seen <= slot_word[request_tier][TW_SAT_BIT];
       end
       cleared_pending <= cleared_read;
       if (cleared_pending) begin
@@ -416,11 +426,11 @@ module ctr_snapshot
     if (outstanding) begin
       record_last <= 1'b0;
       case (record_kind)
-        2'd0:    record_data <= make_record(tier_rsp_word[request_tier], REC_VF, 2'd0,
+        2'd0:    record_data <= make_record(slot_word[request_tier], REC_VF, 2'd0,
                                             16'(record_entry), epoch);
-        2'd1:    record_data <= make_record(tier_rsp_word[request_tier], REC_TENANT, 2'd0,
+        2'd1:    record_data <= make_record(slot_word[request_tier], REC_TENANT, 2'd0,
                                             16'(record_entry), epoch);
-        default: record_data <= make_record(tier_rsp_word[request_tier], REC_PC, record_entry[4:3],
+        default: record_data <= make_record(slot_word[request_tier], REC_PC, record_entry[4:3],
                                             16'(record_entry[2:0]), epoch);
       endcase
     end

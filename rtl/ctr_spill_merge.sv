@@ -78,9 +78,11 @@ module ctr_spill_merge
     logic [SLICES-1:0] chosen;
     chosen = '0;
     for (int k = SLICES - 1; k >= 0; k--) begin
-      if (requests[(int'(first) + k) % SLICES]) begin
-        chosen = '0;
-        chosen[(int'(first) + k) % SLICES] = 1'b1;
+      logic [1:0] slice;
+      slice = first + 2'(k);
+      if (requests[slice]) begin
+        chosen        = '0;
+        chosen[slice] = 1'b1;
       end
     end
     return chosen;

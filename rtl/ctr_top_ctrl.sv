@@ -94,6 +94,18 @@ module ctr_top_ctrl
 
   assign ctl_epoch = epoch[0];
 
+  // Tier responses padded to a power of two, so the select never reads
+  // past the end of the array
+  localparam int TIER_SLOTS = 2 ** $clog2(TIERS);
+
+  logic [TIER_SLOTS-1:0]             slot_ready;
+  logic [TIER_SLOTS-1:0]             slot_rsp_valid;
+  logic [TIER_SLOTS-1:0][WORD_W-1:0] slot_word;
+
+  assign slot_ready     = TIER_SLOTS'(tier_ready);
+  assign slot_rsp_valid = TIER_SLOTS'(tier_rsp_valid);
+  assign slot_word      = (TIER_SLOTS * WORD_W)'(tier_rsp_word);
+
   // Requests wait for the end of memory initialization
   assign req_ready = init_done;
 
@@ -230,14 +242,14 @@ module ctr_top_ctrl
         end
 
         TIER_REQUEST: begin
-          if (tier_ready[tier_sel]) begin
+          if (slot_ready[tier_sel]) begin
             tier_valid <= '0;
             state      <= TIER_RESPONSE;
           end
         end
 
         TIER_RESPONSE: begin
-          if (tier_rsp_valid[tier_sel]) begin
+          if (slot_rsp_valid[tier_sel]) begin
             if (command_op == CMD_CLEAR) begin
               cleared_valid <= 1'b1;
               state         <= CLEARED_ADD;
@@ -319,9 +331,9 @@ module ctr_top_ctrl
     // its write data on acceptance, and the state leaves TIER_RESPONSE on the
     // strobe's edge, so the word of that cycle is the one kept.
     if (state == TIER_RESPONSE && command_op != CMD_RAW_WRITE)
-      data <= 256'(tier_rsp_word[tier_sel]);
+      data <= 256'(slot_word[tier_sel]);
 
-    if (state == TIER_RESPONSE && tier_rsp_valid[tier_sel])
+    if (state == TIER_RESPONSE && slot_rsp_valid[tier_sel])
       rsp_data <= '0;
   end
 
