@@ -124,3 +124,48 @@ given in the following table.
 |      |                                      |          | section 7.3).                          |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 
+2 Findings during design and verification
+=========================================
+
+Later work found the faults in the following table. Each was shown by a
+bench run, a protocol model or a synthesis run of the design as it then
+stood, and each fix changed the design described in the Specification.
+
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| ID   | Failing case                         | Severity | Fix                                    | Covered by                     |
++======+======================================+==========+========================================+================================+
+| D1   | The bank reported room for two       | serious  | A bank reports room only while at most | slice bench, then the offsets  |
+|      | pushes while up to two registered    |          | depth - 4 entries will be held, and an | and hot runs; the bank's       |
+|      | pushes from steering were already on |          | assertion in the bank checks that the  | overflow assertion in every    |
+|      | their way. During a sweep or control |          | queue never overflows (Specification,  | run                            |
+|      | access the queue pops only three     |          | section 4.2).                          |                                |
+|      | cycles in four, so it reached 9 or   |          |                                        |                                |
+|      | 10 entries in an 8-deep queue and    |          |                                        |                                |
+|      | updates were lost, and the VF and    |          |                                        |                                |
+|      | tenant sums of the next epoch        |          |                                        |                                |
+|      | failed.                              |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| D2   | With the room fix, the plan's 8-deep | serious  | The bank queue is 12 deep              | workload run, FIGURE           |
+|      | queue stalled the inputs about once  |          | (Specification, sections 4.2 and       | slice_events_per_cycle 2.0000  |
+|      | in 500 cycles of uniform traffic     |          | 11.2).                                 |                                |
+|      | (1.9991 to 1.9997 events per cycle), |          |                                        |                                |
+|      | against the required two events per  |          |                                        |                                |
+|      | cycle.                               |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| D3   | The message model found that a flow  | serious  | The drain also waits until no old-     | message model (the fix can be  |
+|      | wide drain started when every narrow |          | parity spill is left in the narrow     | switched off to show the       |
+|      | flow bank had finished its sweep     |          | flow banks' spill queues or in the     | trace); offsets and hot runs   |
+|      | could read the old copy while the    |          | wide tier pipeline (Specification,     |                                |
+|      | sweep's own flush spill was still on |          | section 5.1, rule 4).                  |                                |
+|      | its way to the wide tier. The FLOW   |          |                                        |                                |
+|      | record then missed that count, which |          |                                        |                                |
+|      | reappeared two epochs later.         |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| D4   | With two banks per level, each bank  | serious  | BANKS stays at 4 although 2 comes      | workload run on a copy with    |
+|      | takes one update per cycle at two    |          | nearer the planned cell count          | BANKS = 2 (run r01)            |
+|      | events per cycle, equal to its issue |          | (Specification, section 11).           |                                |
+|      | rate, so bank collisions build       |          |                                        |                                |
+|      | queues that never drain. The         |          |                                        |                                |
+|      | workload run on that setting gave    |          |                                        |                                |
+|      | 1.834 events per cycle.              |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
