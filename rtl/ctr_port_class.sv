@@ -265,7 +265,11 @@ module ctr_port_class
   // ---------------------------------------------------------------------------
   // Control response
   // ---------------------------------------------------------------------------
-  // A port-class word has no check bits, so bits 63:57 read as zero.
+  // The entries hold no check bits, so the registered word is encoded on its
+  // way out and a READ or CLEAR answers a clean narrow word.
+  logic [NW_DATA_W-1:0] response_word;
+  logic [63:0]          response_encoded;
+
   always_ff @(posedge clk) begin
     if (rst)
       ctl_rsp_valid <= 1'b0;
@@ -274,11 +278,17 @@ module ctr_port_class
   end
 
   always_ff @(posedge clk) begin
-    if (run_ctl) begin
-      ctl_rsp_data <= (ctl_op == 2'd2) ? 64'd0 : {7'd0, op_tag, op_current};
-    end
+    if (run_ctl)
+      response_word <= (ctl_op == 2'd2) ? '0 : {op_tag, op_current};
   end
 
+  ctr_secded_enc u_rsp_enc (
+    .data (response_word),
+    .word (response_encoded)
+  );
+
+  // A raw write answers zero, whose check bits are zero as well
+  assign ctl_rsp_data   = response_encoded;
   assign ctl_rsp_status = RSP_OK;
 
   // ---------------------------------------------------------------------------
