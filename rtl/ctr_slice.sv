@@ -44,6 +44,23 @@ module ctr_slice
     .rst_out   (rst)
   );
 
+  // Port gate
+  // The handshake flops clear only at the first edge in reset, so a second
+  // synchronizer beside the ports masks them from the moment rst_n falls.
+  // It drives nothing else, which keeps each handshake output one gate
+  // from a lightly loaded flop.
+  logic port_rst;
+  logic port_open;
+
+  ctr_reset_sync u_port_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out   (port_rst)
+  );
+
+  assign port_open = !port_rst;
+
   // ---------------------------------------------------------------------------
   // Shared state
   // ---------------------------------------------------------------------------
@@ -70,6 +87,8 @@ module ctr_slice
   logic        egr_head_bad;
   logic        egr_pop;
   logic [1:0]  skid_old;
+  logic        ing_ready_q;
+  logic        egr_ready_q;
 
   ctr_skid u_ing_skid (
     .clk         (clk),
@@ -77,7 +96,7 @@ module ctr_slice
     .enable      (init_done),
     .cur_parity  (cur_parity),
     .in_valid    (ing_valid),
-    .in_ready    (ing_ready),
+    .in_ready    (ing_ready_q),
     .in_data     (ing_data),
     .out_valid   (ing_head_valid),
     .out_data    (ing_head_data),
@@ -93,7 +112,7 @@ module ctr_slice
     .enable      (init_done),
     .cur_parity  (cur_parity),
     .in_valid    (egr_valid),
-    .in_ready    (egr_ready),
+    .in_ready    (egr_ready_q),
     .in_data     (egr_data),
     .out_valid   (egr_head_valid),
     .out_data    (egr_head_data),
@@ -102,6 +121,9 @@ module ctr_slice
     .out_pop     (egr_pop),
     .old_pending (skid_old[1])
   );
+
+  assign ing_ready = ing_ready_q && port_open;
+  assign egr_ready = egr_ready_q && port_open;
 
   // ---------------------------------------------------------------------------
   // Steering
@@ -355,6 +377,8 @@ module ctr_slice
   // ---------------------------------------------------------------------------
   // Up link
   // ---------------------------------------------------------------------------
+  logic up_valid_q;
+
   ctr_uplink_tx u_uplink_tx (
     .clk          (clk),
     .rst          (rst),
@@ -379,14 +403,19 @@ module ctr_slice
     .done_request (done_request),
     .done_parity  (old_parity),
     .done_sent    (done_sent),
-    .up_valid     (up_valid),
+    .up_valid     (up_valid_q),
     .up_data      (up_data),
     .up_credit    (up_credit)
   );
 
+  assign up_valid = up_valid_q && port_open;
+
   // ---------------------------------------------------------------------------
   // Slice control
   // ---------------------------------------------------------------------------
+  logic ctl_req_ready_q;
+  logic ctl_rsp_valid_q;
+
   ctr_slice_ctrl u_ctrl (
     .clk             (clk),
     .rst             (rst),
@@ -406,9 +435,9 @@ module ctr_slice
     .wide_init_done  (wide_init_done),
     .init_done       (init_done),
     .ctl_req_valid   (ctl_req_valid),
-    .ctl_req_ready   (ctl_req_ready),
+    .ctl_req_ready   (ctl_req_ready_q),
     .ctl_req_data    (ctl_req_data),
-    .ctl_rsp_valid   (ctl_rsp_valid),
+    .ctl_rsp_valid   (ctl_rsp_valid_q),
     .ctl_rsp_data    (ctl_rsp_data),
     .unit_op         (unit_op),
     .unit_row        (unit_row),
@@ -439,6 +468,8 @@ module ctr_slice
     .saturated       (saturated)
   );
 
+  assign ctl_req_ready = ctl_req_ready_q && port_open;
+  assign ctl_rsp_valid = ctl_rsp_valid_q && port_open;
   assign ctl_init_done = init_done;
 
 endmodule
