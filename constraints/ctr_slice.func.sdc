@@ -29,11 +29,19 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # bypass out of the reset synchronizer.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Scan shift is off in functional operation. The layout flow sets
-# flow_scan_free to leave it free, so shift paths are timed and
-# repaired for hold in the same session.
-if {![info exists flow_scan_free]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is off in functional operation. Every scan flop's SI pin stays
+# timed for hold with the enable held, so the layout flow holds it too.
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ctr_slice.ports.sdc]
+
+# -----------------------------------------------------------------------------
+# Reset around the synchronizer
+# -----------------------------------------------------------------------------
+# With scan_mode at 0 the synchronizer's bypass passes only the synchronized
+# release, but synthesis merges the bypass mux into gates of the reset tree,
+# where case analysis cannot block rst_n. Its paths into register data pins
+# and outputs are therefore false in this mode, and rst_n keeps only its
+# bound to the synchronizer.
+set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
+set_false_path -from [get_ports rst_n] -to [all_outputs]

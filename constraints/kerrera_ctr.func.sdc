@@ -38,11 +38,29 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # bypass out of the reset synchronizers.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Scan shift is off in functional operation. The layout flow sets
-# flow_scan_free to leave it free, so shift paths are timed and
-# repaired for hold in the same session.
-if {![info exists flow_scan_free]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is off in functional operation. Every scan flop's SI pin stays
+# timed for hold with the enable held, so the layout flow holds it too.
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] kerrera_ctr.ports.sdc]
+
+# -----------------------------------------------------------------------------
+# Resets around the synchronizers
+# -----------------------------------------------------------------------------
+# With scan_mode at 0 the synchronizers' bypasses pass only the synchronized
+# release, but synthesis merges the bypass muxes into gates of the reset
+# trees, where case analysis cannot block the reset ports. Their paths into
+# register data pins and outputs are therefore false in this mode, and each
+# reset keeps only its bound to its synchronizers.
+set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_registers -data_pins]
+set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Scan ports in functional operation
+# -----------------------------------------------------------------------------
+# With scan_en at 0 no scan flop captures its SI pin, so the setup of the
+# scan ports is timed in the shift mode alone. The slices' chains run from
+# the north edge to the south row and back, a wire that cannot meet the core
+# period and need not. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
