@@ -22,6 +22,36 @@ proc macro_size {inst} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# An M5 track that crosses a macro pin draws a via whose M4 end crowds the
+# supply bar beside the pin and blocks the next pin, which left a mirrored
+# column with over a thousand router violations. A macro or a back-to-back
+# pair therefore moves in steps of one M3 pitch, which keep the M3 phase,
+# until no M5 track crosses a pin column. Each edge is {x side}: the pins
+# lie east of x for side east, west of it for side west. The kit's macro
+# pins are 24 nm wide.
+proc track_clear_shift {edges direction} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] origin count step
+    set pitch [lindex [[$block findTrackGrid [$tech findLayer M3]] getGridPatternX 0] 2]
+    set pin_width [expr {round(0.024 * $dbu)}]
+    for {set shift 0} {$shift < $step * $pitch} {incr shift $pitch} {
+        set clear 1
+        foreach edge $edges {
+            lassign $edge x side
+            set phase [expr {(round($x * $dbu) + $direction * $shift - $origin) % $step}]
+            if {($side eq "west" && $phase <= $pin_width) || ($side eq "east" && ($phase == 0 || $phase >= $step - $pin_width))} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            return [expr {$direction * double($shift) / $dbu}]
+        }
+    }
+    error "no shift clears the pins of $edges from the M5 tracks"
+}
+
 proc put_macro {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
@@ -57,19 +87,22 @@ if {$level eq "ctr_slice"} {
     set west [concat $macro_sets(flow) [lindex $macro_sets(tenant) 0]]
     set east [concat $macro_sets(vf) [lindex $macro_sets(tenant) 1]]
 
+    set west_x [expr {$core_llx + [track_clear_shift [list [list [expr {$core_llx + $rf_width}] west]] 1]}]
     set y $core_ury
     foreach inst $west {
         lassign [macro_size $inst] width height
         set y [row_floor [expr {$y - $height}]]
-        put_macro $inst $core_llx $y MY
+        put_macro $inst $west_x $y MY
     }
     set column_bottom $y
 
+    set east_x [expr {$core_urx - $rf_width}]
+    set east_x [expr {$east_x + [track_clear_shift [list [list $east_x east]] -1]}]
     set y $core_ury
     foreach inst $east {
         lassign [macro_size $inst] width height
         set y [row_floor [expr {$y - $height}]]
-        put_macro $inst [expr {$core_urx - $width}] $y R0
+        put_macro $inst $east_x $y R0
     }
     set column_bottom [expr {min($column_bottom, $y)}]
 
@@ -85,8 +118,9 @@ if {$level eq "ctr_slice"} {
     set wide_y [row_floor [expr {$core_ury - $north_strip - $wide_height}]]
     set x [expr {$core_llx + $rf_width + $west_channel}]
     foreach {left right} $macro_sets(wide) {
-        put_macro $left  $x $wide_y R0
-        put_macro $right [expr {$x + $wide_width}] $wide_y MY
+        set pair_x [expr {$x + [track_clear_shift [list [list $x east] [list [expr {$x + 2 * $wide_width}] west]] 1]}]
+        put_macro $left  $pair_x $wide_y R0
+        put_macro $right [expr {$pair_x + $wide_width}] $wide_y MY
         set x [expr {$x + 2 * $wide_width + $middle_channel}]
     }
 
@@ -97,6 +131,7 @@ if {$level eq "ctr_slice"} {
     set centre [expr {$core_llx + $rf_width + $west_channel + 2 * $wide_width + $middle_channel / 2.0}]
     set centre [expr {$core_llx + round(($centre - $core_llx) / 0.054) * 0.054}]
     set tenant_y [row_floor [expr {$wide_y - $tenant_gap - $tenant_height}]]
+    set centre [expr {$centre + [track_clear_shift [list [list [expr {$centre - $tenant_width}] east] [list [expr {$centre + $tenant_width}] west]] 1]}]
     put_macro [lindex $macro_sets(tenant) 2] [expr {$centre - $tenant_width}] $tenant_y R0
     put_macro [lindex $macro_sets(tenant) 3] $centre $tenant_y MY
 
