@@ -28,8 +28,6 @@ if {[info exists ::env(BLOCK_LEF)]} {
 read_verilog $::env(NETLIST)
 link_design $level
 
-# Scan enable stays free, so shift paths are timed alongside.
-set ::flow_scan_free 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }

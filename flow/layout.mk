@@ -1,5 +1,5 @@
 # =============================================================================
-# layout.mk  --  floorplan, placement and slice views
+# layout.mk  --  layout stages of both levels and the slice views
 # =============================================================================
 
 layout_dir  = $(BUILD)/$(1)/layout
@@ -8,6 +8,7 @@ CORNERS    := slow typical fast
 
 SLICE_LEF   := $(VIEWS_DIR)/ctr_slice.lef
 SLICE_LIBS  := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/ctr_slice_$(corner).lib)
+SLICE_GDS   := $(call layout_dir,ctr_slice)/final.gds
 
 # Pictures come from the DEF, drawn by OpenROAD without a display. Cells
 # under a pixel are not drawn, so the wider top gets a wider picture.
@@ -15,20 +16,57 @@ PICTURE_RUN ?= openroad -exit -no_init -threads $(THREADS)
 PICTURE_WIDTH_ctr_slice   := 1000
 PICTURE_WIDTH_kerrera_ctr := 4000
 
+# The GDS is merged by KLayout from the routed DEF and the kit's cells.
+# The kit's memories have no drawn layout and stay empty cells.
+GDS_RUN     ?= klayout -zz -r flow/gds.py
+GDS_EMPTY   := fake.*
+
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+STAGE_SCRIPTS     := flow/open.tcl flow/report.tcl
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl
 
-# The top reads the placed slice as a hardened block.
+# The top reads the routed slice as a hardened block.
 LAYOUT_BLOCK_ctr_slice   :=
-LAYOUT_BLOCK_kerrera_ctr := $(SLICE_LEF) $(VIEWS_DIR)/ctr_slice_slow.lib
+LAYOUT_BLOCK_kerrera_ctr := $(SLICE_LEF) $(VIEWS_DIR)/ctr_slice_slow.lib $(VIEWS_DIR)/ctr_slice_fast.lib
 LAYOUT_ENV_ctr_slice     :=
-LAYOUT_ENV_kerrera_ctr   := BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(VIEWS_DIR)/ctr_slice_slow.lib
+LAYOUT_ENV_kerrera_ctr   := BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(VIEWS_DIR)/ctr_slice_slow.lib \
+	BLOCK_LIB_FAST=$(VIEWS_DIR)/ctr_slice_fast.lib
+GDS_BLOCK_ctr_slice      :=
+GDS_BLOCK_kerrera_ctr    := -rd block_lef=$(SLICE_LEF) -rd block_gds=$(SLICE_GDS)
+GDS_INPUTS_ctr_slice     :=
+GDS_INPUTS_kerrera_ctr   := $(SLICE_LEF) $(SLICE_GDS)
 
 layout_env = LEVEL=$(1) OUT_DIR=$(call layout_dir,$(1)) TECH_TCL=$(call tech_file,$(1)) \
 	NETLIST=$(call synth_netlist,$(1)) SDC_FILES=constraints/$(1).func.sdc $(LAYOUT_ENV_$(1))
 
-.PHONY: floorplan place pictures views early-defs
-.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) picture-$(level))
+# Inputs of every stage after the floorplan, besides its own script and the
+# stage before it
+stage_inputs = $(STAGE_SCRIPTS) flow/settings/$(1).tcl $(call tech_file,$(1)) \
+	$(wildcard constraints/$(1).*.sdc) $(LAYOUT_BLOCK_$(1))
+
+.PHONY: floorplan place cts groute route gds pictures views early-defs
+.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) \
+	groute-$(level) route-$(level) gds-$(level) picture-$(level))
+
+# -----------------------------------------------------------------------------
+# Stages after the floorplan
+# -----------------------------------------------------------------------------
+# $(call stage_rules,LEVEL,STAGE,INPUT,OUTPUT,SCRIPTS,PATTERN): the stage
+# script flow/STAGE.tcl reads INPUT.odb and writes OUTPUT.odb and .def. Its
+# log lines that match PATTERN are shown.
+define stage_rules
+$(call layout_dir,$(1))/$(2).md5: $(call layout_dir,$(1))/$(3).odb FORCE
+	$$(call content_stamp,$$@,$(5) $(call stage_inputs,$(1)) $(call layout_dir,$(1))/$(3).def)
+
+$(call layout_dir,$(1))/$(4).odb: $(call layout_dir,$(1))/$(2).md5
+	$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/$(2).tcl > $(call layout_dir,$(1))/$(2).log 2>&1 \
+		|| { tail -20 $(call layout_dir,$(1))/$(2).log; exit 1; }
+	@grep -E '$(6)' $(call layout_dir,$(1))/$(2).log || true
+
+$(call layout_dir,$(1))/$(4).def: $(call layout_dir,$(1))/$(4).odb
+
+$(2)-$(1): $(call layout_dir,$(1))/$(4).odb
+endef
 
 # -----------------------------------------------------------------------------
 # Stages of one level
@@ -43,24 +81,26 @@ $(call layout_dir,$(1))/floorplan.odb: $(call layout_dir,$(1))/floorplan.md5 $(c
 		|| { tail -20 $(call layout_dir,$(1))/floorplan.log; exit 1; }
 	@grep -E '^(FLOORPLAN|MACROS|SCAN)' $(call layout_dir,$(1))/floorplan.log
 
-$(call layout_dir,$(1))/place.md5: $(call layout_dir,$(1))/floorplan.odb FORCE
-	$$(call content_stamp,$$@,$(PLACE_SCRIPTS) flow/settings/$(1).tcl $(call tech_file,$(1)) \
-		$(call layout_dir,$(1))/floorplan.def $(wildcard constraints/$(1).*.sdc) $(LAYOUT_BLOCK_$(1)))
+$(call layout_dir,$(1))/floorplan.def: $(call layout_dir,$(1))/floorplan.odb
 
-$(call layout_dir,$(1))/placed.odb: $(call layout_dir,$(1))/place.md5
-	$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/place.tcl > $(call layout_dir,$(1))/place.log 2>&1 \
-		|| { tail -20 $(call layout_dir,$(1))/place.log; exit 1; }
-	@grep -E '^(SCAN|PLACED|FUNCTIONAL|worst|tns)' $(call layout_dir,$(1))/place.log
+$(call stage_rules,$(1),place,floorplan,placed,$(PLACE_SCRIPTS),^(SCAN chain|PLACED|worst|tns))
+$(call stage_rules,$(1),cts,placed,cts,flow/cts.tcl,^(CTS [0-9]|worst|tns|.*network latency|.*skew$$$$))
+$(call stage_rules,$(1),groute,cts,groute,flow/groute.tcl,^(GROUTE|worst|tns)|GRT-90(10|11)|GRT-0018)
+$(call stage_rules,$(1),route,groute,final,flow/route.tcl,^(ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
 
-$(call layout_dir,$(1))/placed.def: $(call layout_dir,$(1))/placed.odb
+$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def flow/gds.py $(GDS_INPUTS_$(1))
+	$$(GDS_RUN) -rd def_file=$$< -rd gds_file=$$@ -rd tech_tcl=$(call tech_file,$(1)) \
+		$(GDS_BLOCK_$(1)) -rd allow_empty='$(GDS_EMPTY)' > $(call layout_dir,$(1))/gds.log 2>&1 \
+		|| { tail -20 $(call layout_dir,$(1))/gds.log; rm -f $$@; exit 1; }
+	@grep '^GDS' $(call layout_dir,$(1))/gds.log
 
-$(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/placed.def flow/picture.tcl
+$(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/final.def flow/picture.tcl
 	TECH_TCL=$(call tech_file,$(1)) DEF=$$< PICTURE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) $(LAYOUT_ENV_$(1)) \
 		QT_QPA_PLATFORM=offscreen $$(PICTURE_RUN) flow/picture.tcl > $(call layout_dir,$(1))/picture.log 2>&1 \
 		|| { tail -20 $(call layout_dir,$(1))/picture.log; exit 1; }
 
 floorplan-$(1): $(call layout_dir,$(1))/floorplan.odb
-place-$(1): $(call layout_dir,$(1))/placed.odb
+gds-$(1): $(call layout_dir,$(1))/final.gds
 picture-$(1): $(call layout_dir,$(1))/$(1).png
 endef
 
@@ -68,6 +108,10 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+cts: $(addprefix cts-,$(LEVELS))
+groute: $(addprefix groute-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
 pictures: $(addprefix picture-,$(LEVELS))
 early-defs: $(foreach level,$(LEVELS),$(call layout_dir,$(level))/placed.def)
 
@@ -75,11 +119,14 @@ early-defs: $(foreach level,$(LEVELS),$(call layout_dir,$(level))/placed.def)
 # Slice views for the top
 # -----------------------------------------------------------------------------
 # One session a corner, each with that corner's libraries alone, so no view
-# takes another corner's clock-to-output.
-$(VIEWS_DIR)/ctr_slice_%.lib: $(call layout_dir,ctr_slice)/placed.odb flow/views.tcl
+# takes another corner's clock-to-output. The views come from the routed and
+# extracted slice.
+SLICE_FINAL := $(call layout_dir,ctr_slice)/final
+
+$(VIEWS_DIR)/ctr_slice_%.lib: $(SLICE_FINAL).odb flow/views.tcl $(wildcard constraints/ctr_slice.*.sdc)
 	@mkdir -p $(VIEWS_DIR)
 	LEVEL=ctr_slice CORNER=$* OUT_DIR=$(VIEWS_DIR) TECH_TCL=$(call tech_file,ctr_slice) \
-		DB=$(call layout_dir,ctr_slice)/placed.odb SDC_FILES=constraints/ctr_slice.func.sdc \
+		DB=$(SLICE_FINAL).odb SPEF=$(SLICE_FINAL).spef SDC_FILES=constraints/ctr_slice.func.sdc \
 		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 

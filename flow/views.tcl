@@ -1,5 +1,5 @@
 # =============================================================================
-# views.tcl  --  abstract and timing view of the placed slice
+# views.tcl  --  abstract and timing view of the routed slice
 # =============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -7,23 +7,41 @@ set corner   $::env(CORNER)
 set out_dir  $::env(OUT_DIR)
 source $::env(TECH_TCL)
 
-read_db $::env(DB)
 foreach lib [concat [set ${corner}_libs] $macro_libs] {
     read_liberty $lib
 }
+read_db $::env(DB)
 
 # Without the port drivers, because the clock port's driver would otherwise
-# be counted into every arc of the view.
-set ::without_drivers 1
-set ::flow_scan_free 1
+# be counted into every arc of the view. The built tree's latency goes into
+# every arc.
+set ::without_drivers  1
+set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# A routed slice is extracted. An earlier stage is estimated, which lets the
+# top start before the slice is routed.
+source $platform_dir/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
 write_timing_model -library_name ctr_slice_$corner -cell_name ctr_slice $out_dir/ctr_slice_$corner.lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/ctr_slice.lef
 }
+puts "VIEWS $corner clock latency"
+report_clock_latency -digits 1

@@ -92,3 +92,45 @@ set extra_layer_rc {
     M8  8.4e-3
     M9  8.9e-3
 }
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+# Setup slack in ps that each stage keeps in hand for the stages after it
+# (the stage margins). Hold is repaired at both corners with its own margin.
+set stage_margin(place)   40.0
+set stage_margin(cts)     20.0
+set stage_margin(groute)  10.0
+set hold_margin           15.0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The slices' clock pins are sinks with the insertion delay of their timing
+# views, so the tree reaches them early by that much.
+set clock_wire_layer      M5
+set cts_root_buffer       BUFx24_ASAP7_75t_R
+set cts_buffers           {BUFx12f_ASAP7_75t_R}
+set cts_max_skew          25.0
+set cts_macro_clock_pins  {clk}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# Share of each layer's tracks that global routing holds back for the
+# detailed router.
+set route_adjustments {
+    M2  0.50
+    M3  0.30
+    M4  0.25
+    M5  0.20
+    M6  0.20
+    M7  0.20
+}
+# Every threshold voltage needs its own fill, because rows carry the implant
+# of the cells beside them.
+set fill_cells {
+    FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
+}

@@ -69,6 +69,13 @@ foreach vt $vt_order {
 }
 set tech_lef [glob [file join $lef_dir asap7_tech_1x_*.lef]]
 
+# Drawn cells for the GDS, one file a threshold voltage
+set cell_gds {}
+foreach vt $vt_order {
+    lappend cell_gds {*}[glob [file join $platform gds "asap7sc7p5t_28_[dict get $vt_tag $vt]_*.gds"]]
+}
+set layer_map [file join $platform KLayout asap7.lyt]
+
 foreach path [list {*}$cell_lefs {*}$libs(slow)] {
     if {![file exists $path]} { error "kit file missing: $path" }
 }
@@ -230,6 +237,8 @@ foreach limits [lsort [glob signoff/*.limits.toml]] {
     append text [format "set %-24s %s\n" site_name $kit_site]
     append text [format "set %-24s %s\n" tech_lef $tech_lef]
     append text [tcl_list cell_lefs $cell_lefs]
+    append text [tcl_list cell_gds $cell_gds]
+    append text [format "set %-24s %s\n" layer_map $layer_map]
     foreach {role corner} $corners {
         append text [tcl_list ${role}_libs $libs($role)]
     }

@@ -1,0 +1,50 @@
+# =============================================================================
+# open.tcl  --  database, corners and constraints of a layout stage
+# =============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level    $::env(LEVEL)
+set out_dir  $::env(OUT_DIR)
+source $::env(TECH_TCL)
+source $flow_dir/settings/$level.tcl
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+# Setup is repaired at the slow corner and hold at both. The macros have a
+# typical view only, which both corners take with the constraints' derate.
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [concat [set ${corner}_libs] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+if {[info exists ::env(BLOCK_LIB)]} {
+    read_liberty -corner slow $::env(BLOCK_LIB)
+    read_liberty -corner fast $::env(BLOCK_LIB_FAST)
+}
+
+read_db $out_dir/$stage_input.odb
+
+# -----------------------------------------------------------------------------
+# Constraints and wire values
+# -----------------------------------------------------------------------------
+if {[info exists clock_tree_built]} {
+    set ::clock_tree_built $clock_tree_built
+}
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
+if {[info exists clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+set_dont_use $dont_use
+
+source $platform_dir/setRC.tcl
+foreach {layer resistance} $extra_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+
+# The platform prices clock wires at about 51 ohm/um, while the tree is
+# routed on M5 at about 19.
+set_wire_rc -clock -layer $clock_wire_layer

@@ -1,0 +1,46 @@
+# =============================================================================
+# route.tcl  --  detailed route, antennas, fill and extraction
+# =============================================================================
+
+set stage_input      groute
+set clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] open.tcl]
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+read_guides $out_dir/groute.guide
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $out_dir/route_drc.rpt -verbose 1
+
+# -----------------------------------------------------------------------------
+# Antennas, fill and supplies
+# -----------------------------------------------------------------------------
+puts "ROUTE antenna check"
+check_antennas -report_file $out_dir/antenna.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db  $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# -----------------------------------------------------------------------------
+# Extraction and routed timing
+# -----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef -corner slow $out_dir/final.spef
+read_spef -corner fast $out_dir/final.spef
+
+set stage route
+source $flow_dir/report.tcl
