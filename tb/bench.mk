@@ -41,7 +41,7 @@ bench: $(BENCH_DIR)/obj/bench
 	@status=0; for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_DIR)/$$test.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/bench +verilator+seed+1 +test=$$test +seed=$$seed $(BENCH_CLOCK) > $$log 2>&1; \
+	  $(BENCH_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$test +seed=$$seed $(BENCH_CLOCK) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^ *$$' | tail -1); \
 	  printf '%-14s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \

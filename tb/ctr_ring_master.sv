@@ -40,6 +40,8 @@ module ctr_ring_master (
   logic [15:0] answer_status[128];
   logic [31:0] answer_data[128];
   bit          answer_in_place[128];
+  longint      consumed_at[128];
+  longint      answered_at[128];
   int          next_tag;
   int          errors;
   int          requests;
@@ -144,7 +146,18 @@ module ctr_ring_master (
     quiet          = 3;
     ring_in_valid  = 0;
     ring_in_data   = '0;
+    ring_cycle     = 0;
+    errors         = 0;
+    requests       = 0;
+    responses      = 0;
+    busy_answers   = 0;
+    foreign_frames = 0;
     next_tag       = 1;
+    for (int t = 0; t < 128; t++) begin
+      issued[t]   = 0;
+      consumed[t] = 0;
+      answered[t] = 0;
+    end
     second_word    = 0;
     driving_header = 0;
     settle         = 0;
@@ -235,7 +248,8 @@ module ctr_ring_master (
       if (out_h == 0 && out_p == 0) begin
         if (!issued[tag] || answered[tag] || consumed[tag])
           fail($sformatf("request tag %0d consumed but not expected", tag));
-        consumed[tag] = 1;
+        consumed[tag]    = 1;
+        consumed_at[tag] = ring_cycle;
       end else if (out_h[31:30] == RING_RESPONSE && out_h[29:24] == RING_NODE_ID &&
                    out_h[23:16] == in_h[23:16] && out_p == 0 &&
                    (out_h[15:0] == RING_BUSY || out_h[15:0] == RING_ERROR)) begin
@@ -274,6 +288,7 @@ module ctr_ring_master (
     answer_status[tag]   = status;
     answer_data[tag]     = data;
     answer_in_place[tag] = in_place;
+    answered_at[tag]     = ring_cycle;
     responses++;
   endfunction
 

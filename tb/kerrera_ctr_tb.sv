@@ -199,6 +199,8 @@ module kerrera_ctr_tb;
   initial begin
     model        = new();
     epoch_number = 0;
+    snapshots_checked = 0;
+    snapshot_open     = 0;
     cycle        = 0;
     errors       = 0;
     random_state = 64'h2545_f491_4f6c_dd1d ^ (seed * 64'h9e37_79b9_7f4a_7c15);
@@ -433,16 +435,28 @@ module kerrera_ctr_tb;
   // ===========================================================================
   // Reset behaviour
   // ===========================================================================
-  // Ready and valid outputs must be low at every edge inside a reset, from
-  // the second edge after the assertion on.
+  // The synchronizers assert at once, so ready and valid outputs must be
+  // low at every edge inside a reset, the first one included.
   int core_reset_edges;
   int ring_reset_edges;
+  int resets_with_valid;
+
+  initial begin
+    core_reset_edges  = 0;
+    ring_reset_edges  = 0;
+    resets_with_valid = 0;
+  end
+
+  function automatic void check_core_outputs_low(string when);
+    if (ing_ready !== 4'b0 || egr_ready !== 4'b0 || snap_tvalid !== 1'b0)
+      fail($sformatf("event ready %b/%b or snap_tvalid %b is not low %s",
+                     ing_ready, egr_ready, snap_tvalid, when));
+  endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
       core_reset_edges++;
-      if (core_reset_edges > 1 && (ing_ready !== 4'b0 || egr_ready !== 4'b0 || snap_tvalid !== 1'b0))
-        fail("an event ready or snap_tvalid is not low inside the core reset");
+      check_core_outputs_low("at an edge inside the core reset");
     end else begin
       core_reset_edges = 0;
     end
@@ -451,16 +465,18 @@ module kerrera_ctr_tb;
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_reset_edges++;
-      if (ring_reset_edges > 1 && ring_out_valid !== 1'b0)
+      if (ring_out_valid !== 1'b0)
         fail("ring_out_valid is not low inside the ring reset");
     end else begin
       ring_reset_edges = 0;
     end
   end
 
+  // Both resets start high, so that the first reset is a falling edge on
+  // whatever state the design powered up in.
   initial begin
-    rst_n      = 0;
-    ring_rst_n = 0;
+    rst_n      = 1;
+    ring_rst_n = 1;
     core_live  = 0;
   end
 
@@ -468,8 +484,16 @@ module kerrera_ctr_tb;
   // never falls on the clock edge at which the caller woke up.
   task automatic core_reset_begin();
     #(period_ns * 0.3);
+    if (snap_tvalid === 1'b1)
+      resets_with_valid++;
     rst_n     = 0;
     core_live = 0;
+    fork
+      begin
+        #(0.02);
+        check_core_outputs_low("20 ps after the core reset was asserted");
+      end
+    join_none
     model.reset(0);
     epoch_number = 0;
     sink.records.delete();
@@ -519,8 +543,10 @@ module kerrera_ctr_tb;
       fail($sformatf("event ready outputs not high %0d cycles after reset", max_cycles));
   endtask
 
+  // The first reset falls before the first clock edge, so no assertion in
+  // the design samples its random power-up state.
   task automatic start_up();
-    #(3.0);
+    #(0.3);
     pulse_both_resets(reset_ns);
     wait_init();
   endtask
