@@ -530,6 +530,17 @@ package ctr_ref_model;
       end
     endfunction
 
+    // A narrow word taken as zero after a double-bit error loses the value
+    // that it held from its level.
+    function void lose(int level, int slice, int index, counts_t value);
+      int key = level_key(level, slice, index);
+      narrow_t n = narrow_state(slice, level, index);
+      current.entry[key]     = sub_counts(current.value(key), value);
+      current.planted[level] = sub_counts(current.planted[level], value);
+      n.value = zero_counts();
+      narrow[narrow_key(slice, level, index)] = n;
+    endfunction
+
     function void expect_saturation(int level, int slice, int index);
       current.saturating[level_key(level, slice, index)] = 1;
     endfunction

@@ -55,6 +55,8 @@
   // ---------------------------------------------------------------------------
   // workload: both streams of every slice offered every cycle
   // ---------------------------------------------------------------------------
+  localparam int ROTATION_PASSES = 66;
+
   task automatic run_workload();
     real lowest;
     start_up();
@@ -73,6 +75,27 @@
     advance_expect_done();
     wait_cycles(600);
     stop_streams();
+    wait_snapshot();
+
+    // Both streams of every slice on one entry, rotating evenly over tenants
+    // 0 to 255 for 66 passes, so that every tenant reaches its threshold.
+    // The thresholds differ by entry, which spreads the overflows.
+    wait_cycles(20);
+    for (int pass = 0; pass < ROTATION_PASSES + 3; pass++)
+      for (int i = 0; i < TENANT_ENTRIES; i++)
+        for (int s = 0; s < 4; s++) begin
+          add_script(2*s, 0, make_event(i, i, i, i % 8, random_below(16384), 1));
+          add_script(2*s+1, 0, make_event(i, i, i, i % 8, random_below(16384), 1));
+        end
+    for (int st = 0; st < 8; st++)
+      stream_mode[st] = SCRIPT;
+    wait_cycles(10);
+    measure_rate(ROTATION_PASSES * TENANT_ENTRIES, lowest);
+    $display("FIGURE rotation_events_per_cycle %0.4f", lowest);
+    if (lowest < 2.0)
+      fail($sformatf("a slice took %0.4f events per cycle on traffic rotating over every tenant", lowest));
+    advance_expect_done();
+    drain_streams();
     wait_snapshot();
     $display("FIGURE epoch_change_stall_cycles %0d", worst_change_stalls);
     $display("FIGURE cycles %0d", cycle);
@@ -130,25 +153,117 @@
   // ---------------------------------------------------------------------------
   // hot: one hot entry per level at full rate across several advances
   // ---------------------------------------------------------------------------
+  // READ command of a narrow entry, with the ring cycles from its
+  // consumption by the node to its answer
+  task automatic timed_read(int target, int slice, int index, output longint latency);
+    logic [15:0] status;
+    logic [31:0] unused;
+    int          tag;
+    tag = ring.send_request(1, REG_COMMAND, command_word(OP_READ, target, slice, 0, index));
+    ring.wait_answer(tag, 4000, status, unused);
+    latency = ring.answered_at[tag] - ring.consumed_at[tag];
+    if (status != RING_DONE || !ring.consumed[tag]) begin
+      fail($sformatf("READ of target %0d slice %0d index %0d answered %s", target, slice, index, status_text(status)));
+      latency = 0;
+    end
+  endtask
+
+  // Plant an error into a narrow entry that holds a known, clean value
+  task automatic plant_error(int target, int slice, int index, logic [63:0] flip);
+    logic [255:0] data;
+    logic [15:0]  status;
+    counter_op(OP_READ, target, slice, 0, index, data, status);
+    if (status != RING_DONE)
+      fail($sformatf("READ before planting an error answered %s", status_text(status)));
+    raw_write(target, slice, 0, index, {192'd0, data[63:0] ^ flip});
+    if ($countones(flip) == 2)
+      model.lose(target_level(target), slice, index, narrow_counts(data[63:0]));
+  endtask
+
   task automatic run_hot();
-    real lowest;
-    real worst_rate = 2.0;
+    int           hot_flow[4] = '{100, 101, 102, 103};
+    int           targets[3]  = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT};
+    int           neighbour[3];
+    real          lowest;
+    real          worst_rate = 2.0;
+    longint       latency;
+    longint       quiet_latency = 0;
+    longint       hot_latency   = 0;
+    logic [63:0]  count[4];
+    logic [63:0]  value;
     start_up();
+
+    // Control reads of the hot banks while they are idle
+    for (int s = 0; s < 3; s++) begin
+      neighbour = '{hot_flow[s] + 4, 7 + 4, 9 + 4};
+      timed_read(targets[s], s, neighbour[s], latency);
+      if (latency > quiet_latency)
+        quiet_latency = latency;
+    end
+
     for (int s = 0; s < 4; s++) begin
       stream_mode[2*s]   = RANDOM;
       stream_mode[2*s+1] = RANDOM;
-      traffic[2*s]       = single_entry(100 + s, 7, 9, 2);
-      traffic[2*s+1]     = single_entry(100 + s, 7, 9, 2);
+      traffic[2*s]       = single_entry(hot_flow[s], 7, 9, 2);
+      traffic[2*s+1]     = single_entry(hot_flow[s], 7, 9, 2);
     end
     wait_cycles(100);
     for (int round = 0; round < 3; round++) begin
       measure_rate(600, lowest);
       if (lowest < worst_rate)
         worst_rate = lowest;
+
+      // A control read of a row in each hot bank, then an advance at once
+      if (round == 0) begin
+        for (int s = 0; s < 3; s++) begin
+          neighbour = '{hot_flow[s] + 4, 7 + 4, 9 + 4};
+          timed_read(targets[s], s, neighbour[s], latency);
+          if (latency > hot_latency)
+            hot_latency = latency;
+          check_narrow(targets[s], s, neighbour[s], 1);
+        end
+        $display("control read of a hot bank: %0d ring cycles from the node to the answer, %0d when idle",
+                 hot_latency, quiet_latency);
+        if (hot_latency > quiet_latency + 4)
+          fail($sformatf("a control read of a hot bank took %0d ring cycles, above the %0d of an idle bank plus 4",
+                         hot_latency, quiet_latency));
+      end
+
+      // Errors planted in hot entries, met by back-to-back updates
+      if (round == 1) begin
+        stop_streams();
+        wait_cycles(60);
+        for (int s = 0; s < 4; s++)
+          read_status(s, s < 2 ? 0 : 1, count[s]);
+        plant_error(TARGET_FLOW, 0, hot_flow[0], 64'd1 << 11);
+        plant_error(TARGET_VF, 1, 7, 64'd1 << 61);
+        plant_error(TARGET_TENANT, 2, 9, 64'h3 << 30);
+        plant_error(TARGET_VF, 3, 7, (64'd1 << 2) | (64'd1 << 58));
+        for (int st = 0; st < 8; st++)
+          stream_mode[st] = RANDOM;
+        wait_cycles(200);
+      end
+
       advance_expect_done();
       wait_snapshot();
     end
     stop_streams();
+
+    // Each planted error counted once, though every update behind the first
+    // met it in the pipeline
+    read_status(0, 0, value);
+    expect_equal(value, count[0] + 1, "single-bit errors of slice 0 after one planted in a hot entry");
+    read_status(1, 0, value);
+    expect_equal(value, count[1] + 1, "single-bit errors of slice 1 after one planted in a hot entry");
+    read_status(2, 1, value);
+    expect_equal(value, count[2] + 1, "double-bit errors of slice 2 after one planted in a hot entry");
+    read_status(2, 3, value);
+    expect_equal(value[12:0], {1'b1, 1'b1, 9'd9, 2'(LVL_TENANT)}, "error log of slice 2");
+    read_status(3, 1, value);
+    expect_equal(value, count[3] + 1, "double-bit errors of slice 3 after one planted in a hot entry");
+    read_status(3, 3, value);
+    expect_equal(value[12:0], {1'b1, 1'b1, 9'd7, 2'(LVL_VF)}, "error log of slice 3");
+
     $display("FIGURE hot_events_per_cycle %0.4f", worst_rate);
     $display("FIGURE epoch_change_stall_cycles %0d", worst_change_stalls);
     if (worst_rate < 2.0)
@@ -161,6 +276,8 @@
   task automatic run_offsets();
     logic [15:0] status;
     logic [31:0] word;
+    traffic_t    low_rows = full_traffic();
+    low_rows.span = '{16, 16, 16, 8};
     start_up();
     for (int offset = 0; offset < 7; offset++) begin
       traffic_t sparse = full_traffic();
@@ -170,12 +287,14 @@
 
       // Every stream offers on every cycle around the advance, starting a
       // given number of core cycles after a ring edge.
+      // Half of the events go to the first rows of every bank, which the
+      // sweeps visit first.
       @(posedge ring_clk);
       wait_cycles(offset);
       for (int st = 0; st < 8; st++) begin
         stream_mode[st] = SCRIPT;
         for (int i = 0; i < 90; i++)
-          add_script(st, 0, random_event(full_traffic()));
+          add_script(st, 0, random_event(i % 2 ? low_rows : full_traffic()));
       end
       advance_expect_done();
 
@@ -192,6 +311,32 @@
       drain_streams();
       wait_snapshot();
       check_status_bits(32'h3, 32'h1, "initialized, no snapshot");
+    end
+
+    // Ingress events wait in their input queue behind a bank collision while
+    // the egress stream, idle half the time, brings events on the same tenant.
+    // Across the advance an old-stamped ingress head then meets a new-stamped
+    // egress head, and the two must not be combined. Flow groups and VFs
+    // differ, so a wrong combination shows in the sums. The port classes
+    // differ in the first two rounds and match in the last two.
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        int tenant = 40 + 8 * round + s;
+        int pc     = (round + s) % 8;
+        int egr_pc = round < 2 ? (pc + 1) % 8 : pc;
+        for (int i = 0; i < 500; i++) begin
+          add_script(2*s, 0, make_event(4 * random_below(128), 4 * random_below(128) + 1, tenant, pc,
+                                        random_below(16384), 1));
+          add_script(2*s+1, random_below(3), make_event(4 * random_below(128), 4 * random_below(128) + 2,
+                                                        tenant, egr_pc, random_below(16384), 1));
+        end
+      end
+      for (int st = 0; st < 8; st++)
+        stream_mode[st] = SCRIPT;
+      wait_cycles(150 + 7 * round);
+      advance_expect_done();
+      drain_streams();
+      wait_snapshot();
     end
 
     // The epoch number written takes bits 31:1 and keeps the parity
@@ -344,18 +489,39 @@
     command(OP_READ_STATUS, 0, 0, 0, 6, status);
     expect_equal(status, RING_REFUSED, "status of READ_STATUS 6");
 
-    // BUSY for a request sent while one is pending
-    tag = ring.send_request(1, REG_COMMAND, command_word(OP_READ, TARGET_FLOW, 0, 0, 0));
+    // Requests right behind a pending READ. The frames that follow it are all
+    // requests, so its answer cannot be placed before they pass, and each
+    // must be answered BUSY in its own slot without touching the READ.
+    amount = zero_counts();
+    amount.ing_packets = 3;
+    amount.egr_bytes   = 777;
+    planted = encode_narrow(amount, parity());
+    raw_write(TARGET_FLOW, 0, 0, 260, {192'd0, planted});
+    model.plant(LVL_FLOW, 0, 260, amount, 1);
+    tag = ring.send_request(1, REG_COMMAND, command_word(OP_READ, TARGET_FLOW, 0, 0, 260));
     begin
-      int second = ring.send_request(0, REG_ID, 0);
-      logic [15:0] second_status;
-      logic [31:0] second_data;
-      ring.wait_answer(second, 400, second_status, second_data);
-      if (second_status != RING_BUSY || !ring.answer_in_place[second])
-        fail($sformatf("request behind a pending one answered %s, expected BUSY in place", status_text(second_status)));
+      int          behind[4];
+      logic [15:0] behind_status;
+      logic [31:0] behind_data;
+      behind[0] = ring.send_request(1, REG_DATA, 32'hdead_beef);
+      behind[1] = ring.send_request(1, REG_COMMAND, command_word(OP_RAW_WRITE, TARGET_FLOW, 0, 0, 261));
+      behind[2] = ring.send_request(1, REG_COMMAND, command_word(OP_ADVANCE, 0, 0, 0, 0));
+      behind[3] = ring.send_request(0, REG_ID, 0);
+      foreach (behind[i]) begin
+        ring.wait_answer(behind[i], 400, behind_status, behind_data);
+        if (behind_status != RING_BUSY || !ring.answer_in_place[behind[i]])
+          fail($sformatf("request %0d behind a pending READ answered %s, expected BUSY in its own slot",
+                         i, status_text(behind_status)));
+      end
     end
     ring.wait_answer(tag, 2000, status, word);
-    expect_equal(status, RING_DONE, "status of the pending request");
+    expect_equal(status, RING_DONE, "status of the pending READ");
+    read_data(8, data);
+    if (data != {192'd0, planted})
+      fail($sformatf("DATA after a READ with requests behind it is %h, expected %016h", data, planted));
+    check_narrow(TARGET_FLOW, 0, 261, 1);
+    reg_read(REG_EPOCH, word);
+    expect_equal(word, 0, "EPOCH after an ADVANCE answered BUSY");
 
     // Traffic on the lower half of every level, so the upper half stays clean
     low_half = full_traffic();
@@ -364,18 +530,43 @@
     set_all_streams(RANDOM, low_half);
     wait_cycles(1500);
 
-    // Clears at every level in mid-traffic
+    // Bursts that overflow some entries of every level, so that part of their
+    // count sits in a wide tier and the rest in a slice
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 150; i++) begin
+        add_script(2*s, 0, make_event(40 + i % 2, 20 + i % 2, 30 + i % 2, 3, 1000 + i, 1));
+        add_script(2*s+1, 0, make_event(40 + i % 2, 20 + i % 2, 30 + i % 2, 3, 2000 + i, 1));
+      end
+    for (int st = 0; st < 8; st++)
+      stream_mode[st] = SCRIPT;
+    drain_streams();
+    set_all_streams(RANDOM, low_half);
+
+    // Clears at every level in mid-traffic, of both parts of those entries
     for (int round = 0; round < 2; round++) begin
+      counts_t narrow_part = zero_counts();
       for (int s = 0; s < 4; s++) begin
         clear_counter(TARGET_FLOW, s, 10 + round + 4 * s, 1, cleared);
         clear_counter(TARGET_VF, s, 20 + round, 1, cleared);
+        narrow_part = add_counts(narrow_part, cleared);
         clear_counter(TARGET_TENANT, s, 30 + round, 1, cleared);
+        narrow_part = add_counts(narrow_part, cleared);
         clear_counter(TARGET_PC, s, round + 2 * s % 6, 1, cleared);
       end
+      if (is_zero(narrow_part))
+        fail($sformatf("CLEAR found nothing in the slices' VF %0d and tenant %0d", 20 + round, 30 + round));
       clear_counter(TARGET_FLOW_WIDE, round, 40 + round, 1, cleared);
-      clear_counter(TARGET_TOP_VF, 0, 50 + round, 1, cleared);
-      clear_counter(TARGET_TOP_TENANT, 0, 60 + round, 1, cleared);
+      if (is_zero(cleared))
+        fail($sformatf("CLEAR found nothing in the wide flow group %0d of slice %0d", 40 + round, round));
+      clear_counter(TARGET_TOP_VF, 0, 20 + round, 1, cleared);
+      if (is_zero(cleared))
+        fail($sformatf("CLEAR found nothing in the top VF %0d", 20 + round));
+      clear_counter(TARGET_TOP_TENANT, 0, 30 + round, 1, cleared);
+      if (is_zero(cleared))
+        fail($sformatf("CLEAR found nothing in the top tenant %0d", 30 + round));
       clear_counter(TARGET_TOP_PC, 0, 8 * round + 3, 1, cleared);
+      if (is_zero(cleared))
+        fail($sformatf("CLEAR found nothing in the top port class %0d", 8 * round + 3));
       wait_cycles(500);
     end
     for (int s = 0; s < 4; s++) begin
@@ -459,17 +650,42 @@
     expect_equal(word, BLOCK_ID, "ID in the first access after a reset");
   endtask
 
+  // A request whose frame reaches the node while the core reset may still be
+  // seen there gets the ID or ERROR. The next one, sent while the memories
+  // are still being cleared, must wait for the core and get its data.
+  task automatic check_access_at_core_release(string what);
+    logic [255:0] data;
+    logic [15:0]  status;
+    logic [31:0]  word;
+    ring.access(0, REG_ID, 0, status, word);
+    if (!(status == RING_ERROR || (status == RING_DONE && word == BLOCK_ID)))
+      fail($sformatf("ID read at the release of %s answered %s with %08h", what, status_text(status), word));
+    counter_op(OP_READ, TARGET_TOP_TENANT, 0, 0, 77, data, status);
+    expect_equal(status, RING_DONE, $sformatf("status of a READ during the initialization after %s", what));
+    if (data != 0)
+      fail($sformatf("READ during the initialization after %s gave %h, not a cleared entry", what, data));
+  endtask
+
   task automatic run_resets();
     logic [31:0] word;
     logic [15:0] status;
     int          tag;
+    int          span;
     start_up();
 
-    // Core reset alone in mid-traffic, an event offered at the release
+    // The ring master sends its first word so that the node samples it at the
+    // first edge after the node's reset synchronizer has released it.
+    ring.resume_edges = 1;
+
+    // Core reset alone in mid-traffic, an event offered at the release and a
+    // ring request sent at once
     set_all_streams(RANDOM, full_traffic());
     wait_cycles(700);
     #(0.21);
-    pulse_core_reset(reset_ns);
+    core_reset_begin();
+    #(reset_ns);
+    core_reset_end();
+    check_access_at_core_release("the core reset");
     wait_init();
     wait_cycles(300);
     reg_read(REG_EPOCH, word);
@@ -499,7 +715,7 @@
     set_all_streams(RANDOM, full_traffic());
     wait_cycles(500);
     pulse_both_resets(reset_ns);
-    check_first_access();
+    check_access_at_core_release("both resets");
     wait_init();
     reg_read(REG_EPOCH, word);
     expect_equal(word, 0, "EPOCH after both resets");
@@ -509,12 +725,41 @@
     stop_streams();
     wait_snapshot();
 
-    // Ring reset while a slice read is outstanding: a later read must not
-    // return the stale value
+    // Core reset while a snapshot record waits on the stream: snap_tvalid
+    // must fall with the reset, and the cut snapshot is never finished
+    begin
+      int valid_before = resets_with_valid;
+      int waited       = 0;
+      set_all_streams(RANDOM, full_traffic());
+      wait_cycles(300);
+      set_stream_ready(READY_LOW);
+      advance_expect_done();
+      stop_streams();
+      while (snap_tvalid !== 1'b1 && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(5);
+      pulse_core_reset(reset_ns);
+      set_stream_ready(READY_ALWAYS);
+      if (resets_with_valid == valid_before)
+        fail("snap_tvalid was not high when the core reset was asserted during a snapshot");
+      wait_init();
+      wait_cycles(300);
+      if (sink.records.size() != 0)
+        fail($sformatf("%0d snapshot records came after a core reset cut the snapshot", sink.records.size()));
+      reg_read(REG_EPOCH, word);
+      expect_equal(word, 0, "EPOCH after a core reset during a snapshot");
+      check_status_bits(32'h3, 32'h1, "no snapshot after a core reset cut one");
+    end
+
+    // Ring reset while a slice read is outstanding, at every other core cycle
+    // of the read: a later read must get its own value
     begin
       counts_t a_value;
       counts_t b_value;
       logic [255:0] data;
+      longint consumed_cycle;
       a_value = zero_counts();
       a_value.ing_packets = 9;
       b_value = zero_counts();
@@ -522,7 +767,12 @@
       b_value.egr_bytes   = 99;
       raw_write(TARGET_VF, 1, 0, 450, {192'd0, encode_narrow(a_value, parity())});
       raw_write(TARGET_VF, 1, 0, 451, {192'd0, encode_narrow(b_value, parity())});
-      for (int delay = 0; delay < 8; delay++) begin
+      tag = ring.send_request(1, REG_COMMAND, command_word(OP_READ, TARGET_VF, 1, 0, 450));
+      wait (ring.consumed[tag] || ring.answered[tag]);
+      consumed_cycle = cycle;
+      ring.wait_answer(tag, 2000, status, word);
+      span = int'(cycle - consumed_cycle) + 6;
+      for (int delay = 0; delay < span; delay += 2) begin
         tag = ring.send_request(1, REG_COMMAND, command_word(OP_READ, TARGET_VF, 1, 0, 450));
         wait (ring.consumed[tag] || ring.answered[tag]);
         repeat (delay) @(posedge clk);
