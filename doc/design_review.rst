@@ -29,18 +29,18 @@ given in the following table.
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | R2   | Two new-epoch updates one cycle      | serious  | Forwarded words carry their tag. Tag   | bank pipeline model with an    |
 |      | apart on an old-tagged entry: the    |          | compare, flush and error action are    | advance between back-to-back   |
-|      | second decodes the stale tag in      |          | taken in stage 4 on the newest word,   | updates; hot_entry run with    |
+|      | second decodes the stale tag in      |          | taken in stage 4 on the newest word,   | updates; hot run with          |
 |      | stage 3 and flushes again. A planted |          | and errors are counted only for words  | advances and single and double |
 |      | double-bit error is also counted     |          | read from the macro.                   | errors planted by raw write    |
 |      | twice.                               |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| R3   | One hot entry keeps its bank busy    | serious  | While a sweep is pending the queue     | hot_entry run, one hot entry   |
+| R3   | One hot entry keeps its bank busy    | serious  | While a sweep is pending the queue     | hot run, one hot entry         |
 |      | every cycle. A sweep that only takes |          | head yields one cycle in four, so a    | per level at full rate across  |
 |      | idle slots never ends, DONE is never |          | 128-row bank is swept within 512       | several advances, each         |
 |      | sent, and every later advance is     |          | cycles (Specification, section 5.2).   | snapshot within the stall      |
 |      | refused.                             |          |                                        | bound                          |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| R4   | An old-stamped event still in the    | serious  | A bank's sweep starts only when skid   | message model; advance_offsets |
+| R4   | An old-stamped event still in the    | serious  | A bank's sweep starts only when skid   | message model; offsets         |
 |      | skid or steering stage reaches a     |          | and steering hold no old-stamped       | run, an advance at every cycle |
 |      | zero entry that the sweep has passed |          | event, and the sweep writes the new    | offset against events entering |
 |      | without writing. It is added under   |          | tag into every old-tagged row, zero or | the skid buffers               |
@@ -54,10 +54,10 @@ given in the following table.
 |      | reset and a raw write or advance     |          | the core takes a request only after    |                                |
 |      | runs twice.                          |          | seeing the request line low.           |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| R6   | A 256-bit record cannot hold a       | serious  | The record has a 96-bit header and     | ring run, largest counts of a  |
-|      | 256-bit counter with its header,     |          | 48-bit byte and 32-bit packet counts   | maximum-length epoch preloaded |
-|      | which needs at least 270 bits.       |          | per direction, which cannot wrap       | by raw write and every record  |
-|      |                                      |          | within the epoch bound. The top word   | field decoded                  |
+| R6   | A 256-bit record cannot hold a       | serious  | The record has a 96-bit header and     | backpressure run, largest      |
+|      | 256-bit counter with its header,     |          | 48-bit byte and 32-bit packet counts   | counts of a maximum-length     |
+|      | which needs at least 270 bits.       |          | per direction, which cannot wrap       | epoch preloaded by raw write   |
+|      |                                      |          | within the epoch bound. The top word   | and every record field decoded |
 |      |                                      |          | is stored at those widths.             |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | R7   | A ring clear of a VF that has        | serious  | A clear sends its value up as a        | message model; ring run,       |
@@ -79,7 +79,7 @@ given in the following table.
 |      | 500 ps.                              |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | m2   | ``BANKS`` = 3 does not work with     | minor    | ``BANKS`` takes 2 or 4. An index at or | elaboration check on           |
-|      | low-bit bank selection, and an       |          | above the entry count is refused,      | ``BANKS``; workload run with   |
+|      | low-bit bank selection, and an       |          | above the entry count is refused,      | ``BANKS``; ring run with       |
 |      | out-of-range index had no outcome.   |          | counted and logged.                    | events that set reserved bits, |
 |      |                                      |          |                                        | refused count and log read     |
 |      |                                      |          |                                        | over the ring                  |
@@ -88,14 +88,14 @@ given in the following table.
 |      | inputs were missing from the cell    |          | wider pin channels.                    | reported at each layout stage  |
 |      | and area plan.                       |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| S1   | An old-stamped event delayed in its  | serious  | Events are combined only when their    | advance_offsets run            |
+| S1   | An old-stamped event delayed in its  | serious  | Events are combined only when their    | offsets run                    |
 |      | skid buffer meets a new-stamped one  |          | stamps are equal, at every level       |                                |
 |      | on the same tenant, and both are     |          | including port class (Specification,   |                                |
 |      | combined into one update. Part of    |          | section 4.1).                          |                                |
 |      | the counts lands in the wrong epoch, |          |                                        |                                |
 |      | and the levels no longer add up.     |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| S2   | All events go to one flow group, so  | serious  | While a control access is pending the  | hot_entry run with a ring read |
+| S2   | All events go to one flow group, so  | serious  | While a control access is pending the  | hot run with a ring read       |
 |      | its bank's queue head is always      |          | queue head yields one cycle in four,   | of the hot bank                |
 |      | valid. A ring access to that bank    |          | so the access issues within four       |                                |
 |      | waits forever and holds the single   |          | cycles of reaching the bank            |                                |
