@@ -308,6 +308,8 @@ module ctr_narrow_bank
   logic [14:0]      s2_egr;
 
   logic             s3_valid;
+  logic             s3_near;
+  logic             s3_near_tag;
   logic             s3_hit_s5;
   logic             s3_hit_hist0;
   logic             s3_hit_hist1;
@@ -328,7 +330,9 @@ module ctr_narrow_bank
   logic [6:0]           s4_check;
   logic                 s4_single;
   logic                 s4_double;
-  logic                 s4_near;
+  logic                 s4_tag_same;
+  logic                 s4_tag_current;
+  logic                 s4_stamp_current;
   logic [5:0]           s4_ing_limit;
   logic [5:0]           s4_egr_limit;
 
@@ -354,6 +358,13 @@ module ctr_narrow_bank
   // Stage 4 results, used below
   logic [63:0] write_word;
   logic        write_raw;
+
+  // Stage 3 and 4 on one row, found a stage early. Two copies split the
+  // word select from the tag and error decisions.
+  always_ff @(posedge clk) begin
+    s3_near     <= s2_valid && s3_valid && s3_row == s2_row;
+    s3_near_tag <= s2_valid && s3_valid && s3_row == s2_row;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -434,19 +445,34 @@ module ctr_narrow_bank
   assign s3_index     = 9'(s3_row) * 9'(BANKS) + 9'(BANK);
   assign s3_threshold = {1'b1, s3_index[4:0]};
 
+  // Write one op ahead
+  // The word that stage 4 writes now is chosen into the stage 4 register
+  // here, so the next op starts its add from a flop and not from a select
+  // behind a wide fan-out. Such a word carries no error of its own.
+  logic                 next_tag;
+  logic [NW_DATA_W-1:0] next_word;
+
+  assign next_word = s3_near ? write_word[NW_DATA_W-1:0] : captured;
+  assign next_tag  = s3_near_tag ? write_word[NW_TAG_BIT] : captured[NW_TAG_BIT];
+
+  // The tag of a stage 4 outcome never waits for the add, so the tag
+  // compares are made here and stage 4 selects on flops. The epoch parity
+  // is taken as it will be in stage 4.
   always_ff @(posedge pipe_clk) begin
-    s4_op        <= s3_op;
-    s4_row       <= s3_row;
-    s4_stamp     <= s3_stamp;
-    s4_ing       <= s3_ing;
-    s4_egr       <= s3_egr;
-    s4_word      <= captured;
-    s4_check     <= s3_rdata[63:NW_CHECK_LSB];
-    s4_single    <= reads_macro && !forwarded && decoded_single;
-    s4_double    <= reads_macro && !forwarded && decoded_double;
-    s4_near      <= s4_valid && s4_row == s3_row;
-    s4_ing_limit <= s3_threshold - 6'(s3_ing[14]);
-    s4_egr_limit <= s3_threshold - 6'(s3_egr[14]);
+    s4_op            <= s3_op;
+    s4_row           <= s3_row;
+    s4_stamp         <= s3_stamp;
+    s4_ing           <= s3_ing;
+    s4_egr           <= s3_egr;
+    s4_word          <= next_word;
+    s4_tag_same      <= next_tag == s3_stamp;
+    s4_tag_current   <= next_tag == cur_parity;
+    s4_stamp_current <= s3_stamp == cur_parity;
+    s4_check         <= s3_rdata[63:NW_CHECK_LSB];
+    s4_single        <= reads_macro && !forwarded && !s3_near_tag && decoded_single;
+    s4_double        <= reads_macro && !forwarded && !s3_near_tag && decoded_double;
+    s4_ing_limit     <= s3_threshold - 6'(s3_ing[14]);
+    s4_egr_limit     <= s3_threshold - 6'(s3_egr[14]);
   end
 
   // ===========================================================================
@@ -475,18 +501,9 @@ module ctr_narrow_bank
   logic            spill_cleared;
   logic            s4_spills;
 
-  // The write one op ahead replaces the captured word, and such a word
-  // carries no error of its own
-  assign take_single = s4_single && !s4_near;
-  assign take_double = s4_double && !s4_near;
-
-  always_comb begin
-    newest = s4_near ? s5_word[NW_DATA_W-1:0] : s4_word;
-    if (take_double) begin
-      newest = '0;
-      newest[NW_TAG_BIT] = s4_op == OP_UPDATE ? s4_stamp : parity;
-    end
-  end
+  assign take_single = s4_single;
+  assign take_double = s4_double;
+  assign newest      = s4_word;
 
   assign tag         = newest[NW_TAG_BIT];
   assign c_ing_bytes = newest[NW_ING_BYTES +: NW_BYTES_W];
@@ -495,12 +512,34 @@ module ctr_narrow_bank
   assign c_egr_pkts  = newest[NW_EGR_PKTS +: NW_PKTS_W];
 
   // Adds
-  assign sum_ing_bytes = {1'b0, c_ing_bytes} + 23'(s4_ing[13:0]);
+  // A byte delta has 14 bits, so the upper 8 bits of a byte count only
+  // take the carry of the low 14, and that carry with the upper bits all
+  // ones is the byte overflow.
+  localparam int LOW_W  = 14;
+  localparam int HIGH_W = NW_BYTES_W - LOW_W;
+
+  logic [LOW_W:0]  low_ing;
+  logic [LOW_W:0]  low_egr;
+  logic [HIGH_W:0] high_ing;
+  logic [HIGH_W:0] high_egr;
+  logic            carry_ing;
+  logic            carry_egr;
+
+  assign low_ing   = {1'b0, c_ing_bytes[LOW_W-1:0]} + {1'b0, s4_ing[13:0]};
+  assign low_egr   = {1'b0, c_egr_bytes[LOW_W-1:0]} + {1'b0, s4_egr[13:0]};
+  assign carry_ing = low_ing[LOW_W];
+  assign carry_egr = low_egr[LOW_W];
+  assign high_ing  = {1'b0, c_ing_bytes[NW_BYTES_W-1:LOW_W]} + (HIGH_W + 1)'(carry_ing);
+  assign high_egr  = {1'b0, c_egr_bytes[NW_BYTES_W-1:LOW_W]} + (HIGH_W + 1)'(carry_egr);
+
+  assign sum_ing_bytes = {high_ing, low_ing[LOW_W-1:0]};
   assign sum_ing_pkts  = {1'b0, c_ing_pkts} + 7'(s4_ing[14]);
-  assign sum_egr_bytes = {1'b0, c_egr_bytes} + 23'(s4_egr[13:0]);
+  assign sum_egr_bytes = {high_egr, low_egr[LOW_W-1:0]};
   assign sum_egr_pkts  = {1'b0, c_egr_pkts} + 7'(s4_egr[14]);
 
-  assign overflow = sum_ing_bytes[NW_BYTES_W] || sum_egr_bytes[NW_BYTES_W] || c_ing_pkts > s4_ing_limit || c_egr_pkts > s4_egr_limit;
+  assign overflow = (carry_ing && (&c_ing_bytes[NW_BYTES_W-1:LOW_W]))
+                 || (carry_egr && (&c_egr_bytes[NW_BYTES_W-1:LOW_W]))
+                 || c_ing_pkts > s4_ing_limit || c_egr_pkts > s4_egr_limit;
 
   assign counts_nonzero = newest[NW_TAG_BIT-1:0] != '0;
 
@@ -519,7 +558,7 @@ module ctr_narrow_bank
     write_word[NW_DATA_W-1:0] = newest;
     case (s4_op)
       OP_UPDATE: begin
-        if (tag == s4_stamp) begin
+        if (s4_tag_same) begin
           spill_kind = SPILL_SUM;
           if (overflow) begin
             spill_push   = 1'b1;
@@ -528,7 +567,7 @@ module ctr_narrow_bank
           end else begin
             write_word[NW_DATA_W-1:0] = sum_word;
           end
-        end else if (s4_stamp == parity) begin
+        end else if (s4_stamp_current) begin
           spill_push = counts_nonzero;
           write_word[NW_DATA_W-1:0] = delta_word;
         end else begin
@@ -538,7 +577,7 @@ module ctr_narrow_bank
         end
       end
       OP_SWEEP: begin
-        if (tag != parity) begin
+        if (!s4_tag_current) begin
           spill_push = counts_nonzero;
           write_word = '0;
           write_word[NW_TAG_BIT] = parity;
@@ -561,6 +600,21 @@ module ctr_narrow_bank
       default: begin
       end
     endcase
+
+    // Double error
+    // The word counts as zero with the op's tag, which leaves an update
+    // writing its delta and a clear spilling zero. Taken last, so the
+    // registered flag selects after the add.
+    if (take_double) begin
+      write_word    = '0;
+      spill_push    = s4_op == OP_CLEAR;
+      spill_kind    = SPILL_CURRENT;
+      spill_parity  = parity;
+      if (s4_op == OP_UPDATE)
+        write_word[NW_DATA_W-1:0] = delta_word;
+      else
+        write_word[NW_TAG_BIT] = parity;
+    end
     spill_push = spill_push && s4_valid;
   end
 
@@ -730,7 +784,7 @@ module ctr_narrow_bank
     spill_new_parity  <= spill_parity;
     spill_new_row     <= s4_row;
     spill_new_kind    <= spill_kind;
-    spill_new_current <= newest[NW_TAG_BIT-1:0];
+    spill_new_current <= take_double ? '0 : newest[NW_TAG_BIT-1:0];
     spill_new_delta   <= {s4_egr, s4_ing};
   end
 
@@ -753,7 +807,12 @@ module ctr_narrow_bank
   assign spill_new = {spill_new_cleared, spill_new_parity, spill_new_row,
                       spill_egr_pkts, spill_egr_bytes, spill_ing_pkts, spill_ing_bytes};
 
-  assign spill_pop = spill_count != 3'd0 && spill_ready;
+  // The up link's choice starts from a flop that says the FIFO holds a spill
+  logic       spill_any;
+  logic [2:0] spill_count_next;
+
+  assign spill_pop        = spill_any && spill_ready;
+  assign spill_count_next = spill_count + 3'(spill_new_valid) - 3'(spill_pop);
 
   // Entries stay in place and the pointers move, so the pop reaches only
   // the read pointer and the count.
@@ -782,9 +841,11 @@ module ctr_narrow_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       spill_count    <= 3'd0;
+      spill_any      <= 1'b0;
       reserved_count <= 3'd0;
     end else begin
-      spill_count    <= spill_count + 3'(spill_new_valid) - 3'(spill_pop);
+      spill_count    <= spill_count_next;
+      spill_any      <= spill_count_next != 3'd0;
       reserved_count <= reserved_count + 3'(issue && issue_spills) - 3'(slot_release) - 3'(spill_pop);
     end
   end
@@ -804,7 +865,7 @@ module ctr_narrow_bank
 
   assign {head_cleared, head_parity, head_spill_row, head_counts} = spill_entry[spill_read];
   assign head_index  = 9'(head_spill_row) * 9'(BANKS) + 9'(BANK);
-  assign spill_valid = spill_count != 3'd0;
+  assign spill_valid = spill_any;
 
   always_comb begin
     spill_data = '0;
