@@ -154,16 +154,35 @@ module ctr_flow_wide
     logic [8:0]  issue_index;
     logic [127:0] issue_data;
     logic [8:0]  spill_index;
+    logic        spill_seen_q;
+    logic [7:0]  spill_row_q;
 
     assign spill_index = spill_data[bank][UP_INDEX_LSB +: 9];
+
+    // Spill row taken early
+    // The narrow bank's FIFO head reaches the macro address through its read
+    // select, so the head's row is registered in phase 1 and a spill issues
+    // in phase 0 only if it was seen then. The head cannot change in
+    // between, because it leaves only on an issue.
+    always_ff @(posedge clk) begin
+      if (rst)
+        spill_seen_q <= 1'b0;
+      else if (phase_q)
+        spill_seen_q <= spill_valid[bank];
+    end
+
+    always_ff @(posedge clk) begin
+      if (phase_q)
+        spill_row_q <= {spill_data[bank][UP_PARITY], 7'(spill_index >> BANK_BITS)};
+    end
 
     assign issue_ctl   = !phase_q && !init_active_q && ctl_valid
                       && (ctl_bank == BANK_BITS'(bank))
                       && !((ctl_op == 2'd1) && clear_valid_q);
     assign issue_spill = !phase_q && !init_active_q && !issue_ctl
-                      && spill_valid[bank];
+                      && spill_seen_q;
     assign issue_drain = !phase_q && !init_active_q && !issue_ctl
-                      && !spill_valid[bank] && drain_active_q
+                      && !spill_seen_q && drain_active_q
                       && (records_owed_q != 2'd2);
     assign issue       = issue_ctl || issue_spill || issue_drain;
 
@@ -178,7 +197,7 @@ module ctr_flow_wide
         issue_data  = (ctl_code == OP_RAW) ? ctl_wdata : 128'd0;
       end else if (issue_spill) begin
         issue_op    = OP_ADD;
-        issue_row   = {spill_data[bank][UP_PARITY], 7'(spill_index >> BANK_BITS)};
+        issue_row   = spill_row_q;
         issue_index = spill_index;
         issue_data  = spill_data[bank][127:0];
       end else begin
@@ -261,43 +280,44 @@ module ctr_flow_wide
       end
     end
 
-    // Stage 2: read data registered, forwarding decided
-    // The op two cycles ahead writes one cycle after this op's read, so its
-    // result is taken from the last-result register when the rows match.
-    // The match is found a stage early to keep it off the add.
+    // Stage 2: newest word registered
+    // The op two cycles ahead writes one cycle after this op's read, and its
+    // result is in stage 3 while this op's read data arrives, so the rows
+    // are matched and the newest word chosen before the register. A raw
+    // write adds its word to zero. Other ops carry a zero delta, so the sum
+    // is the stored value.
     logic [2:0]   s2_op_q;
     logic [7:0]   s2_row_q;
     logic [8:0]   s2_index_q;
     logic [127:0] s2_data_q;
-    logic         s2_forward_q;
-    logic [127:0] read_q;
+    logic [127:0] base_q;
     logic [127:0] rdata;
+    logic [127:0] result;
+    logic         forward;
     logic [2:0]   s3_op_q;
     logic [7:0]   s3_row_q;
     logic [8:0]   s3_index_q;
 
+    assign forward = s3_valid_q && (s3_row_q == s1_row_q);
+
     always_ff @(posedge gclk) begin
       if (s1_valid_q) begin
-        s2_op_q      <= s1_op_q;
-        s2_row_q     <= s1_row_q;
-        s2_index_q   <= s1_index_q;
-        s2_data_q    <= s1_data_q;
-        s2_forward_q <= s3_valid_q && (s3_row_q == s1_row_q);
-        read_q       <= rdata;
+        s2_op_q    <= s1_op_q;
+        s2_row_q   <= s1_row_q;
+        s2_index_q <= s1_index_q;
+        s2_data_q  <= s1_data_q;
+        if (s1_op_q == OP_RAW)
+          base_q <= '0;
+        else if (forward)
+          base_q <= result;
+        else
+          base_q <= rdata;
       end
     end
 
-    // Stage 2 work: newest word and add
-    // A raw write adds its word to zero. Other ops carry a zero delta, so the
-    // sum is the stored value.
-    logic [127:0] last_word_q;
-    logic [127:0] base;
-    logic [127:0] addend;
+    // Stage 2 work: add
     logic [127:0] sum;
     logic [3:0]   carry;
-
-    assign base   = s2_forward_q ? last_word_q : read_q;
-    assign addend = (s2_op_q == OP_RAW) ? 128'd0 : base;
 
     for (genvar field = 0; field < 4; field++) begin : g_field
       localparam int LSB   = (field == 0) ? CB_ING_BYTES : (field == 1) ? CB_ING_PKTS
@@ -305,7 +325,7 @@ module ctr_flow_wide
       localparam int WIDTH = (field == 0 || field == 2) ? CB_BYTES_W : CB_PKTS_W;
       logic [WIDTH:0] total;
 
-      assign total = {1'b0, addend[LSB +: WIDTH]} + {1'b0, s2_data_q[LSB +: WIDTH]};
+      assign total = {1'b0, base_q[LSB +: WIDTH]} + {1'b0, s2_data_q[LSB +: WIDTH]};
       assign sum[LSB +: WIDTH] = total[WIDTH-1:0];
       assign carry[field]      = total[WIDTH];
     end
@@ -313,7 +333,6 @@ module ctr_flow_wide
     // Stage 3: saturate and write
     logic [127:0] s3_sum_q;
     logic [3:0]   s3_carry_q;
-    logic [127:0] result;
     logic         s3_write;
     logic         record_sat;
 
@@ -342,11 +361,6 @@ module ctr_flow_wide
     end
 
     assign s3_write = s3_valid_q && (s3_op_q != OP_READ);
-
-    always_ff @(posedge gclk) begin
-      if (s3_valid_q)
-        last_word_q <= result;
-    end
 
     ctr_ram_256x128 u_ram (
       .clk   (clk),
