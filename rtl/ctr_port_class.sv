@@ -5,42 +5,44 @@
 module ctr_port_class
   import ctr_pkg::*;
 (
-  input  logic          clk,
-  input  logic          rst,
-  input  logic          cur_parity,
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  cur_parity,
 
   // Updates from steering (never two to one entry in a cycle)
-  input  logic          push0_valid,
-  input  logic [2:0]    push0_index,
-  input  logic          push0_stamp,
-  input  logic [14:0]   push0_ing,
-  input  logic [14:0]   push0_egr,
-  input  logic          push1_valid,
-  input  logic [2:0]    push1_index,
-  input  logic          push1_stamp,
-  input  logic [14:0]   push1_ing,
-  input  logic [14:0]   push1_egr,
-  output logic          room,
-  output logic          hold,
+  input  logic                  push0_valid,
+  input  logic [PC_ENTRIES-1:0] push0_hit,
+  input  logic [2:0]            push0_index,
+  input  logic                  push0_stamp,
+  input  logic [14:0]           push0_ing,
+  input  logic [14:0]           push0_egr,
+  input  logic                  push1_valid,
+  input  logic [PC_ENTRIES-1:0] push1_hit,
+  input  logic [2:0]            push1_index,
+  input  logic                  push1_stamp,
+  input  logic [14:0]           push1_ing,
+  input  logic [14:0]           push1_egr,
+  output logic                  room,
+  output logic                  hold,
 
   // Sweep
-  input  logic          sweep_start,
-  output logic          sweep_done,
+  input  logic                  sweep_start,
+  output logic                  sweep_done,
 
   // Control
-  input  logic          ctl_valid,
-  output logic          ctl_ready,
-  input  logic [1:0]    ctl_op,
-  input  logic [2:0]    ctl_index,
-  input  logic [63:0]   ctl_wdata,
-  output logic          ctl_rsp_valid,
-  output logic [63:0]   ctl_rsp_data,
-  output logic [1:0]    ctl_rsp_status,
+  input  logic                  ctl_valid,
+  output logic                  ctl_ready,
+  input  logic [1:0]            ctl_op,
+  input  logic [2:0]            ctl_index,
+  input  logic [63:0]           ctl_wdata,
+  output logic                  ctl_rsp_valid,
+  output logic [63:0]           ctl_rsp_data,
+  output logic [1:0]            ctl_rsp_status,
 
   // Spills
-  output logic          spill_valid,
-  input  logic          spill_ready,
-  output logic [143:0]  spill_data
+  output logic                  spill_valid,
+  input  logic                  spill_ready,
+  output logic [143:0]          spill_data
 );
 
   localparam int DEPTH = 8;
@@ -142,8 +144,8 @@ module ctr_port_class
     logic [55:0] count_next;
     logic        tag_next;
 
-    assign hit0   = push0_valid && (push0_index == 3'(entry));
-    assign hit1   = push1_valid && (push1_index == 3'(entry));
+    assign hit0   = push0_hit[entry];
+    assign hit1   = push1_hit[entry];
     assign update = hit0 || hit1;
     assign stamp  = hit0 ? push0_stamp : push1_stamp;
     assign ing    = hit0 ? push0_ing : push1_ing;
@@ -152,13 +154,29 @@ module ctr_port_class
     assign current = count_q[entry];
     assign tag     = tag_q[entry];
 
-    assign ing_bytes = {1'b0, current[NW_ING_BYTES +: NW_BYTES_W]} + 23'(ing[13:0]);
+    // The upper 8 byte bits take only the carry of the low 14, as in the
+    // narrow banks
+    logic [14:0] ing_low;
+    logic [14:0] egr_low;
+    logic [8:0]  ing_high;
+    logic [8:0]  egr_high;
+
+    assign ing_low  = {1'b0, current[NW_ING_BYTES +: 14]} + {1'b0, ing[13:0]};
+    assign egr_low  = {1'b0, current[NW_EGR_BYTES +: 14]} + {1'b0, egr[13:0]};
+    assign ing_high = {1'b0, current[NW_ING_BYTES + 14 +: 8]} + 9'(ing_low[14]);
+    assign egr_high = {1'b0, current[NW_EGR_BYTES + 14 +: 8]} + 9'(egr_low[14]);
+
+    assign ing_bytes = {ing_high, ing_low[13:0]};
     assign ing_pkts  = {1'b0, current[NW_ING_PKTS +: NW_PKTS_W]} + 7'(ing[14]);
-    assign egr_bytes = {1'b0, current[NW_EGR_BYTES +: NW_BYTES_W]} + 23'(egr[13:0]);
+    assign egr_bytes = {egr_high, egr_low[13:0]};
     assign egr_pkts  = {1'b0, current[NW_EGR_PKTS +: NW_PKTS_W]} + 7'(egr[14]);
 
-    assign overflow = ing_bytes[22] || egr_bytes[22]
-                   || (ing_pkts > 7'(32 + entry)) || (egr_pkts > 7'(32 + entry));
+    assign overflow = (ing_low[14] && (&current[NW_ING_BYTES + 14 +: 8]))
+                   || (egr_low[14] && (&current[NW_EGR_BYTES + 14 +: 8]))
+                   || (ing[14] ? current[NW_ING_PKTS +: NW_PKTS_W] >= 6'(32 + entry)
+                               : current[NW_ING_PKTS +: NW_PKTS_W] > 6'(32 + entry))
+                   || (egr[14] ? current[NW_EGR_PKTS +: NW_PKTS_W] >= 6'(32 + entry)
+                               : current[NW_EGR_PKTS +: NW_PKTS_W] > 6'(32 + entry));
 
     assign run_here = run_op && (op_index == 3'(entry));
 
@@ -403,12 +421,16 @@ module ctr_port_class
   // (two spills each) and one operation spill can arrive, so room needs five
   // free places. Every operation run is counted as a spill, to keep the
   // control request and the entry read off the room flop.
-  assign occupancy_next = count_fifo_q + 4'(writes) - 4'(pop)
-                        + 4'(upd_spill[0]) + 4'(upd_spill[1]) + 4'(run_op);
+  // The late spill decisions only pick one of three bounds on the rest.
+  assign occupancy_next = count_fifo_q + 4'(writes) - 4'(pop) + 4'(run_op);
 
   always_ff @(posedge clk) begin
     if (rst)
       room <= 1'b0;
+    else if (&upd_spill)
+      room <= occupancy_next <= 4'(DEPTH - 7);
+    else if (|upd_spill)
+      room <= occupancy_next <= 4'(DEPTH - 6);
     else
       room <= occupancy_next <= 4'(DEPTH - 5);
   end

@@ -142,11 +142,13 @@ module ctr_slice
   logic                         pc_room;
   logic                         pc_hold;
   logic                         pc_push0_valid;
+  logic [PC_ENTRIES-1:0]        pc_push0_hit;
   logic [2:0]                   pc_push0_index;
   logic                         pc_push0_stamp;
   logic [14:0]                  pc_push0_ing;
   logic [14:0]                  pc_push0_egr;
   logic                         pc_push1_valid;
+  logic [PC_ENTRIES-1:0]        pc_push1_hit;
   logic [2:0]                   pc_push1_index;
   logic                         pc_push1_stamp;
   logic [14:0]                  pc_push1_ing;
@@ -183,11 +185,13 @@ module ctr_slice
     .push1_ing      (push1_ing),
     .push1_egr      (push1_egr),
     .pc_push0_valid (pc_push0_valid),
+    .pc_push0_hit   (pc_push0_hit),
     .pc_push0_index (pc_push0_index),
     .pc_push0_stamp (pc_push0_stamp),
     .pc_push0_ing   (pc_push0_ing),
     .pc_push0_egr   (pc_push0_egr),
     .pc_push1_valid (pc_push1_valid),
+    .pc_push1_hit   (pc_push1_hit),
     .pc_push1_index (pc_push1_index),
     .pc_push1_stamp (pc_push1_stamp),
     .pc_push1_ing   (pc_push1_ing),
@@ -301,11 +305,13 @@ module ctr_slice
     .rst            (rst),
     .cur_parity     (cur_parity),
     .push0_valid    (pc_push0_valid),
+    .push0_hit      (pc_push0_hit),
     .push0_index    (pc_push0_index),
     .push0_stamp    (pc_push0_stamp),
     .push0_ing      (pc_push0_ing),
     .push0_egr      (pc_push0_egr),
     .push1_valid    (pc_push1_valid),
+    .push1_hit      (pc_push1_hit),
     .push1_index    (pc_push1_index),
     .push1_stamp    (pc_push1_stamp),
     .push1_ing      (pc_push1_ing),

@@ -40,11 +40,13 @@ module ctr_steer
 
   // Port-class pushes
   output logic                          pc_push0_valid,
+  output logic [PC_ENTRIES-1:0]         pc_push0_hit,
   output logic [2:0]                    pc_push0_index,
   output logic                          pc_push0_stamp,
   output logic [14:0]                   pc_push0_ing,
   output logic [14:0]                   pc_push0_egr,
   output logic                          pc_push1_valid,
+  output logic [PC_ENTRIES-1:0]         pc_push1_hit,
   output logic [2:0]                    pc_push1_index,
   output logic                          pc_push1_stamp,
   output logic [14:0]                   pc_push1_ing,
@@ -188,13 +190,21 @@ module ctr_steer
   assign pc_combine = ing_charge && egr_charge && (ing_pc == egr_pc)
                    && (ing_stamp == egr_stamp);
 
+  // Each entry also gets its own hit flags, so the port classes start
+  // their adds without decoding the index.
   always_ff @(posedge clk) begin
     if (rst) begin
       pc_push0_valid <= 1'b0;
       pc_push1_valid <= 1'b0;
+      pc_push0_hit   <= '0;
+      pc_push1_hit   <= '0;
     end else begin
       pc_push0_valid <= ing_charge;
       pc_push1_valid <= egr_charge && !pc_combine;
+      for (int entry = 0; entry < PC_ENTRIES; entry++) begin
+        pc_push0_hit[entry] <= ing_charge && (ing_pc == 3'(entry));
+        pc_push1_hit[entry] <= egr_charge && !pc_combine && (egr_pc == 3'(entry));
+      end
     end
   end
 
