@@ -192,8 +192,11 @@ module ctr_slice_ctrl
 
   assign accept = ctl_req_valid && ready_q;
 
+  // Ready is high only in the idle state, and falls on the edge that
+  // accepts, so the request register loads on ready alone and keeps the
+  // request that was accepted. This keeps ctl_req_valid off its enable.
   always_ff @(posedge clk) begin
-    if (accept)
+    if (ready_q)
       req_q <= ctl_req_data;
   end
 
@@ -228,12 +231,10 @@ module ctr_slice_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       req_state_q <= REQ_IDLE;
-      ready_q     <= 1'b0;
       issued_q    <= 1'b0;
     end else begin
       case (req_state_q)
         REQ_IDLE: begin
-          ready_q <= init_done && !accept;
           if (accept)
             req_state_q <= REQ_DECODE;
         end
@@ -249,10 +250,23 @@ module ctr_slice_ctrl
         end
         default: begin
           req_state_q <= REQ_IDLE;
-          ready_q     <= init_done;
         end
       endcase
     end
+  end
+
+  // Ready rises in the idle state once init is done, and a request seen
+  // while it is high drops it. Init done never falls outside reset, so
+  // ctl_req_valid passes one select on its way to the flop.
+  logic ready_rise;
+
+  assign ready_rise = init_done && (req_state_q == REQ_IDLE || req_state_q == REQ_RESPOND);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready_q <= 1'b0;
+    else
+      ready_q <= ready_q ? !ctl_req_valid : ready_rise;
   end
 
   assign ctl_req_ready = ready_q;
@@ -288,25 +302,21 @@ module ctr_slice_ctrl
   // ---------------------------------------------------------------------------
   // Responses
   // ---------------------------------------------------------------------------
+  // One request is out at a time, so at most one unit answers and the
+  // answers are merged by an OR of the valid ones instead of a priority chain.
   always_comb begin
-    unit_rsp_valid = 1'b0;
+    unit_rsp_valid = (|bank_rsp_valid) || pc_rsp_valid || wide_rsp_valid;
     unit_rsp       = '0;
     for (int level = 0; level < 3; level++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (bank_rsp_valid[level][bank]) begin
-          unit_rsp_valid = 1'b1;
-          unit_rsp       = {bank_rsp_status[level][bank], 64'd0, bank_rsp_data[level][bank]};
-        end
+        if (bank_rsp_valid[level][bank])
+          unit_rsp = unit_rsp | {bank_rsp_status[level][bank], 64'd0, bank_rsp_data[level][bank]};
       end
     end
-    if (pc_rsp_valid) begin
-      unit_rsp_valid = 1'b1;
-      unit_rsp       = {pc_rsp_status, 64'd0, pc_rsp_data};
-    end
-    if (wide_rsp_valid) begin
-      unit_rsp_valid = 1'b1;
-      unit_rsp       = {RSP_OK, wide_rsp_data};
-    end
+    if (pc_rsp_valid)
+      unit_rsp = unit_rsp | {pc_rsp_status, 64'd0, pc_rsp_data};
+    if (wide_rsp_valid)
+      unit_rsp = unit_rsp | {RSP_OK, wide_rsp_data};
   end
 
   always_ff @(posedge clk) begin
