@@ -97,22 +97,39 @@ module ctr_uplink_tx
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
+  // A flag beside each count says that a credit is left, so the send choice
+  // never compares the count, and the count takes its increment or
+  // decrement, both formed from the flops.
   logic [1:0][3:0] credit_q;
+  logic [1:0]      credit_ok_q;
   logic [1:0]      sent;
   logic [3:0]      eligible;
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_credit
+    logic [3:0] credit_up;
+    logic [3:0] credit_down;
+    logic       returned;
+
+    assign credit_up   = credit_q[class_index] + 4'd1;
+    assign credit_down = credit_q[class_index] - 4'd1;
+    assign returned    = up_credit[class_index];
+
     always_ff @(posedge clk) begin
-      if (rst)
-        credit_q[class_index] <= 4'(UP_CREDITS);
-      else
-        credit_q[class_index] <= credit_q[class_index] + 4'(up_credit[class_index])
-                               - 4'(sent[class_index]);
+      if (rst) begin
+        credit_q[class_index]    <= 4'(UP_CREDITS);
+        credit_ok_q[class_index] <= 1'b1;
+      end else if (returned && !sent[class_index]) begin
+        credit_q[class_index]    <= credit_up;
+        credit_ok_q[class_index] <= 1'b1;
+      end else if (!returned && sent[class_index]) begin
+        credit_q[class_index]    <= credit_down;
+        credit_ok_q[class_index] <= credit_q[class_index] != 4'd1;
+      end
     end
   end
 
-  assign eligible = {group_valid[3] && (credit_q[1] != 4'd0),
-                     group_valid[2:0] & {3{credit_q[0] != 4'd0}}};
+  assign eligible = {group_valid[3] && credit_ok_q[1],
+                     group_valid[2:0] & {3{credit_ok_q[0]}}};
 
   // ---------------------------------------------------------------------------
   // Final choice
@@ -127,10 +144,23 @@ module ctr_uplink_tx
   logic [1:0] pick_first;
   logic       any_after;
 
+  // The idle test is registered, because it gathers every spill source of
+  // the slice. A cycle late is safe: by the time DONE is requested, the
+  // sweep and drain have ended, and an old-epoch message is visible at a
+  // source or a group for at least a cycle before it could be sent.
+  logic idle_q;
+
   assign class0_idle = !(|group_valid[2:0]) && !(|vf_valid) && !(|tenant_valid)
                     && !(|flow_valid) && !pc_valid && !wide_valid;
-  assign send_done   = done_request && class0_idle && !group_valid[3] && !(|record_valid)
-                    && (credit_q[0] != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      idle_q <= 1'b0;
+    else
+      idle_q <= class0_idle && !group_valid[3] && !(|record_valid);
+  end
+
+  assign send_done = done_request && idle_q && credit_ok_q[0];
 
   always_comb begin
     pick_after = 2'd0;
