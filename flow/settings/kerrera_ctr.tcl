@@ -32,9 +32,12 @@ set macro_groups {
 }
 
 # Keep-outs in x and y. The x keep-out is half a channel, so no row is left
-# between two slices.
+# between two slices. The strip between the slices and the tiers carries
+# every horizontal wire of the links and control ports, since the slices
+# block M1 to M6, so it is kept 24 um tall: at 16 um it had twice the
+# congestion per micron of the rows above the tiers.
 set macro_halo       {5.0 1.08}
-set band_below       16.0
+set band_below       24.0
 set macro_gap        36.0
 
 # -----------------------------------------------------------------------------
@@ -118,14 +121,16 @@ set cts_macro_clock_pins  {clk}
 # Routing
 # -----------------------------------------------------------------------------
 # Share of each layer's tracks that global routing holds back for the
-# detailed router.
+# detailed router. The top has few pins among long wires, and at the
+# slice's values every overflowing edge still had free tracks, so the upper
+# layers keep back less.
 set route_adjustments {
-    M2  0.50
-    M3  0.30
-    M4  0.25
-    M5  0.20
-    M6  0.20
-    M7  0.20
+    M2  0.30
+    M3  0.20
+    M4  0.10
+    M5  0.10
+    M6  0.10
+    M7  0.10
 }
 # Every threshold voltage needs its own fill, because rows carry the implant
 # of the cells beside them.
