@@ -579,9 +579,13 @@ gate idle bank pipelines, the wide tiers and the snapshot engine, with
 synchronously by a reset synchronizer (``ctr_reset_sync``) in each slice, in
 the top's core domain and in the ring domain. All other flops have a
 synchronous reset or, where a valid qualifies them, none, because no ASAP7
-scan flop has an asynchronous reset. Ready and valid outputs are gated by the
-synchronizer output, so no port takes a transfer while the logic behind it is
-in reset. What each reset does alone is given in the following table.
+scan flop has an asynchronous reset. Each partition has a second, lightly
+loaded synchronizer beside its ports (the port mask). Every ready and valid
+output is a flop ANDed with that mask, so it falls as soon as the reset input
+falls, and no port takes a transfer while the logic behind it is in reset.
+The logic keeps its own synchronizer, so the port paths do not carry the
+reset tree. In scan mode the mask follows the reset input. What each reset
+does alone is given in the following table.
 
 +----------------+--------------------------------------------------------------+
 | Reset          | Action alone                                                 |
