@@ -19,8 +19,9 @@ own_netlist = $(OWN_DIR)/$(1)/netlist.v
 own_spef    = $(OWN_DIR)/$(1)/estimated.spef
 scan_chains = $(call layout_dir,$(1))/scan_chains.txt
 
-# Extracted parasitics of the routed level, one file a corner
-routed_spef ?= $(call layout_dir,$(1))/final_$(2).spef
+# Extracted parasitics of the routed level. The router's extraction writes
+# one file that serves every corner.
+routed_spef ?= $(call layout_dir,$(1))/final.spef
 
 .PHONY: own-checks check-scan check-xreset check-flat check-clocks
 .PHONY: check-own-bad check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad

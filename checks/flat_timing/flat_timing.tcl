@@ -54,9 +54,14 @@ foreach {corner path spef} $::env(PARASITICS) {
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
+# The top's constraints may name a slice as a cell of its timing view. Such
+# lines have no meaning in the flat netlist, so errors are reported and the
+# rest of each file is still read.
+set ::sta_continue_on_error 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
 }
+set ::sta_continue_on_error 0
 
 # Before the clock tree is built the clocks stay ideal.
 set clock_kind ideal
