@@ -80,12 +80,20 @@ set_output_delay {*}$ring_outside -min 0.0              [get_ports {scan_out[39]
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
-# rst_n is asserted asynchronously and released by a synchronizer in the
-# top and in each slice, so the bound of one core period ends at those
-# synchronizers. Bounding every path from the port would also time the
-# slices' clear arcs through up_valid into the link stages.
-set core_synchronizers [get_pins {u_core_reset.release_n*/RESETN u_slice*/rst_n}]
+# rst_n is asserted asynchronously and released by the top's synchronizers
+# (one for the core logic, one for the stream port) and by one in each
+# slice, so the bound of one core period ends at those synchronizers.
+# Bounding every path from the port would also time the slices' clear arcs
+# through up_valid into the link stages.
+set core_synchronizers [get_pins {u_core_reset.release_n*/RESETN u_stream_reset.release_n*/RESETN u_slice*/rst_n}]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to $core_synchronizers
+
+# The synchronizers' clear arcs carry only the asynchronous assertion, which
+# every flop behind them takes through its synchronous reset during the
+# specification's minimum reset length, and the stream's handshake mask
+# takes at once, by design and without a clock. Timed, those arcs would put
+# each reset tree on its reset port as one setup path.
+set_disable_timing -from RESETN -to QN [get_cells -of_objects [get_pins {u_*_reset.release_n*/RESETN}]]
 
 # A slice's timing view turns the path from its rst_n pin around the reset
 # synchronizer (the scan bypass, which scan_mode blocks in operation) into a
@@ -93,12 +101,6 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to $cor
 # it, so it is disabled and the bound above ends at the slice's pin. The
 # slice's own constraints bound the rest of the way to its synchronizer.
 set_disable_timing -from clk -to rst_n [get_cells u_slice*]
-
-# The synchronizers' clear arcs carry only the asynchronous assertion, which
-# every flop behind them takes through its synchronous reset during the
-# specification's minimum reset length. Timed, those arcs would put each
-# reset tree on its reset port as one setup path.
-set_disable_timing -from RESETN -to QN [get_cells -of_objects [get_pins {u_core_reset.release_n*/RESETN u_ring_reset.release_n*/RESETN}]]
 
 # rst_n has no launching clock, so a hold check on it has no meaning.
 set_false_path -hold -from [get_ports rst_n]
