@@ -87,6 +87,10 @@ set stage_margin(cts)     20.0
 set stage_margin(groute)  10.0
 set hold_margin           15.0
 
+# Hold margin after detailed routing, on extracted wires, where only the
+# flow's own estimate is left to cover.
+set routed_hold_margin    5.0
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
