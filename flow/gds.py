@@ -25,9 +25,9 @@ def tcl_settings(path):
 settings = tcl_settings(tech_tcl)
 lefs = [settings["tech_lef"]] + settings["cell_lefs"] + settings["macro_lefs"]
 layouts = list(settings["cell_gds"])
-if globals().get("block_lef"):
+block = globals().get("block_gds")
+if block:
     lefs.append(block_lef)
-    layouts.append(block_gds)
 
 # -----------------------------------------------------------------------------
 # Layers and readers from the kit's technology file
@@ -46,6 +46,13 @@ options.lefdef_config.macro_layout_files = layouts
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
+
+# A hardened block's GDS replaces its empty cell. Its kit cells replace
+# their namesakes, which hold the same layout.
+if block:
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(block, block_options)
 
 # -----------------------------------------------------------------------------
 # Empty cells

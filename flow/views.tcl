@@ -22,6 +22,10 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 
+# As in every layout stage, the reset's paths around the synchronizers'
+# bypass, which only the router's timer sees, are cut.
+set_false_path -from [get_ports rst_n] -to [all_outputs]
+
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
