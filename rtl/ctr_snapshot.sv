@@ -144,13 +144,20 @@ module ctr_snapshot
   end
 
   always_ff @(posedge output_gclk) begin
-    if (skid_valid) begin
+    if (skid_valid)
       snap_tdata <= skid_data;
-      snap_tlast <= skid_last;
-    end else begin
+    else
       snap_tdata <= record_data;
+  end
+
+  // The last flag is a control output, so it is reset with the valid
+  always_ff @(posedge output_gclk) begin
+    if (rst)
+      snap_tlast <= 1'b0;
+    else if (skid_valid)
+      snap_tlast <= skid_last;
+    else
       snap_tlast <= record_last;
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -444,6 +451,9 @@ module ctr_snapshot
       record_data <= make_record(WORD_W'(record_count), REC_TRAILER, 2'd0, 16'd0, epoch);
       record_last <= 1'b1;
     end
+
+    if (rst)
+      record_last <= 1'b0;
   end
 
 endmodule
