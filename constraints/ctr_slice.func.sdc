@@ -40,8 +40,7 @@ source [file join [file dirname [info script]] ctr_slice.ports.sdc]
 # -----------------------------------------------------------------------------
 # With scan_mode at 0 the synchronizers' bypasses pass only the synchronized
 # release, but synthesis merges the bypass muxes into gates of the reset
-# tree and the port mask, where case analysis cannot block rst_n. Its paths
-# into register data pins and outputs are therefore false in this mode, and
-# rst_n keeps only its bound to the synchronizers.
+# tree, where case analysis cannot block rst_n. Its paths into register data
+# pins are therefore false in this mode, and rst_n keeps only its bound to
+# the synchronizers.
 set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
-set_false_path -from [get_ports rst_n] -to [all_outputs]

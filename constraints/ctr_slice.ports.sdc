@@ -69,18 +69,19 @@ set_output_delay {*}$outside -min 0.0         $scan_outputs
 # -----------------------------------------------------------------------------
 # rst_n is asserted asynchronously and released by the slice's reset
 # synchronizers (one for the logic, one that masks the port handshakes), so
-# the bound of one period of the mode ends at those synchronizers. Bounding
-# every path from the port would also time their clear arcs through to the
-# ready and valid outputs.
-set reset_synchronizers [get_pins {u_*reset_sync.release_n*/RESETN}]
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to $reset_synchronizers
+# its paths need only a bound of one period of the mode. The bound names the
+# port alone, which leaves the port without a budget of its own, and it ends
+# at the synchronizers: their clear arcs are cut below and the paths around
+# them in each mode's own constraints.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 
 # The synchronizers' clear arcs carry only the asynchronous assertion. The
 # logic takes it through its synchronous reset during the specification's
 # minimum reset length, and the port mask takes it at once, by design and
 # without a clock. Timed, those arcs would put the reset tree on rst_n as
 # one setup path and into the slice's timing view.
+set reset_synchronizers [get_pins {u_*reset_sync.release_n*/RESETN}]
 set_disable_timing -from RESETN -to QN [get_cells -of_objects $reset_synchronizers]
 
-# rst_n has no launching clock, so a hold check on it has no meaning.
+# rst_n is asynchronous to clk, so a hold check on it has no meaning.
 set_false_path -hold -from [get_ports rst_n]

@@ -33,10 +33,3 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ctr_slice.ports.sdc]
-
-# -----------------------------------------------------------------------------
-# Reset in scan mode
-# -----------------------------------------------------------------------------
-# Scan mode passes rst_n around the synchronizer to every flop's synchronous
-# reset, so in this mode all its paths get the bound of one shift period.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]

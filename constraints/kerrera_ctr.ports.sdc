@@ -82,11 +82,11 @@ set_output_delay {*}$ring_outside -min 0.0              [get_ports {scan_out[39]
 # -----------------------------------------------------------------------------
 # rst_n is asserted asynchronously and released by the top's synchronizers
 # (one for the core logic, one for the stream port) and by one in each
-# slice, so the bound of one core period ends at those synchronizers.
-# Bounding every path from the port would also time the slices' clear arcs
-# through up_valid into the link stages.
-set core_synchronizers [get_pins {u_core_reset.release_n*/RESETN u_stream_reset.release_n*/RESETN u_slice*/rst_n}]
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to $core_synchronizers
+# slice, so its paths need only a bound of one core period. The bound names
+# the port alone, which leaves the port without a budget of its own, and it
+# ends at the synchronizers: their clear arcs are cut below and the paths
+# around them in each mode's own constraints.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 
 # The synchronizers' clear arcs carry only the asynchronous assertion, which
 # every flop behind them takes through its synchronous reset during the
@@ -95,22 +95,15 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to $cor
 # each reset tree on its reset port as one setup path.
 set_disable_timing -from RESETN -to QN [get_cells -of_objects [get_pins {u_*_reset.release_n*/RESETN}]]
 
-# A slice's timing view turns the path from its rst_n pin around the reset
-# synchronizer (the scan bypass, which scan_mode blocks in operation) into a
-# setup check against clk of about 0.5 ns. That check has no register behind
-# it, so it is disabled and the bound above ends at the slice's pin. The
-# slice's own constraints bound the rest of the way to its synchronizer.
-set_disable_timing -from clk -to rst_n [get_cells u_slice*]
-
-# rst_n has no launching clock, so a hold check on it has no meaning.
+# rst_n is asynchronous to clk, so a hold check on it has no meaning.
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is released by the ring domain's own synchronizer, so its
-# bound of one ring period ends there.
-set ring_synchronizer [get_pins {u_ring_reset.release_n*/RESETN}]
-set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n] -to $ring_synchronizer
+# paths need only a bound of one ring period.
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 
-# ring_rst_n has no launching clock, so a hold check on it has no meaning.
+# ring_rst_n is asynchronous to ring_clk, so a hold check on it has no
+# meaning.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # -----------------------------------------------------------------------------

@@ -42,12 +42,3 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] kerrera_ctr.ports.sdc]
-
-# -----------------------------------------------------------------------------
-# Resets in scan mode
-# -----------------------------------------------------------------------------
-# Scan mode passes both resets around their synchronizers to every flop's
-# synchronous reset, so in this mode all their paths get the bound of one
-# shift period.
-set_max_delay -ignore_clock_latency $clk_period  -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]

@@ -22,9 +22,38 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 
-# As in every layout stage, the reset's paths around the synchronizers'
-# bypass, which only the router's timer sees, are cut.
-set_false_path -from [get_ports rst_n] -to [all_outputs]
+# Synthesis merges the reset synchronizers' scan bypass into gates whose
+# other inputs case analysis cannot fix, and the view writer keeps no false
+# path, so the view would carry rst_n into the reset tree and the port mask
+# as a setup check and as arcs to the ready and valid outputs. scan_mode
+# holds these paths off in operation, so every pin that the reset's buffer
+# tree feeds, other than the synchronizers' clears, is cut for the view.
+set cut_pins {}
+set queue [list [[[ord::get_db_block] findBTerm rst_n] getNet]]
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        } elseif {$pin ne "RESETN"} {
+            lappend cut_pins "[$inst getName]/$pin"
+        }
+    }
+}
+puts "VIEWS reset paths cut at [llength $cut_pins] pins"
+if {[llength $cut_pins] > 0} {
+    set_disable_timing [get_pins $cut_pins]
+}
 
 # -----------------------------------------------------------------------------
 # Parasitics
