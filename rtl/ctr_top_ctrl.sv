@@ -314,8 +314,13 @@ module ctr_top_ctrl
           default:     rsp_data <= data[32 * req_addr[2:0] +: 32];
         endcase
       end
+      // Each DATA word is written under its own address compare. A variable
+      // part-select here becomes a shift in a netlist, which some simulators
+      // read past the end of the write data and then drop the write.
       if (req_write && req_addr[15:3] == 13'h0002)
-        data[32 * req_addr[2:0] +: 32] <= req_wdata;
+        for (int word = 0; word < 8; word++)
+          if (req_addr[2:0] == 3'(word))
+            data[32 * word +: 32] <= req_wdata;
     end
 
     if (state == SLICE_RESPONSE && slice_rsp_valid[slice_sel]) begin
