@@ -21,6 +21,10 @@ PICTURE_WIDTH_kerrera_ctr := 4000
 GDS_RUN     ?= klayout -zz -r flow/gds.py
 GDS_EMPTY   := fake.*
 
+# The congestion map shows the overfull gcells that global routing leaves,
+# which are judged before detailed routing.
+CONGESTION_RUN ?= klayout -zz -r flow/congestion_map.py
+
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 STAGE_SCRIPTS     := flow/open.tcl flow/report.tcl
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl
@@ -99,9 +103,15 @@ $(call layout_dir,$(1))/$(1).png: $(call layout_dir,$(1))/final.def flow/picture
 		QT_QPA_PLATFORM=offscreen $$(PICTURE_RUN) flow/picture.tcl > $(call layout_dir,$(1))/picture.log 2>&1 \
 		|| { tail -20 $(call layout_dir,$(1))/picture.log; exit 1; }
 
+$(call layout_dir,$(1))/congestion.png: $(call layout_dir,$(1))/groute.def flow/congestion_map.py
+	$$(CONGESTION_RUN) -rd report=$(call layout_dir,$(1))/congestion_final.rpt -rd def_file=$$< \
+		-rd picture=$$@ -rd width=$(PICTURE_WIDTH_$(1)) > $(call layout_dir,$(1))/congestion.log 2>&1 \
+		|| { tail -20 $(call layout_dir,$(1))/congestion.log; exit 1; }
+	@grep '^CONGESTION' $(call layout_dir,$(1))/congestion.log
+
 floorplan-$(1): $(call layout_dir,$(1))/floorplan.odb
 gds-$(1): $(call layout_dir,$(1))/final.gds
-picture-$(1): $(call layout_dir,$(1))/$(1).png
+picture-$(1): $(call layout_dir,$(1))/$(1).png $(call layout_dir,$(1))/congestion.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
