@@ -40,12 +40,6 @@ if {[info exists clock_tree_built]} {
 }
 set_dont_use $dont_use
 
-# The router's timer does not carry scan_mode's constant through the gates
-# into which synthesis merges the reset synchronizers' bypass, so it finds
-# paths from the reset ports to the outputs that the sign-off timer does
-# not. They are cut for the layout alone.
-set_false_path -from [get_ports -quiet {rst_n ring_rst_n}] -to [all_outputs]
-
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $extra_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance
