@@ -1,0 +1,52 @@
+.. =============================================================================
+.. index.rst  --  table of layout and sign-off runs
+.. =============================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed in the following table, with a
+record of its own. Setup figures are at the slow corner (SS, 0.63 V, 100 C)
+in the functional mode, and hold figures at the worse of the slow and fast
+corners. Overflow counts the global-route tracks over the adjusted capacity
+(0 means no edge over its real capacity). DRC is the router's violation
+count after detailed routing. Figures before sign-off come from the flow's
+own timer.
+
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| Run        | Level       | Stage reached  | WNS (ps) | TNS (ps)  | Hold WNS | Overflow | DRC          | Area             |
+|            |             |                |          |           | (ps)     |          |              |                  |
++============+=============+================+==========+===========+==========+==========+==============+==================+
+| r01        | ctr_slice   | synthesis      | -176.4   | -256,498  | -        | -        | -            | 105,468 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r01        | kerrera_ctr | synthesis      | -202.4   | -         | -        | -        | -            | 79,366 cells     |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r02 slice1 | ctr_slice   | global route   | +0.4     | 0         | met      | 0        | -            | 28,616 um2, 77%  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r02 slice2 | ctr_slice   | detailed route | -        | -         | -        | 0        | 1,754 then 1 | -                |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r02 slice4 | ctr_slice   | detailed route | +26.2    | 0         | +11.6    | 0        | 0            | 28,515 um2, 77%  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r03 top3   | kerrera_ctr | global route   | -175.5   | -223,648  | -        | 72,080   | -            | 115,472 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r03 top5   | kerrera_ctr | detailed route | -110.1   | -70,769   | -31.0    | 3,727    | 0            | 186,061 um2, 68% |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r04 top6   | kerrera_ctr | detailed route | -110.1   | -70,830   | +0.9     | 3,727    | 0            | 186,264 um2, 68% |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r05        | ctr_slice   | detailed route | +5.8     | 0         | +5.2     | 0        | 0            | 30,025 um2, 78%  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r05        | kerrera_ctr | detailed route | -103.2   | -17,127   | +7.6     | 3,510    | 0            | 193,924 um2, 68% |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r06        | ctr_slice   | sign-off       | -13.8    | -37.3     | met      | -        | -            | -                |
+|            |             | timing         |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+
+The records are:
+
+- r01_first_synthesis.rst, first synthesis and the choice of BANKS.
+- r02_slice_layout.rst, the slice's first passes to a clean route.
+- r03_top_congestion.rst, the top's congestion between slices and tiers.
+- r04_top_routed_hold.rst, hold lost after routing and its repair.
+- r05_both_levels_routed.rst, both levels routed on the fixed RTL.
+- r06_slice_signoff_timing.rst, the first sign-off timing run of the slice.
