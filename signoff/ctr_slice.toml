@@ -70,6 +70,16 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
+# The top's macros, needed only by the bench, which tests the slice where
+# it stands in the top
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
