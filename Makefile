@@ -70,3 +70,18 @@ ci-flow: place pictures
 ci-checks: early checks check-selftest
 
 ci: ci-function ci-flow ci-checks
+
+# -----------------------------------------------------------------------------
+# Pictures for the documents
+# -----------------------------------------------------------------------------
+# The README's picture is the routed top, drawn small. It is committed.
+DOC_PICTURE_WIDTH := 800
+
+.PHONY: doc-images
+doc-images: doc/images/kerrera_ctr.png
+
+doc/images/%.png: $(BUILD)/%/layout/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	TECH_TCL=$(call tech_file,$*) DEF=$< PICTURE=$@ PICTURE_WIDTH=$(DOC_PICTURE_WIDTH) $(LAYOUT_ENV_$*) \
+		QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/doc_picture_$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/doc_picture_$*.log; exit 1; }
