@@ -12,8 +12,8 @@ check_floorplan_args = --level $(1) \
 	--netlist $(call synth_netlist,$(1)) --settings flow/settings/$(1).tcl \
 	--tech $(call tech_file,$(1)) --limits signoff/$(1).limits.toml $(CHECK_LEF_$(1))
 
-.PHONY: checks check-slvt check-selftest early
-.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) early-$(level))
+.PHONY: checks check-slvt check-selftest early flow-gate flow-gate-bad
+.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) early-$(level) flow-gate-$(level))
 
 # -----------------------------------------------------------------------------
 # Placed levels
@@ -60,3 +60,44 @@ check-selftest: $(TECH_DIR)/done
 	@for rule in $(TOP_FAULTS); do \
 		grep -q "^FAIL $$rule " $(CHECKS_DIR)/top_bad.txt || { echo "missed: $$rule"; exit 1; }; done
 	@echo "check-selftest: every bad input failed on its rules"
+
+# -----------------------------------------------------------------------------
+# Flow gate on each routed level
+# -----------------------------------------------------------------------------
+# The gate fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro, a supply pin off its net, an unrouted or open
+# net, a router violation and negative slack, unless signoff/pending lists
+# the check as flow-gate-LEVEL-CHECK. Its session always runs to the end
+# it can reach, and a step that did not run fails.
+GATE_DIR := $(BUILD)/gate
+
+gate_env = LEVEL=$(1) TECH_TCL=$(call tech_file,$(1)) SDC_FILES=constraints/$(1).func.sdc \
+	DB=$(call layout_dir,$(1))/final.odb SPEF=$(call layout_dir,$(1))/final.spef \
+	DRC_REPORT=$(call layout_dir,$(1))/route_drc.rpt $(LAYOUT_ENV_$(1))
+
+define gate_rules
+flow-gate-$(1): $(call layout_dir,$(1))/final.odb
+	@mkdir -p $(GATE_DIR)
+	@$(call gate_env,$(1)) $$(LAYOUT_RUN) checks/flow_gate.tcl > $(GATE_DIR)/$(1).log 2>&1 || true
+	python3 checks/flow_gate.py --level $(1) --log $(GATE_DIR)/$(1).log --pending signoff/pending
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gate_rules,$(level))))
+
+flow-gate: $(addprefix flow-gate-,$(LEVELS))
+
+# Overlapping macros off the grid, no supply or wires, a router report with
+# one violation, and constraints that name a missing port, leave an output
+# free and miss setup and hold: every check must fail.
+flow-gate-bad: $(TECH_DIR)/done
+	@mkdir -p $(GATE_DIR)
+	@LEVEL=gate_case TECH_TCL=$(call tech_file,ctr_slice) SDC_FILES=tests/cases/gate_bad.sdc \
+		DEF=tests/cases/gate_bad.def DRC_REPORT=tests/cases/gate_bad_drc.rpt \
+		$(LAYOUT_RUN) checks/flow_gate.tcl > $(GATE_DIR)/gate_case.log 2>&1 || true
+	@! python3 checks/flow_gate.py --level gate_case --log $(GATE_DIR)/gate_case.log \
+		--pending /dev/null > $(GATE_DIR)/gate_case.txt
+	@cat $(GATE_DIR)/gate_case.txt
+	@for check in sdc constrained macros supply nets drc setup hold; do \
+		grep -q "^FAIL flow-gate-gate_case-$$check:" $(GATE_DIR)/gate_case.txt \
+			|| { echo "missed: $$check"; exit 1; }; done
+	@echo "flow-gate-bad: the bad case failed every check"
