@@ -27,9 +27,9 @@ module ctr_link_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (up_valid_in)
-      up_data_out <= up_data_in;
-  end
+  // The data loads in every cycle, so the slice's up_valid drives only the
+  // valid flop. The receiver pushes a message only with its valid.
+  always_ff @(posedge clk)
+    up_data_out <= up_data_in;
 
 endmodule
