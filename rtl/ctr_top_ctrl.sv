@@ -323,7 +323,10 @@ module ctr_top_ctrl
             data[32 * word +: 32] <= req_wdata;
     end
 
-    if (state == SLICE_RESPONSE && slice_rsp_valid[slice_sel]) begin
+    // DATA follows the selected slice's response word while the response is
+    // awaited, as it does for a tier below, so the response strobe reaches
+    // only the state and the status.
+    if (state == SLICE_RESPONSE) begin
       rsp_data <= '0;
       if (command_op == CMD_READ_STATUS || command_op != CMD_RAW_WRITE && !wide_flow)
         data <= {192'd0, slice_rsp_data[slice_sel][63:0]};

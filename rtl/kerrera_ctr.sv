@@ -95,7 +95,7 @@ module kerrera_ctr
 
   logic [SLICES-1:0]                 ctl_req_valid;
   logic [SLICES-1:0]                 ctl_req_ready;
-  logic [CTL_REQ_W-1:0]              ctl_req_data;
+  logic [SLICES-1:0][CTL_REQ_W-1:0]  ctl_req_data;
   logic [SLICES-1:0]                 ctl_rsp_valid;
   logic [SLICES-1:0][CTL_RSP_W-1:0]  ctl_rsp_data;
   logic                              ctl_epoch;
@@ -119,7 +119,7 @@ module kerrera_ctr
     .up_credit     (slice_up_credit[0]),
     .ctl_req_valid (ctl_req_valid[0]),
     .ctl_req_ready (ctl_req_ready[0]),
-    .ctl_req_data  (ctl_req_data),
+    .ctl_req_data  (ctl_req_data[0]),
     .ctl_rsp_valid (ctl_rsp_valid[0]),
     .ctl_rsp_data  (ctl_rsp_data[0]),
     .ctl_epoch     (ctl_epoch),
@@ -144,7 +144,7 @@ module kerrera_ctr
     .up_credit     (slice_up_credit[1]),
     .ctl_req_valid (ctl_req_valid[1]),
     .ctl_req_ready (ctl_req_ready[1]),
-    .ctl_req_data  (ctl_req_data),
+    .ctl_req_data  (ctl_req_data[1]),
     .ctl_rsp_valid (ctl_rsp_valid[1]),
     .ctl_rsp_data  (ctl_rsp_data[1]),
     .ctl_epoch     (ctl_epoch),
@@ -169,7 +169,7 @@ module kerrera_ctr
     .up_credit     (slice_up_credit[2]),
     .ctl_req_valid (ctl_req_valid[2]),
     .ctl_req_ready (ctl_req_ready[2]),
-    .ctl_req_data  (ctl_req_data),
+    .ctl_req_data  (ctl_req_data[2]),
     .ctl_rsp_valid (ctl_rsp_valid[2]),
     .ctl_rsp_data  (ctl_rsp_data[2]),
     .ctl_epoch     (ctl_epoch),
@@ -194,12 +194,55 @@ module kerrera_ctr
     .up_credit     (slice_up_credit[3]),
     .ctl_req_valid (ctl_req_valid[3]),
     .ctl_req_ready (ctl_req_ready[3]),
-    .ctl_req_data  (ctl_req_data),
+    .ctl_req_data  (ctl_req_data[3]),
     .ctl_rsp_valid (ctl_rsp_valid[3]),
     .ctl_rsp_data  (ctl_rsp_data[3]),
     .ctl_epoch     (ctl_epoch),
     .ctl_init_done (ctl_init_done[3])
   );
+
+  // ---------------------------------------------------------------------------
+  // Control port stages
+  // ---------------------------------------------------------------------------
+  // Each slice's control port is registered in both directions beside the
+  // slice, because the top control sits at the north edge.
+  logic [SLICES-1:0]                 control_req_valid;
+  logic [SLICES-1:0]                 control_req_ready;
+  logic [CTL_REQ_W-1:0]              control_req_data;
+  logic [SLICES-1:0]                 control_rsp_valid;
+  logic [SLICES-1:0][CTL_RSP_W-1:0]  control_rsp_data;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_control
+    // The stage holds a request until the slice takes it, and ready is the
+    // slice's own flop sampled beside it, so the valid falls on the edge of
+    // the handshake and the slice never takes one request twice.
+    always_ff @(posedge clk) begin
+      if (rst)
+        ctl_req_valid[s] <= 1'b0;
+      else if (!ctl_req_valid[s])
+        ctl_req_valid[s] <= control_req_valid[s];
+      else if (ctl_req_ready[s])
+        ctl_req_valid[s] <= 1'b0;
+    end
+
+    assign control_req_ready[s] = !ctl_req_valid[s];
+
+    always_ff @(posedge clk) begin
+      if (!ctl_req_valid[s])
+        ctl_req_data[s] <= control_req_data;
+    end
+
+    // The response data loads in every cycle and is used only with its valid
+    always_ff @(posedge clk) begin
+      if (rst)
+        control_rsp_valid[s] <= 1'b0;
+      else
+        control_rsp_valid[s] <= ctl_rsp_valid[s];
+    end
+
+    always_ff @(posedge clk)
+      control_rsp_data[s] <= ctl_rsp_data[s];
+  end
 
   // ---------------------------------------------------------------------------
   // Up links and receive queues
@@ -448,11 +491,11 @@ module kerrera_ctr
     .snap_saturated  (snap_saturated),
     .slice_init_done (ctl_init_done),
     .tiers_init_done (&tier_init_done),
-    .slice_req_valid (ctl_req_valid),
-    .slice_req_ready (ctl_req_ready),
-    .slice_req_data  (ctl_req_data),
-    .slice_rsp_valid (ctl_rsp_valid),
-    .slice_rsp_data  (ctl_rsp_data),
+    .slice_req_valid (control_req_valid),
+    .slice_req_ready (control_req_ready),
+    .slice_req_data  (control_req_data),
+    .slice_rsp_valid (control_rsp_valid),
+    .slice_rsp_data  (control_rsp_data),
     .tier_valid      (ctl_tier_valid),
     .tier_ready      (ctl_tier_ready),
     .tier_op         (ctl_tier_op),
