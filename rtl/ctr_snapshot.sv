@@ -96,69 +96,67 @@ module ctr_snapshot
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Output registers
+  // Output slots
   // ---------------------------------------------------------------------------
-  // The record register feeds a skid register and the output register. The
-  // output data sits behind a clock gate that opens on !snap_tvalid or
-  // snap_tready, so snap_tready drives the gate's enable and two flops
-  // instead of every output bit, and snap_tdata comes straight from flops.
-  logic         record_valid;
-  logic [255:0] record_data;
-  logic         record_last;
-  logic         record_move;
+  // Records leave through two slots that are read in turn, and snap_tdata is
+  // the head slot through one mux. snap_tready then loads only the slot flags
+  // and the read side, and no data flop waits on it. The read side is kept
+  // in four copies that each select a quarter of the record.
+  logic               record_valid;
+  logic [255:0]       record_data;
+  logic               record_last;
+  logic               record_move;
 
-  logic         skid_valid;
-  logic [255:0] skid_data;
-  logic         skid_last;
-  logic         output_open;
-  logic         output_gclk;
+  logic [1:0]         slot_full;
+  logic [1:0][255:0]  slot_data;
+  logic [1:0]         slot_last;
+  logic               write_side;
+  logic [3:0]         read_side;
+  logic               pop;
 
-  assign record_move = record_valid && !skid_valid;
-  assign output_open = !snap_tvalid || snap_tready;
-
-  ctr_clock_gate u_output_gate (
-    .clk     (gclk),
-    .en      (output_open),
-    .test_en (scan_en),
-    .gclk    (output_gclk)
-  );
+  assign record_move = record_valid && !slot_full[write_side];
+  assign snap_tvalid = |slot_full;
+  assign pop         = snap_tvalid && snap_tready;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      snap_tvalid <= 1'b0;
-      skid_valid  <= 1'b0;
-    end else if (output_open) begin
-      snap_tvalid <= skid_valid || record_move;
-      skid_valid  <= 1'b0;
-    end else if (record_move) begin
-      skid_valid  <= 1'b1;
+      slot_full  <= '0;
+      write_side <= 1'b0;
+      read_side  <= '0;
+    end else begin
+      if (record_move) begin
+        slot_full[write_side] <= 1'b1;
+        write_side            <= !write_side;
+      end
+      if (pop) begin
+        slot_full[read_side[0]] <= 1'b0;
+        read_side               <= ~read_side;
+      end
     end
   end
 
-  // The skid register follows the record register until it holds a record
+  // An empty slot follows the record register, so only its flag decides
+  // what it keeps
   always_ff @(posedge gclk) begin
-    if (!skid_valid) begin
-      skid_data <= record_data;
-      skid_last <= record_last;
-    end
+    for (int side = 0; side < 2; side++)
+      if (!slot_full[side])
+        slot_data[side] <= record_data;
   end
 
-  always_ff @(posedge output_gclk) begin
-    if (skid_valid)
-      snap_tdata <= skid_data;
-    else
-      snap_tdata <= record_data;
-  end
-
-  // The last flag is a control output, so it is reset with the valid
-  always_ff @(posedge output_gclk) begin
+  always_ff @(posedge gclk) begin
     if (rst)
-      snap_tlast <= 1'b0;
-    else if (skid_valid)
-      snap_tlast <= skid_last;
+      slot_last <= '0;
     else
-      snap_tlast <= record_last;
+      for (int side = 0; side < 2; side++)
+        if (!slot_full[side])
+          slot_last[side] <= record_last;
   end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_output
+    assign snap_tdata[64 * quarter +: 64] = slot_data[read_side[quarter]][64 * quarter +: 64];
+  end
+
+  assign snap_tlast = slot_last[read_side[0]];
 
   // ---------------------------------------------------------------------------
   // FLOW records
@@ -389,8 +387,10 @@ module ctr_snapshot
           end
         end
 
+        // The trailer has left once the record register and both slots
+        // are empty
         default: begin
-          if (snap_tvalid && snap_tready && snap_tlast) begin
+          if (!record_valid && slot_full == 2'b00) begin
             phase <= IDLE;
             busy  <= 1'b0;
           end
