@@ -25,6 +25,7 @@ report_tns -max -digits 1
 
 global_route -start_incremental
 repair_timing -setup_margin $stage_margin(groute) -hold_margin $hold_margin
+source $flow_dir/test_nets.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt
 

@@ -16,9 +16,11 @@ write_def $out_dir/global.def
 # -----------------------------------------------------------------------------
 # Repair and legalization
 # -----------------------------------------------------------------------------
-# The scan enable and scan mode nets are held constant by the constraints,
-# and are buffered all the same, since they reach every flop.
+# Every switching port gets a buffer of its own, so no port pin meets the
+# logic directly. The scan enable and scan mode nets are held constant by the
+# constraints, and are buffered all the same, since they reach every flop.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design -case_ports
 detailed_placement
 

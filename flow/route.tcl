@@ -20,11 +20,12 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # -----------------------------------------------------------------------------
-# Hold on extracted wires
+# Slew and hold on extracted wires
 # -----------------------------------------------------------------------------
 # Detailed routes can be shorter than their global estimate, which leaves
-# short paths (most of them scan links) under hold at the fast corner. They
-# are repaired on extracted parasitics and the touched nets routed again.
+# short paths (most of them scan links) under hold at the fast corner, and
+# longer ones can break a slew limit. Both are repaired on extracted
+# parasitics and the touched nets routed again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/routed.spef
@@ -35,6 +36,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 global_route -start_incremental
+source $flow_dir/test_nets.tcl
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
