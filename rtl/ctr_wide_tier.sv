@@ -63,7 +63,7 @@ module ctr_wide_tier
   logic              s2_forward;
 
   logic [WORD_W-1:0] newest;
-  logic [WORD_W-2:0] s4_sum;
+  logic [WORD_W-2:0] s4_field;
   logic [3:0]        s4_carry;
   logic              s4_add, s4_read, s4_write;
   logic [WORD_W-1:0] result_word;
@@ -262,15 +262,49 @@ module ctr_wide_tier
       s4_op     <= s3_op;
       s4_addr   <= s3_addr;
       s4_parity <= s3_parity;
-      {s4_carry[0], s4_sum[TW_ING_BYTES +: TW_BYTES_W]} <=
-        {1'b0, newest[TW_ING_BYTES +: TW_BYTES_W]} + {1'b0, s3_operand[TW_ING_BYTES +: TW_BYTES_W]};
-      {s4_carry[1], s4_sum[TW_ING_PKTS +: TW_PKTS_W]} <=
-        {1'b0, newest[TW_ING_PKTS +: TW_PKTS_W]} + {1'b0, s3_operand[TW_ING_PKTS +: TW_PKTS_W]};
-      {s4_carry[2], s4_sum[TW_EGR_BYTES +: TW_BYTES_W]} <=
-        {1'b0, newest[TW_EGR_BYTES +: TW_BYTES_W]} + {1'b0, s3_operand[TW_EGR_BYTES +: TW_BYTES_W]};
-      {s4_carry[3], s4_sum[TW_EGR_PKTS +: TW_PKTS_W]} <=
-        {1'b0, newest[TW_EGR_PKTS +: TW_PKTS_W]} + {1'b0, s3_operand[TW_EGR_PKTS +: TW_PKTS_W]};
     end
+  end
+
+  // Each field is added as two halves. The upper half is summed both with
+  // and without the lower half's carry, and stage 4 picks one by the
+  // registered lower carry, so no stage holds a full-width carry chain.
+  for (genvar field = 0; field < 4; field++) begin : g_add
+    localparam int LSB   = field == 0 ? TW_ING_BYTES
+                         : field == 1 ? TW_ING_PKTS
+                         : field == 2 ? TW_EGR_BYTES
+                         :              TW_EGR_PKTS;
+    localparam int WIDTH = field == 0 || field == 2 ? TW_BYTES_W : TW_PKTS_W;
+    localparam int LOW   = WIDTH / 2;
+    localparam int HIGH  = WIDTH - LOW;
+
+    logic [LOW-1:0] low_sum;
+    logic           low_carry;
+    logic [HIGH:0]  high_sum;
+    logic [HIGH:0]  high_sum_carried;
+
+    assign {low_carry, low_sum} = {1'b0, newest[LSB +: LOW]} + {1'b0, s3_operand[LSB +: LOW]};
+    assign high_sum         = {1'b0, newest[LSB + LOW +: HIGH]} + {1'b0, s3_operand[LSB + LOW +: HIGH]};
+    assign high_sum_carried = {1'b0, newest[LSB + LOW +: HIGH]} + {1'b0, s3_operand[LSB + LOW +: HIGH]}
+                            + (HIGH + 1)'(1);
+
+    logic             carry_in;
+    logic             plain_over;
+    logic             carried_over;
+    logic [WIDTH-1:0] plain;
+    logic [WIDTH-1:0] carried;
+
+    always_ff @(posedge gclk) begin
+      if (s3_valid) begin
+        carry_in     <= low_carry;
+        plain_over   <= high_sum[HIGH];
+        carried_over <= high_sum_carried[HIGH];
+        plain        <= {high_sum[HIGH-1:0], low_sum};
+        carried      <= {high_sum_carried[HIGH-1:0], low_sum};
+      end
+    end
+
+    assign s4_carry[field]        = carry_in ? carried_over : plain_over;
+    assign s4_field[LSB +: WIDTH] = (carry_in ? carried : plain) | {WIDTH{s4_carry[field]}};
   end
 
   always_ff @(posedge gclk) begin
@@ -291,11 +325,7 @@ module ctr_wide_tier
   // for the same reason, and is valid only with its response strobe.
   logic [WORD_W-1:0] saturated;
 
-  assign saturated = {newest[TW_SAT_BIT] || |s4_carry,
-                      s4_sum[TW_EGR_PKTS  +: TW_PKTS_W]  | {TW_PKTS_W{s4_carry[3]}},
-                      s4_sum[TW_EGR_BYTES +: TW_BYTES_W] | {TW_BYTES_W{s4_carry[2]}},
-                      s4_sum[TW_ING_PKTS  +: TW_PKTS_W]  | {TW_PKTS_W{s4_carry[1]}},
-                      s4_sum[TW_ING_BYTES +: TW_BYTES_W] | {TW_BYTES_W{s4_carry[0]}}};
+  assign saturated = {newest[TW_SAT_BIT] || |s4_carry, s4_field};
 
   assign result_word = saturated  & {WORD_W{s4_add}}
                      | newest     & {WORD_W{s4_read}}
