@@ -541,6 +541,16 @@ data and two-flop synchronizers (``ctr_sync``). This is the block's only
 crossing between clocks. The top control reaches slice counters over each
 slice's control port (Interface, section 6), and its own tiers directly.
 
+A slice's control port lies up to 400 um from the top control, so the top
+registers each slice's request and response in a stage beside the slice.
+The request stage holds a request until the slice takes it and drops its
+valid on the edge at which it sees the slice's ready, so a slice never takes
+one request twice. A command to a slice therefore takes two more core cycles
+than one to the top's own tiers, which the ring cannot see. The up links
+likewise pass one register stage, whose data loads in every cycle, and the
+stream leaves through two output slots read in turn, so ``snap_tready``
+loads only a few flops.
+
 7 Clocks, resets and modes
 ==========================
 
