@@ -182,6 +182,7 @@
 
   task automatic run_hot();
     int           hot_flow[4] = '{100, 101, 102, 103};
+    int           hot_tenant[4] = '{9, 9, 9, 10};
     int           targets[3]  = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT};
     int           neighbour[3];
     real          lowest;
@@ -204,8 +205,8 @@
     for (int s = 0; s < 4; s++) begin
       stream_mode[2*s]   = RANDOM;
       stream_mode[2*s+1] = RANDOM;
-      traffic[2*s]       = single_entry(hot_flow[s], 7, 9, 2);
-      traffic[2*s+1]     = single_entry(hot_flow[s], 7, 9, 2);
+      traffic[2*s]       = single_entry(hot_flow[s], 7, hot_tenant[s], 2);
+      traffic[2*s+1]     = single_entry(hot_flow[s], 7, hot_tenant[s], 2);
     end
     wait_cycles(100);
     for (int round = 0; round < 3; round++) begin
@@ -255,6 +256,10 @@
     expect_equal(value, count[0] + 1, "single-bit errors of slice 0 after one planted in a hot entry");
     read_status(1, 0, value);
     expect_equal(value, count[1] + 1, "single-bit errors of slice 1 after one planted in a hot entry");
+    read_status(0, 3, value);
+    expect_equal(value[12:0], {1'b1, 1'b0, 9'(hot_flow[0]), 2'(LVL_FLOW)}, "error log of slice 0");
+    read_status(1, 3, value);
+    expect_equal(value[12:0], {1'b1, 1'b0, 9'd7, 2'(LVL_VF)}, "error log of slice 1");
     read_status(2, 1, value);
     expect_equal(value, count[2] + 1, "double-bit errors of slice 2 after one planted in a hot entry");
     read_status(2, 3, value);
@@ -432,6 +437,90 @@
     check_status_bits(32'h8, 32'h8, "saturated record streamed");
     reg_write(REG_STATUS, 32'h8);
     check_status_bits(32'h8, 32'h0, "saturation bit cleared by writing one");
+
+    // Wide adds that saturate in two and in three banks of slice 3 at once:
+    // the sweep flushes one row of every bank together, so each entry below
+    // adds its narrow word to a nearly full wide word in the same cycle as
+    // its row neighbours. The epoch has had no events yet.
+    read_status(3, 5, count);
+    begin
+      int          rows[5] = '{100, 100, 101, 101, 101};
+      int          banks[5] = '{0, 1, 0, 1, 2};
+      counts_t     flushed;
+      logic [63:0] after;
+      flushed = zero_counts();
+      flushed.ing_packets = 4;
+      flushed.ing_bytes   = 400;
+      foreach (rows[i]) begin
+        int flow = BANKS * rows[i] + banks[i];
+        raw_write(TARGET_FLOW, 3, 0, flow, {192'd0, encode_narrow(flushed, parity())});
+        model.plant(LVL_FLOW, 3, flow, flushed, 1);
+        raw_write(TARGET_FLOW_WIDE, 3, parity(), flow, {128'd0, count_block(near_full)});
+        model.plant(LVL_FLOW, 3, flow, near_full, 0);
+        model.expect_saturation(LVL_FLOW, 3, flow);
+      end
+      advance_expect_done();
+      wait_snapshot();
+      read_status(3, 5, after);
+      expect_equal(after, count + 5, "wide saturations of slice 3 after five saturating flushes");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Known counts in every bank, and port classes at their thresholds
+  // ---------------------------------------------------------------------------
+  // Every status word of every slice reads zero after the core reset
+  task automatic check_status_cleared();
+    logic [63:0] value;
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i <= 5; i++) begin
+        read_status(s, i, value);
+        if (value != 0)
+          fail($sformatf("status word %0d of slice %0d is %016h after the core reset", i, s, value));
+      end
+  endtask
+
+  // Each port class of each slice takes exactly its threshold of ingress
+  // packets and then of egress packets, which must stay in the entry. The
+  // same events leave a distinct count in the first rows of every bank of
+  // the other levels. Ingress and egress run apart, so the model is exact.
+  task automatic fill_every_bank();
+    int targets[3] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT};
+
+    for (int egress = 0; egress < 2; egress++) begin
+      for (int s = 0; s < 4; s++) begin
+        int k = 0;
+        for (int p = 0; p < PC_ENTRIES; p++)
+          for (int n = 0; n < threshold(p); n++) begin
+            add_script(2*s + egress, 0, make_event(k % 256, k % 256, k % 128, p,
+                                                   egress ? 50 + 3 * k : 100 + k, 1));
+            k++;
+          end
+        stream_mode[2*s + egress] = SCRIPT;
+      end
+      drain_streams();
+      wait_cycles(20);
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      for (int l = 0; l < 3; l++)
+        for (int bank = 0; bank < BANKS; bank++)
+          check_narrow(targets[l], s, BANKS + bank, 1, 1);
+      for (int p = 0; p < PC_ENTRIES; p++)
+        check_narrow(TARGET_PC, s, p, 1, 1);
+    end
+
+    // One more packet on each port class passes its threshold
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < PC_ENTRIES; p++)
+        add_script(2*s, 0, make_event(200 + p, 200 + p, 100 + p, p, 7, 1));
+      stream_mode[2*s] = SCRIPT;
+    end
+    drain_streams();
+    wait_cycles(20);
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < PC_ENTRIES; p++)
+        check_narrow(TARGET_PC, s, p, 1, 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -488,6 +577,9 @@
     expect_equal(status, RING_REFUSED, "status of top tenant index 256");
     command(OP_READ_STATUS, 0, 0, 0, 6, status);
     expect_equal(status, RING_REFUSED, "status of READ_STATUS 6");
+
+    check_status_cleared();
+    fill_every_bank();
 
     // Requests right behind a pending READ. The frames that follow it are all
     // requests, so its answer cannot be placed before they pass, and each
@@ -633,6 +725,19 @@
     expect_equal(value, 2, "double-bit errors of slice 3 after an update met one");
     read_status(3, 3, value);
     expect_equal(value[12:0], {1'b1, 1'b1, 9'd250, 2'(LVL_TENANT)}, "error log of slice 3 after the update");
+
+    // A double-bit error read back from every VF bank of every slice
+    for (int s = 0; s < 4; s++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        raw_write(TARGET_VF, s, 0, 404 + bank, {192'd0, planted ^ (64'd9 << 30)});
+        command(OP_READ, TARGET_VF, s, 0, 404 + bank, status);
+        if (status != RING_ERROR)
+          fail($sformatf("READ of a double-bit error in VF %0d of slice %0d answered %s",
+                         404 + bank, s, status_text(status)));
+      end
+      read_status(s, 3, value);
+      expect_equal(value[12:0], {1'b1, 1'b1, 9'd407, 2'(LVL_VF)}, $sformatf("error log of slice %0d", s));
+    end
 
     // The epoch closes with every clear in its cleared totals
     advance_expect_done();

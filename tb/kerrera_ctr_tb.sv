@@ -705,7 +705,7 @@ module kerrera_ctr_tb;
 
   // READ of a narrow entry, checked against the model where it is exact
   // An isolated entry is one that no running stream can reach.
-  task automatic check_narrow(int target, int slice, int index, bit isolated = 0);
+  task automatic check_narrow(int target, int slice, int index, bit isolated = 0, bit required = 0);
     logic [255:0] data;
     logic [15:0]  status;
     counts_t      want;
@@ -719,6 +719,8 @@ module kerrera_ctr_tb;
     end
     got   = narrow_counts(data[63:0]);
     exact = model.narrow_expected(slice, level, index, want) && (isolated || streams_quiet());
+    if (required && !exact)
+      fail($sformatf("the model has no exact value for narrow target %0d slice %0d index %0d", target, slice, index));
     if (data[63:0] != encode_narrow(got, parity()))
       fail($sformatf("READ of narrow target %0d index %0d gave %016h, not a clean word with tag %0d",
                      target, index, data[63:0], parity()));
