@@ -117,6 +117,10 @@ foreach sdc $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+if {[info exists slice_master]} {
+    source $flow_dir/slice_clocks.tcl
+}
+
 # Setup and hold are repaired in one call, so that hold cells are placed
 # where they cost no setup.
 repair_timing -setup_margin $stage_margin(cts) -hold_margin $hold_margin

@@ -26,15 +26,17 @@ GDS_EMPTY   := fake.*
 CONGESTION_RUN ?= klayout -zz -r flow/congestion_map.py
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-STAGE_SCRIPTS     := flow/open.tcl flow/report.tcl
+STAGE_SCRIPTS     := flow/open.tcl flow/report.tcl flow/test_nets.tcl
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl
 
 # The top reads the routed slice as a hardened block.
 LAYOUT_BLOCK_ctr_slice   :=
-LAYOUT_BLOCK_kerrera_ctr := $(SLICE_LEF) $(VIEWS_DIR)/ctr_slice_slow.lib $(VIEWS_DIR)/ctr_slice_fast.lib
+LAYOUT_BLOCK_kerrera_ctr := $(SLICE_LEF) $(VIEWS_DIR)/ctr_slice_slow.lib $(VIEWS_DIR)/ctr_slice_fast.lib \
+	$(VIEWS_DIR)/ctr_slice_slow.latency $(VIEWS_DIR)/ctr_slice_fast.latency
 LAYOUT_ENV_ctr_slice     :=
 LAYOUT_ENV_kerrera_ctr   := BLOCK_LEF=$(SLICE_LEF) BLOCK_LIB=$(VIEWS_DIR)/ctr_slice_slow.lib \
-	BLOCK_LIB_FAST=$(VIEWS_DIR)/ctr_slice_fast.lib
+	BLOCK_LIB_FAST=$(VIEWS_DIR)/ctr_slice_fast.lib BLOCK_PORT_LATENCY=$(VIEWS_DIR)/ctr_slice_slow.latency \
+	BLOCK_PORT_LATENCY_FAST=$(VIEWS_DIR)/ctr_slice_fast.latency
 GDS_BLOCK_ctr_slice      :=
 GDS_BLOCK_kerrera_ctr    := -rd block_lef=$(SLICE_LEF) -rd block_gds=$(SLICE_GDS)
 GDS_INPUTS_ctr_slice     :=
@@ -88,7 +90,7 @@ $(call layout_dir,$(1))/floorplan.odb: $(call layout_dir,$(1))/floorplan.md5 $(c
 $(call layout_dir,$(1))/floorplan.def: $(call layout_dir,$(1))/floorplan.odb
 
 $(call stage_rules,$(1),place,floorplan,placed,$(PLACE_SCRIPTS),^(SCAN chain|PLACED|worst|tns))
-$(call stage_rules,$(1),cts,placed,cts,flow/cts.tcl,^(CTS [0-9]|worst|tns|.*network latency|.*skew$$$$))
+$(call stage_rules,$(1),cts,placed,cts,flow/cts.tcl flow/slice_clocks.tcl,^(CTS [0-9]|CTS u_|worst|tns|.*network latency|.*skew$$$$))
 $(call stage_rules,$(1),groute,cts,groute,flow/groute.tcl,^(GROUTE|worst|tns)|GRT-90(10|11)|GRT-0018)
 $(call stage_rules,$(1),route,groute,final,flow/route.tcl,^(ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
 
@@ -133,7 +135,7 @@ early-defs: $(foreach level,$(LEVELS),$(call layout_dir,$(level))/placed.def)
 # extracted slice.
 SLICE_FINAL := $(call layout_dir,ctr_slice)/final
 
-$(VIEWS_DIR)/ctr_slice_%.lib: $(SLICE_FINAL).odb flow/views.tcl $(wildcard constraints/ctr_slice.*.sdc)
+$(VIEWS_DIR)/ctr_slice_%.lib $(VIEWS_DIR)/ctr_slice_%.latency: $(SLICE_FINAL).odb flow/views.tcl $(wildcard constraints/ctr_slice.*.sdc)
 	@mkdir -p $(VIEWS_DIR)
 	LEVEL=ctr_slice CORNER=$* OUT_DIR=$(VIEWS_DIR) TECH_TCL=$(call tech_file,ctr_slice) \
 		DB=$(SLICE_FINAL).odb SPEF=$(SLICE_FINAL).spef SDC_FILES=constraints/ctr_slice.func.sdc \
@@ -142,4 +144,4 @@ $(VIEWS_DIR)/ctr_slice_%.lib: $(SLICE_FINAL).odb flow/views.tcl $(wildcard const
 
 $(SLICE_LEF): $(VIEWS_DIR)/ctr_slice_slow.lib
 
-views: $(SLICE_LEF) $(SLICE_LIBS)
+views: $(SLICE_LEF) $(SLICE_LIBS) $(VIEWS_DIR)/ctr_slice_slow.latency $(VIEWS_DIR)/ctr_slice_fast.latency

@@ -78,3 +78,40 @@ if {$corner eq "slow"} {
 }
 puts "VIEWS $corner clock latency"
 report_clock_latency -digits 1
+
+# -----------------------------------------------------------------------------
+# Port register latency
+# -----------------------------------------------------------------------------
+# The top's tree offsets each slice clock pin by this figure, so the slice's
+# port registers land on the top's mean arrival. Like the mean, each
+# register counts midway between its early and late arrival.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(rst_n|scan_)} [get_full_name $port]]} {
+        lappend data_inputs $port
+    }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_full_name $port]]} {
+        lappend data_outputs $port
+    }
+}
+set port_cells {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+        [get_fanin -to $data_outputs -startpoints_only -only_cells]] {
+    if {[get_full_name $cell] ne ""} {
+        lappend port_cells $cell
+    }
+}
+
+set arrivals {}
+foreach pin [get_pins -of_objects $port_cells -filter is_register_clock] {
+    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+set port_latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "VIEWS %s port registers %d, mean latency %.1f ps" $corner [llength $arrivals] $port_latency]
+
+set channel [open $out_dir/ctr_slice_$corner.latency w]
+puts $channel [format %.2f $port_latency]
+close $channel

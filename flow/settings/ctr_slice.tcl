@@ -93,7 +93,7 @@ set routed_hold_margin    5.0
 
 # Nets of the scan controls are repaired for slew with their case analysis
 # lifted, and with a margin for the gap between the router's extraction and
-# sign-off's (0.348 ns signed off on a net that met 0.32 ns here).
+# sign-off's (sign-off read 0.348 ns on a net that the flow held at 0.32 ns).
 set test_ports            {scan_en scan_mode}
 set test_slew_margin      15
 

@@ -110,6 +110,12 @@ set hold_margin           15.0
 # flow's own estimate is left to cover.
 set routed_hold_margin    5.0
 
+# Nets of the scan controls are repaired for slew with their case analysis
+# lifted, and with a margin for the gap between the router's extraction and
+# sign-off's (sign-off read 0.348 ns on a net that the flow held at 0.32 ns).
+set test_ports            {scan_en scan_mode}
+set test_slew_margin      15
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -120,6 +126,13 @@ set cts_root_buffer       BUFx24_ASAP7_75t_R
 set cts_buffers           {BUFx12f_ASAP7_75t_R}
 set cts_max_skew          25.0
 set cts_macro_clock_pins  {clk}
+
+# Each slice clock pin is then delayed by whole buffers, of about 30 ps each
+# at the slow corner, so its port registers land within half a buffer of the
+# top's mean.
+set slice_clock_buffer    BUFx4_ASAP7_75t_R
+set slice_clock_step      30.0
+set slice_clock_buffers   6
 
 # -----------------------------------------------------------------------------
 # Routing
