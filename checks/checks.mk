@@ -12,7 +12,7 @@ check_floorplan_args = --level $(1) \
 	--netlist $(call synth_netlist,$(1)) --settings flow/settings/$(1).tcl \
 	--tech $(call tech_file,$(1)) --limits signoff/$(1).limits.toml $(CHECK_LEF_$(1))
 
-.PHONY: checks check-slvt check-selftest early flow-gate flow-gate-bad
+.PHONY: checks check-slvt check-selftest early flow-gate flow-gate-bad check-margins check-margins-bad
 .PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) early-$(level) flow-gate-$(level))
 
 # -----------------------------------------------------------------------------
@@ -101,3 +101,20 @@ flow-gate-bad: $(TECH_DIR)/done
 		grep -q "^FAIL flow-gate-gate_case-$$check:" $(GATE_DIR)/gate_case.txt \
 			|| { echo "missed: $$check"; exit 1; }; done
 	@echo "flow-gate-bad: the bad case failed every check"
+
+# -----------------------------------------------------------------------------
+# Stage margins
+# -----------------------------------------------------------------------------
+# Each level's routed and extracted WNS must lie within the clock-tree stage
+# margin of its WNS after the clock tree.
+check-margins: $(foreach level,$(LEVELS),$(call layout_dir,$(level))/final.odb)
+	@status=0; for level in $(LEVELS); do \
+		python3 checks/stage_margins.py --level $$level --settings flow/settings/$$level.tcl \
+			--cts-log $(BUILD)/$$level/layout/cts.log --route-log $(BUILD)/$$level/layout/route.log \
+			|| status=1; done; exit $$status
+
+# A routed WNS 45 ps under the clock tree's must fail the 20 ps margin.
+check-margins-bad:
+	@! python3 checks/stage_margins.py --level margin_case --settings flow/settings/ctr_slice.tcl \
+		--cts-log tests/cases/margins_cts.log --route-log tests/cases/margins_route.log
+	@echo "check-margins-bad: the 45 ps loss failed the margin"

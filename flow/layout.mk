@@ -42,13 +42,20 @@ GDS_BLOCK_kerrera_ctr    := -rd block_lef=$(SLICE_LEF) -rd block_gds=$(SLICE_GDS
 GDS_INPUTS_ctr_slice     :=
 GDS_INPUTS_kerrera_ctr   := $(SLICE_LEF) $(SLICE_GDS)
 
+# Wire values fitted to the routed levels (make rc-fit) replace the kit's in
+# every stage once they exist.
+RC_DIR       := $(BUILD)/rc
+RC_FIT       := $(RC_DIR)/layer_rc.tcl
+RC_FIT_USED  := $(wildcard $(RC_FIT))
+
 layout_env = LEVEL=$(1) OUT_DIR=$(call layout_dir,$(1)) TECH_TCL=$(call tech_file,$(1)) \
-	NETLIST=$(call synth_netlist,$(1)) SDC_FILES=constraints/$(1).func.sdc $(LAYOUT_ENV_$(1))
+	NETLIST=$(call synth_netlist,$(1)) SDC_FILES=constraints/$(1).func.sdc RC_FIT=$(RC_FIT_USED) \
+	$(LAYOUT_ENV_$(1))
 
 # Inputs of every stage after the floorplan, besides its own script and the
 # stage before it
 stage_inputs = $(STAGE_SCRIPTS) flow/settings/$(1).tcl $(call tech_file,$(1)) \
-	$(wildcard constraints/$(1).*.sdc) $(LAYOUT_BLOCK_$(1))
+	$(wildcard constraints/$(1).*.sdc) $(LAYOUT_BLOCK_$(1)) $(RC_FIT_USED)
 
 .PHONY: floorplan place cts groute route gds pictures views early-defs
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) \
@@ -145,3 +152,54 @@ $(VIEWS_DIR)/ctr_slice_%.lib $(VIEWS_DIR)/ctr_slice_%.latency: $(SLICE_FINAL).od
 $(SLICE_LEF): $(VIEWS_DIR)/ctr_slice_slow.lib
 
 views: $(SLICE_LEF) $(SLICE_LIBS) $(VIEWS_DIR)/ctr_slice_slow.latency $(VIEWS_DIR)/ctr_slice_fast.latency
+
+# -----------------------------------------------------------------------------
+# Wire RC fit and correlation
+# -----------------------------------------------------------------------------
+# The fit takes per-layer values from the detailed wires and extraction of
+# both routed levels, then one factor that carries them over to global-route
+# lengths. The correlation holds each level's global-route capacitance,
+# summed over nets above 20 um, to 5% of its extraction.
+RC_LIMIT_PCT := 5
+RC_LONG_UM   := 20
+
+rc_def       = $(call layout_dir,$(1))/final.def
+rc_spef      = $(call layout_dir,$(1))/final.spef
+rc_estimate  = $(RC_DIR)/$(1)_groute
+
+# $(call rc_estimate_run,LEVEL,FIT,OUTPUT): global-route parasitics with FIT's wire values
+rc_estimate_run = $(call layout_env,$(1)) RC_FIT=$(2) SPEF_OUT=$(3).spef \
+	$(LAYOUT_RUN) flow/rc_estimate.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+.PHONY: rc-fit check-rc check-rc-bad $(addprefix check-rc-,$(LEVELS))
+
+rc-fit: $(foreach level,$(LEVELS),$(call rc_def,$(level)))
+	@mkdir -p $(RC_DIR)
+	python3 flow/rc_fit.py fit --def $(foreach level,$(LEVELS),$(call rc_def,$(level))) \
+		--spef $(foreach level,$(LEVELS),$(call rc_spef,$(level))) --out $(RC_DIR)/fit.tcl
+	$(foreach level,$(LEVELS),$(call rc_estimate_run,$(level),$(RC_DIR)/fit.tcl,$(RC_DIR)/$(level)_fit);)
+	python3 flow/rc_fit.py scale --def $(foreach level,$(LEVELS),$(call rc_def,$(level))) \
+		--estimate $(foreach level,$(LEVELS),$(RC_DIR)/$(level)_fit_slow.spef) \
+		--spef $(foreach level,$(LEVELS),$(call rc_spef,$(level))) \
+		--min-length $(RC_LONG_UM) --fit $(RC_DIR)/fit.tcl
+	mv $(RC_DIR)/fit.tcl $(RC_FIT)
+
+define rc_rules
+check-rc-$(1): $(call layout_dir,$(1))/final.odb
+	@mkdir -p $(RC_DIR)
+	@$(call rc_estimate_run,$(1),$(RC_FIT_USED),$(call rc_estimate,$(1)))
+	python3 flow/rc_fit.py compare --level $(1) --def $(call rc_def,$(1)) \
+		--estimate $(call rc_estimate,$(1))_slow.spef --extraction $(call rc_spef,$(1)) \
+		--min-length $(RC_LONG_UM) --limit $(RC_LIMIT_PCT)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call rc_rules,$(level))))
+
+check-rc: $(addprefix check-rc-,$(LEVELS))
+
+# One long net whose estimate is 12% over its extraction must fail.
+check-rc-bad:
+	@! python3 flow/rc_fit.py compare --level rc_case --def tests/cases/rc_bad.def \
+		--estimate tests/cases/rc_bad_estimate.spef --extraction tests/cases/rc_bad_extraction.spef \
+		--min-length $(RC_LONG_UM) --limit $(RC_LIMIT_PCT)
+	@echo "check-rc-bad: the 12% case failed the correlation"

@@ -40,7 +40,12 @@ if {[info exists clock_tree_built]} {
 }
 set_dont_use $dont_use
 
+# Wire values fitted to the routed levels' extraction replace the kit's
+# once a fit has been made.
 source $platform_dir/setRC.tcl
+if {[info exists ::env(RC_FIT)] && $::env(RC_FIT) ne ""} {
+    source $::env(RC_FIT)
+}
 foreach {layer resistance} $extra_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance
 }
