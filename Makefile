@@ -54,22 +54,38 @@ function: $(addprefix function-,$(LEVELS))
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$*
 
-# The slice is signed off first, since the top's run needs its verdict.
-signoff: signoff-ctr_slice
-	$(MAKE) signoff-kerrera_ctr
+# The slice is signed off first, since the top's run needs its verdict. The
+# project's own checks follow, and every one of them runs even if one fails.
+signoff:
+	$(MAKE) -j1 route views
+	$(MAKE) -j1 signoff-ctr_slice; \
+	status=$$?; \
+	$(MAKE) -j1 signoff-kerrera_ctr || status=1; \
+	$(MAKE) -j1 -k own-checks check-rc check-margins || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
+# The function checks and the flow share no files, so they run side by side.
+# The mutant check compiles the bench in parallel jobs of several GB each, so
+# CI gives the sign-off command two cores.
+CI_SIGNOFF_CORES ?= 2
+
 .PHONY: ci ci-function ci-flow ci-checks
 
-ci-function: function
+ci-function:
+	$(MAKE) -j1 function THREADS=$(CI_SIGNOFF_CORES)
 
-ci-flow: place pictures
+ci-flow:
+	$(MAKE) -j1 route views pictures
 
-ci-checks: early checks check-selftest
+ci-checks:
+	$(MAKE) -j1 flow-gate early checks check-selftest flow-gate-bad equiv check-scan check-xreset check-own-bad
 
-ci: ci-function ci-flow ci-checks
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) ci-checks
 
 # -----------------------------------------------------------------------------
 # Pictures for the documents
