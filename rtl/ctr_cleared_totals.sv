@@ -43,6 +43,26 @@ module ctr_cleared_totals
   logic [WORD_W-1:0] b_value;
   logic [WORD_W-1:0] b_total;
 
+  logic              read_pending;
+  logic [2:0]        read_select;
+
+  // ---------------------------------------------------------------------------
+  // Read request stage
+  // ---------------------------------------------------------------------------
+  // The snapshot's request is registered before it selects a total, because
+  // it leaves a flop on the snapshot's gated clock, which arrives late.
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_pending <= 1'b0;
+    else
+      read_pending <= read_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid)
+      read_select <= {read_level, read_parity};
+  end
+
   // ---------------------------------------------------------------------------
   // Input stage
   // ---------------------------------------------------------------------------
@@ -88,7 +108,7 @@ module ctr_cleared_totals
     if (a_valid) begin
       b_select <= a_select;
       b_value  <= a_value;
-      if (read_valid && {read_level, read_parity} == a_select)
+      if (read_pending && read_select == a_select)
         b_total <= '0;
       else
         b_total <= total[a_select];
@@ -137,15 +157,15 @@ module ctr_cleared_totals
       for (int i = 0; i < 8; i++) begin
         if (b_valid && b_select == 3'(i))
           total[i] <= added;
-        else if (read_valid && {read_level, read_parity} == 3'(i))
+        else if (read_pending && read_select == 3'(i))
           total[i] <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid)
-      read_word <= total[{read_level, read_parity}];
+    if (read_pending)
+      read_word <= total[read_select];
   end
 
   assign busy = a_valid || b_valid || word_valid || spill_valid;

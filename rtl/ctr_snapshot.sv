@@ -232,6 +232,7 @@ module ctr_snapshot
   logic                     request;
   logic [$clog2(TIERS)-1:0] request_tier;
   logic                     outstanding;
+  logic                     cleared_wait;
   logic                     cleared_pending;
   logic [11:0]              record_count;
   logic                     last_entry;
@@ -250,7 +251,7 @@ module ctr_snapshot
     endcase
   end
 
-  assign issue = !request && !outstanding && !cleared_read && !cleared_pending && !record_valid;
+  assign issue = !request && !outstanding && !cleared_read && !cleared_wait && !cleared_pending && !record_valid;
 
   always_comb begin
     tier_valid = '0;
@@ -282,6 +283,7 @@ module ctr_snapshot
       entry           <= '0;
       request         <= 1'b0;
       outstanding     <= 1'b0;
+      cleared_wait    <= 1'b0;
       cleared_pending <= 1'b0;
       cleared_read    <= 1'b0;
       record_valid    <= 1'b0;
@@ -305,7 +307,10 @@ module ctr_snapshot
         record_count <= record_count + 1'b1;
         saturated_seen <= slot_word[request_tier][TW_SAT_BIT];
       end
-      cleared_pending <= cleared_read;
+      // The cleared totals register the read request, so their word is
+      // ready two cycles after it
+      cleared_wait    <= cleared_read;
+      cleared_pending <= cleared_wait;
       if (cleared_pending) begin
         record_valid    <= 1'b1;
         record_count    <= record_count + 1'b1;
