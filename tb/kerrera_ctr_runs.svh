@@ -127,6 +127,21 @@
       stream_mode[2*s] = SCRIPT;
       for (int i = 0; i < 72; i++)
         add_script(2*s, i == 0 ? 0 : d - 1, make_event(flow, vf, tenant, pc, 900 + 7 * d + i, 1));
+
+      // The same spacing on the other slices, on entries whose banks move
+      // with the spacing, so each bank meets several spacings over the run
+      for (int other = 0; other < 4; other++) begin
+        int bank = (d + other) % 4;
+        int hit[4];
+        if (other == s)
+          continue;
+        hit = '{4 * (12 * d + other) + (bank + 1) % 4, 4 * (10 * d + other) + bank,
+                4 * (6 * d + other) + (bank + 2) % 4, (d + other) % 8};
+        traffic[2*other+1] = avoiding(hit[0], hit[1], hit[2], hit[3], 60);
+        stream_mode[2*other] = SCRIPT;
+        for (int i = 0; i < 72; i++)
+          add_script(2*other, i == 0 ? 0 : d - 1, make_event(hit[0], hit[1], hit[2], hit[3], 500 + 3 * i, 1));
+      end
       wait_cycles(30 * d);
 
       // A control access on the same bank while the hits go on
@@ -138,7 +153,8 @@
       else
         clear_counter(targets[(d / 2) % 4], s, index[(d / 2) % 4], 1, value);
 
-      wait (script[2*s].size() == 0 && !offered[2*s]);
+      for (int other = 0; other < 4; other++)
+        wait (script[2*other].size() == 0 && !offered[2*other]);
       stop_streams();
       wait_cycles(60);
       if (snapshot_open)
@@ -148,6 +164,11 @@
     end
     advance_expect_done();
     wait_snapshot();
+
+    // The sweep leaves every port class with the new tag
+    for (int slice = 0; slice < 4; slice++)
+      for (int p = 0; p < PC_ENTRIES; p++)
+        check_narrow(TARGET_PC, slice, p, 1, 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -268,6 +289,24 @@
     expect_equal(value, count[3] + 1, "double-bit errors of slice 3 after one planted in a hot entry");
     read_status(3, 3, value);
     expect_equal(value[12:0], {1'b1, 1'b1, 9'd7, 2'(LVL_VF)}, "error log of slice 3");
+
+    // A single-bit error met by updates two and three cycles apart, whose
+    // reads of the stale word must not count it again
+    for (int s = 0; s < 4; s++) begin
+      int vf = 80 + (s + 2) % 4;
+      read_status(s, 0, count[s]);
+      plant_error(TARGET_VF, s, vf, 64'd1 << (9 + s));
+      for (int i = 0; i < 7; i++)
+        add_script(2*s, i == 0 ? 0 : 1 + i / 4, make_event(200 + s, vf, 50, 1, 300 + i, 1));
+      stream_mode[2*s] = SCRIPT;
+    end
+    drain_streams();
+    wait_cycles(20);
+    for (int s = 0; s < 4; s++) begin
+      read_status(s, 0, value);
+      expect_equal(value, count[s] + 1, $sformatf("single-bit errors of slice %0d after one met by spaced updates", s));
+      check_narrow(TARGET_VF, s, 80 + (s + 2) % 4, 1, 1);
+    end
 
     $display("FIGURE hot_events_per_cycle %0.4f", worst_rate);
     $display("FIGURE epoch_change_stall_cycles %0d", worst_change_stalls);
@@ -480,10 +519,23 @@
       end
   endtask
 
+  // CLEAR of a narrow entry whose value the model knows
+  task automatic clear_known(int target, int slice, int index);
+    counts_t want;
+    counts_t got;
+    if (!model.narrow_expected(slice, target_level(target), index, want))
+      fail($sformatf("the model has no exact value for narrow target %0d slice %0d index %0d", target, slice, index));
+    clear_counter(target, slice, index, 0, got);
+    if (!same_counts(got, want))
+      fail($sformatf("CLEAR of narrow target %0d slice %0d index %0d returned %s, expected %s",
+                     target, slice, index, counts_text(got), counts_text(want)));
+  endtask
+
   // Each port class of each slice takes exactly its threshold of ingress
   // packets and then of egress packets, which must stay in the entry. The
   // same events leave a distinct count in the first rows of every bank of
-  // the other levels. Ingress and egress run apart, so the model is exact.
+  // the other levels, which are cleared. Ingress and egress run apart, so
+  // the model is exact.
   task automatic fill_every_bank();
     int targets[3] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT};
 
@@ -505,7 +557,7 @@
     for (int s = 0; s < 4; s++) begin
       for (int l = 0; l < 3; l++)
         for (int bank = 0; bank < BANKS; bank++)
-          check_narrow(targets[l], s, BANKS + bank, 1, 1);
+          clear_known(targets[l], s, BANKS + bank);
       for (int p = 0; p < PC_ENTRIES; p++)
         check_narrow(TARGET_PC, s, p, 1, 1);
     end
@@ -702,6 +754,21 @@
     check_narrow(TARGET_PC, 2, 7, 1);
     read_status(2, 0, value);
     expect_equal(value, 2, "single-bit errors of slice 2");
+
+    // A single-bit error corrected in every bank of every level of slice 0
+    begin
+      int targets[3] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT};
+      int first[3]   = '{320, 320, 160};
+      for (int l = 0; l < 3; l++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int index = first[l] + bank;
+          raw_write(targets[l], 0, 0, index, {192'd0, planted ^ (64'd1 << (3 + 5 * (4 * l + bank)))});
+          model.plant(target_level(targets[l]), 0, index, amount, 1);
+          check_narrow(targets[l], 0, index, 1, 1);
+        end
+      read_status(0, 0, value);
+      expect_equal(value, 12, "single-bit errors of slice 0");
+    end
 
     // A double-bit error found by a READ, then by an update
     raw_write(TARGET_VF, 3, 0, 400, {192'd0, planted ^ (64'd3 << 20)});

@@ -240,6 +240,12 @@ module kerrera_ctr_tb;
   logic        offered     [8];
   logic [63:0] offered_data[8];
 
+  // Longest wait of an offered event outside an epoch change, once the
+  // event ready outputs have risen after the core reset
+  localparam int STALL_LIMIT = 100;
+
+  int     stall_run[8];
+  bit     ready_seen;
   bit     measuring;
   bit     in_epoch_change;
   bit     stream_held_in_change;
@@ -321,7 +327,9 @@ module kerrera_ctr_tb;
       offered[st]      = 0;
       offered_data[st] = '0;
       stalls[st]       = 0;
+      stall_run[st]    = 0;
     end
+    ready_seen      = 0;
     for (int s = 0; s < 4; s++)
       taken[s] = 0;
     measuring       = 0;
@@ -355,6 +363,14 @@ module kerrera_ctr_tb;
       took = offered[st] && ready === 1'b1;
       if (offered[st] && ready === 1'b1 && !core_live)
         fail($sformatf("slice %0d %s took an event during reset", s, egress ? "egress" : "ingress"));
+      if (took || !offered[st] || in_epoch_change || !ready_seen) begin
+        stall_run[st] = 0;
+      end else begin
+        stall_run[st]++;
+        if (stall_run[st] == STALL_LIMIT)
+          fail($sformatf("slice %0d %s event waited %0d cycles outside an epoch change", s,
+                         egress ? "egress" : "ingress", STALL_LIMIT));
+      end
       if (took) begin
         taken_event = decode_event(s, egress, offered_data[st], cycle);
         model.charge(taken_event, offered_data[st]);
@@ -454,6 +470,11 @@ module kerrera_ctr_tb;
   endfunction
 
   always @(posedge clk) begin
+    if (rst_n && (ing_ready !== 4'b0 || egr_ready !== 4'b0))
+      ready_seen = 1;
+  end
+
+  always @(posedge clk) begin
     if (!rst_n) begin
       core_reset_edges++;
       check_core_outputs_low("at an edge inside the core reset");
@@ -488,6 +509,8 @@ module kerrera_ctr_tb;
       resets_with_valid++;
     rst_n     = 0;
     core_live = 0;
+    ready_seen      = 0;
+    in_epoch_change = 0;
     fork
       begin
         #(0.02);
