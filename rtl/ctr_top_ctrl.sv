@@ -90,7 +90,9 @@ module ctr_top_ctrl
   logic [3:0]                  command_op;
   logic [1:0]                  clear_level;
   logic                        clear_parity;
-  logic                        wide_flow;
+  logic                        response_wide;
+  logic                        follow_slice;
+  logic                        follow_tier;
 
   assign ctl_epoch = epoch[0];
 
@@ -171,6 +173,8 @@ module ctr_top_ctrl
       slice_req_valid <= '0;
       tier_valid      <= '0;
       cleared_valid   <= 1'b0;
+      follow_slice    <= 1'b0;
+      follow_tier     <= 1'b0;
     end else begin
       rsp_valid  <= 1'b0;
       snap_start <= 1'b0;
@@ -225,13 +229,15 @@ module ctr_top_ctrl
         SLICE_REQUEST: begin
           if (slice_req_ready[slice_sel]) begin
             slice_req_valid <= '0;
+            follow_slice    <= command_op != CMD_RAW_WRITE;
             state           <= SLICE_RESPONSE;
           end
         end
 
         SLICE_RESPONSE: begin
           if (slice_rsp_valid[slice_sel]) begin
-            rsp_valid <= 1'b1;
+            rsp_valid    <= 1'b1;
+            follow_slice <= 1'b0;
             case (slice_rsp_data[slice_sel][129:128])
               RSP_ERROR:   rsp_status <= ST_ERROR;
               RSP_REFUSED: rsp_status <= ST_REFUSED;
@@ -243,13 +249,15 @@ module ctr_top_ctrl
 
         TIER_REQUEST: begin
           if (slot_ready[tier_sel]) begin
-            tier_valid <= '0;
-            state      <= TIER_RESPONSE;
+            tier_valid  <= '0;
+            follow_tier <= command_op != CMD_RAW_WRITE;
+            state       <= TIER_RESPONSE;
           end
         end
 
         TIER_RESPONSE: begin
           if (slot_rsp_valid[tier_sel]) begin
+            follow_tier <= 1'b0;
             if (command_op == CMD_CLEAR) begin
               cleared_valid <= 1'b1;
               state         <= CLEARED_ADD;
@@ -302,7 +310,7 @@ module ctr_top_ctrl
       tier_op        <= op == CMD_READ ? 2'd0 : op == CMD_CLEAR ? 2'd1 : 2'd2;
       clear_level    <= target[1:0] == 2'd1 ? LVL_VF : target[1:0] == 2'd2 ? LVL_TENANT : LVL_PC;
       clear_parity   <= parity;
-      wide_flow      <= target == 4'(TGT_FLOW_WIDE);
+      response_wide  <= op != CMD_READ_STATUS && target == 4'(TGT_FLOW_WIDE);
       slice_req_data <= {data[CB_W-1:0], index, parity, target[2:0], slice_op};
       if (req_write) begin
         rsp_data <= '0;
@@ -325,20 +333,20 @@ module ctr_top_ctrl
 
     // DATA follows the selected slice's response word while the response is
     // awaited, as it does for a tier below, so the response strobe reaches
-    // only the state and the status.
-    if (state == SLICE_RESPONSE) begin
+    // only the state and the status. Its enables are flops set on entry to
+    // the wait, because a decode of the command there missed the clock.
+    if (state == SLICE_RESPONSE)
       rsp_data <= '0;
-      if (command_op == CMD_READ_STATUS || command_op != CMD_RAW_WRITE && !wide_flow)
-        data <= {192'd0, slice_rsp_data[slice_sel][63:0]};
-      else if (command_op != CMD_RAW_WRITE)
-        data <= {128'd0, slice_rsp_data[slice_sel][CB_W-1:0]};
-    end
+
+    if (follow_slice)
+      data <= response_wide ? {128'd0, slice_rsp_data[slice_sel][CB_W-1:0]}
+                            : {192'd0, slice_rsp_data[slice_sel][63:0]};
 
     // DATA follows the selected tier's response word while the response is
     // awaited, which keeps the response strobe off its enable. The tier took
     // its write data on acceptance, and the state leaves TIER_RESPONSE on the
     // strobe's edge, so the word of that cycle is the one kept.
-    if (state == TIER_RESPONSE && command_op != CMD_RAW_WRITE)
+    if (follow_tier)
       data <= 256'(slot_word[tier_sel]);
 
     if (state == TIER_RESPONSE && slot_rsp_valid[tier_sel])
