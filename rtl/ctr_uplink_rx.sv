@@ -110,9 +110,12 @@ module ctr_uplink_rx
       end
     end
 
+    // An empty slot follows the link stage, so its own flag is the only
+    // enable of its data and the push decode stays off the 144 bits.
     always_ff @(posedge clk) begin
-      if (push[c])
-        slot[write_ptr] <= up_data;
+      for (int i = 0; i < DEPTH; i++)
+        if (!filled[i])
+          slot[i] <= up_data;
     end
 
     if (c == 0) begin : g_spill
@@ -134,8 +137,9 @@ module ctr_uplink_rx
       // The destination is decoded as a message is queued, to keep the
       // decode off the merge's grant and the queue's refill paths.
       always_ff @(posedge clk) begin
-        if (push[c])
-          slot_route[write_ptr] <= route(up_data);
+        for (int i = 0; i < DEPTH; i++)
+          if (!filled[i])
+            slot_route[i] <= route(up_data);
       end
 
       always_ff @(posedge clk) begin
