@@ -227,10 +227,11 @@ module kerrera_ctr
 
     assign control_req_ready[s] = !ctl_req_valid[s];
 
-    always_ff @(posedge clk) begin
-      if (!ctl_req_valid[s])
-        ctl_req_data[s] <= control_req_data;
-    end
+    // The request data loads in every cycle without an enable. The top
+    // control changes it only in its idle state, which it reaches after the
+    // slice has taken the request.
+    always_ff @(posedge clk)
+      ctl_req_data[s] <= control_req_data;
 
     // The response data loads in every cycle and is used only with its valid
     always_ff @(posedge clk) begin
