@@ -23,9 +23,11 @@ puts "GROUTE functional timing before repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 
+# The scan-control nets are repaired for slew first, so that timing repair
+# sees the buffers that this adds on long wires.
 global_route -start_incremental
-repair_timing -setup_margin $stage_margin(groute) -hold_margin $hold_margin
 source $flow_dir/test_nets.tcl
+repair_timing -setup_margin $stage_margin(groute) -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt
 
