@@ -117,11 +117,11 @@ given in the following table.
 |      |                                      |          | request is unchanged (Interface,       |                                |
 |      |                                      |          | section 8.2).                          |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| S5   | After a ring reset, a slice response | serious  | After a ring reset the top control     | resets run                     |
-|      | still outstanding is returned as the |          | takes no new request until the         |                                |
-|      | answer to the next read.             |          | outstanding slice response has arrived |                                |
-|      |                                      |          | and been discarded (Specification,     |                                |
-|      |                                      |          | section 7.3).                          |                                |
+| S5   | After a ring reset, a slice response | serious  | After a ring reset the top control     | resets run. Not seen to fail   |
+|      | still outstanding is returned as the |          | takes no new request until the         | with the guard removed: a slice|
+|      | answer to the next read.             |          | outstanding slice response has arrived | access here ends before a ring |
+|      |                                      |          | and been discarded (Specification,     | reset of minimum length and its|
+|      |                                      |          | section 7.3).                          | settling are over              |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 
 2 Findings during design and verification
@@ -152,10 +152,10 @@ stood, and each fix changed the design described in the Specification.
 |      | against the required two events per  |          |                                        |                                |
 |      | cycle.                               |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| D3   | The message model found that a flow  | serious  | The drain also waits until no old-     | message model (the fix can be  |
-|      | wide drain started when every narrow |          | parity spill is left in the narrow     | switched off to show the       |
-|      | flow bank had finished its sweep     |          | flow banks' spill queues or in the     | trace); offsets and hot runs   |
-|      | could read the old copy while the    |          | wide tier pipeline (Specification,     |                                |
+| D3   | The message model found that a flow  | serious  | The drain also waits until no old-     | message model, whose switch    |
+|      | wide drain started when every narrow |          | parity spill is left in the narrow     | for the fix shows the trace.   |
+|      | flow bank had finished its sweep     |          | flow banks' spill queues or in the     | No bench run has a directed    |
+|      | could read the old copy while the    |          | wide tier pipeline (Specification,     | case for it yet.               |
 |      | sweep's own flush spill was still on |          | section 5.1, rule 4).                  |                                |
 |      | its way to the wide tier. The FLOW   |          |                                        |                                |
 |      | record then missed that count, which |          |                                        |                                |
@@ -168,4 +168,12 @@ stood, and each fix changed the design described in the Specification.
 |      | queues that never drain. The         |          |                                        |                                |
 |      | workload run on that setting gave    |          |                                        |                                |
 |      | 1.834 events per cycle.              |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| D5   | The mutant check reads the RTL       | minor    | Each DATA word is written under its    | the mutant check's runs with   |
+|      | through another front end, which     |          | own address compare with a constant    | no mutant on, at both levels   |
+|      | turned a variable part-select write  |          | part-select.                           |                                |
+|      | of the top control's DATA words into |          |                                        |                                |
+|      | an out-of-range select, so only      |          |                                        |                                |
+|      | DATA0 was written and four bench     |          |                                        |                                |
+|      | runs failed there.                   |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
