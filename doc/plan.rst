@@ -902,8 +902,9 @@ following table.
 +------------------------+------------------------------------------------------------+
 | Quantity               | Derivation                                                 |
 +========================+============================================================+
-| Die                    | slice 148 × 182 um and top 630 × 315 um, from 66%          |
-|                        | utilization (sections 9.2 and 9.3)                         |
+| Die                    | first plan: slice 148 × 182 um and top 630 × 315 um, from  |
+|                        | 66% utilization (sections 9.2 and 9.3); measured: slice    |
+|                        | 178.4 × 219.2 um and top 757.6 × 378.8 um (section 11.3)   |
 +------------------------+------------------------------------------------------------+
 | Epoch bound            | A slice flow group gains at most one packet per cycle per  |
 |                        | direction, and its wide packet field has 24 bits. The      |
@@ -937,23 +938,34 @@ following table.
 | Epoch-change stall     | at most 2,048 cycles per stream and advance (section 5.4)  |
 +------------------------+------------------------------------------------------------+
 
-11.3 Measured at first synthesis
---------------------------------
+11.3 Measured sizes
+-------------------
 
-The first synthesis gives the figures in the following table.
+The counts of the first synthesis (run r01) and of the synthesis of commit
+7132120, both at ``BANKS`` = 4, are given in the following table with the
+die that 66% starting utilization gives. They count every cell of the
+synthesized netlist but the macros and, at the top, the slices. The count
+at commit 7132120 is the corrected planned size of each level.
 
-+--------------------+------------------+----------------------------------+
-| Level              | Planned          | Synthesized                      |
-+====================+==================+==================================+
-| Slice              | 70,000           | to be measured at first          |
-|                    |                  | synthesis                        |
-+--------------------+------------------+----------------------------------+
-| Top, own cells     | 35,000           | to be measured at first          |
-|                    |                  | synthesis                        |
-+--------------------+------------------+----------------------------------+
-| Block              | 315,000          | to be measured at first          |
-|                    |                  | synthesis                        |
-+--------------------+------------------+----------------------------------+
-| Average cell area  | 0.13 um2         | to be measured at first          |
-|                    |                  | synthesis                        |
-+--------------------+------------------+----------------------------------+
++-----------------+------------+--------------+---------------+----------------+
+| Level           | First plan | First        | Synthesis at  | Die at 66%     |
+|                 |            | synthesis    | commit        | (um)           |
+|                 |            | (r01)        | 7132120       |                |
++=================+============+==============+===============+================+
+| Slice           | 70,000     | 105,468      | 109,461       | 178.4 x 219.2  |
++-----------------+------------+--------------+---------------+----------------+
+| Top, own cells  | 35,000     | 79,366       | 90,173        | 757.6 x 378.8  |
++-----------------+------------+--------------+---------------+----------------+
+| Block           | 315,000    | 501,238      | 528,017       |                |
++-----------------+------------+--------------+---------------+----------------+
+
+The counts exceed the first plan by about 55% in a slice and 2.6 times at
+the top. Most of the excess is registers (28,383 in a slice and 24,016 in
+the top at commit 7132120), because ASAP7 has no flip-flop with an enable,
+so nearly every held register bit also costs a multiplexer. ``BANKS`` = 2
+comes nearer the first plan (316,334 cells) but cannot carry two events per
+cycle (run r01), so ``BANKS`` stays at 4 and the plan is corrected instead.
+The slice's cells average 0.153 um2 (16,716 um2 for 109,461 cells), against
+the 0.13 um2 assumed in sections 9.2 and 9.3, which is why both dies are
+larger than derived there. Port buffers, the clock tree and hold repair add
+about a quarter to each level's count by the end of routing (run r05).
