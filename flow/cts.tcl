@@ -102,8 +102,21 @@ foreach entry $detached {
         }
     }
     $iterm connect $best
+
+    # A buffer beside the leaf's driver takes the SRAM's wire and pin load
+    # off the leaf, whose registers would else see up to 95 ps of clock slew
+    # at the typical corner, over the specification's 60 ps.
+    set location [driver_location $best]
+    if {$location ne ""} {
+        set dbu [$block getDbUnitsPerMicron]
+        lassign $location x y
+        insert_buffer -buffer_cell [lindex $cts_buffers 0] \
+            -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_clock -net_name sram_clock
+    }
 }
-puts "CTS SRAM clock pins hung on the register tree"
+puts "CTS SRAM clock pins hung on the register tree, each behind a buffer of its own"
 
 # -----------------------------------------------------------------------------
 # Repair behind the tree
