@@ -26,7 +26,9 @@ report_tns -max -digits 1
 # The scan-control nets are repaired for slew first, so that timing repair
 # sees the buffers that this adds on long wires.
 global_route -start_incremental
-source $flow_dir/test_nets.tcl
+if {"groute" in $test_net_stages} {
+    source $flow_dir/test_nets.tcl
+}
 repair_timing -setup_margin $stage_margin(groute) -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt

@@ -24,8 +24,8 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # -----------------------------------------------------------------------------
 # Detailed routes can be shorter than their global estimate, which leaves
 # short paths (most of them scan links) under hold at the fast corner, and
-# longer ones can break a slew limit. Both are repaired on extracted
-# parasitics and the touched nets routed again.
+# longer ones can break a slew limit or a setup path. All three are repaired
+# on extracted parasitics and the touched nets routed again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/routed.spef
@@ -36,8 +36,10 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 global_route -start_incremental
-source $flow_dir/test_nets.tcl
-repair_timing -hold -hold_margin $routed_hold_margin
+if {"route" in $test_net_stages} {
+    source $flow_dir/test_nets.tcl
+}
+repair_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

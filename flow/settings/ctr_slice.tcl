@@ -87,15 +87,17 @@ set stage_margin(cts)     20.0
 set stage_margin(groute)  10.0
 set hold_margin           15.0
 
-# Hold margin after detailed routing, on extracted wires, where only the
-# flow's own estimate is left to cover.
+# Margins after detailed routing, on extracted wires, where only the gap
+# to sign-off's own extraction is left to cover.
 set routed_hold_margin    5.0
+set routed_setup_margin   0.0
 
 # Nets of the scan controls are repaired for slew with their case analysis
 # lifted, and with a margin for the gap between the router's extraction and
 # sign-off's (sign-off read 0.348 ns on a net that the flow held at 0.32 ns).
 set test_ports            {scan_en scan_mode}
 set test_slew_margin      15
+set test_net_stages       {groute route}
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -106,15 +106,18 @@ set stage_margin(cts)     20.0
 set stage_margin(groute)  10.0
 set hold_margin           15.0
 
-# Hold margin after detailed routing, on extracted wires, where only the
-# flow's own estimate is left to cover.
+# Margins after detailed routing, on extracted wires, where only the gap
+# to sign-off's own extraction is left to cover.
 set routed_hold_margin    5.0
+set routed_setup_margin   0.0
 
-# Nets of the scan controls are repaired for slew with their case analysis
-# lifted, and with a margin for the gap between the router's extraction and
-# sign-off's (sign-off read 0.348 ns on a net that the flow held at 0.32 ns).
+# The slice's slew repair on the scan-control nets is left out here. With
+# its case analysis lifted it put 8,700 to 14,700 buffers on the top's long
+# wires at global route, and on extracted wires it took the routed WNS from
+# -78.8 to -154.1 ps. The scan-control nets keep the placement's repair.
 set test_ports            {scan_en scan_mode}
 set test_slew_margin      15
+set test_net_stages       {}
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -127,11 +130,12 @@ set cts_buffers           {BUFx12f_ASAP7_75t_R}
 set cts_max_skew          25.0
 set cts_macro_clock_pins  {clk}
 
-# Each slice clock pin is then delayed by whole buffers, of about 30 ps each
-# at the slow corner, so its port registers land within half a buffer of the
-# top's mean.
+# Each slice clock pin is then delayed by whole buffers, of about 33 ps at
+# the slow corner and 20 ps at the fast one (the first guess, before a
+# buffer is measured), so its port registers land near the top's mean at
+# both corners.
 set slice_clock_buffer    BUFx4_ASAP7_75t_R
-set slice_clock_step      30.0
+set slice_clock_steps     {33.0 20.0}
 set slice_clock_buffers   6
 
 # -----------------------------------------------------------------------------
