@@ -46,13 +46,18 @@ CI_FUNCTION := lock,design,bench,mutants
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) function $(addprefix function-,$(LEVELS))
 
-function-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/$*.function
+# Phony targets take no pattern rule, so each level gets its own rules.
+define signoff_rules
+function-$(1):
+	signoff run signoff/$(1).toml -j $$(THREADS) --only $$(CI_FUNCTION) --out $$(SIGNOFF_OUT)/$(1).function
+
+signoff-$(1):
+	signoff run signoff/$(1).toml -j $$(THREADS) --out $$(SIGNOFF_OUT)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 function: $(addprefix function-,$(LEVELS))
-
-signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$*
 
 # The slice is signed off first, since the top's run needs its verdict. The
 # project's own checks follow, and every one of them runs even if one fails.
