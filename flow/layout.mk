@@ -85,7 +85,7 @@ endef
 # Stages of one level
 # -----------------------------------------------------------------------------
 define layout_rules
-$(call layout_dir,$(1))/floorplan.md5: $(TECH_DIR)/done FORCE
+$(call layout_dir,$(1))/floorplan.md5: $(TECH_DIR)/done $(call synth_netlist,$(1)) $(LAYOUT_BLOCK_$(1)) FORCE
 	$$(call content_stamp,$$@,$(FLOORPLAN_SCRIPTS) flow/settings/$(1).tcl $(call tech_file,$(1)) \
 		$(call synth_netlist,$(1)) $(wildcard constraints/$(1).*.sdc) $(LAYOUT_BLOCK_$(1)))
 

@@ -39,10 +39,10 @@ SLICE_SLOW_LIB ?= $(BUILD)/ctr_slice/views/ctr_slice_slow.lib
 SYNTH_BLOCKS_ctr_slice   :=
 SYNTH_BLOCKS_kerrera_ctr := ctr_slice
 SYNTH_LIBS_ctr_slice     :=
-SYNTH_LIBS_kerrera_ctr    = $(wildcard $(SLICE_SLOW_LIB))
+SYNTH_LIBS_kerrera_ctr   := $(SLICE_SLOW_LIB)
 
 define synth_rules
-$(call synth_dir,$(1))/inputs.md5: $(TECH_DIR)/done FORCE
+$(call synth_dir,$(1))/inputs.md5: $(TECH_DIR)/done $$(SYNTH_LIBS_$(1)) FORCE
 	$$(call content_stamp,$$@,$$(call design_files,$(1)) constraints/$(1).func.sdc \
 		constraints/$(1).ports.sdc tools/synth.tcl $(call tech_file,$(1)) $$(SYNTH_LIBS_$(1)))
 
