@@ -41,6 +41,20 @@ own timer.
 | r06        | ctr_slice   | sign-off       | -13.8    | -37.3     | met      | -        | -            | -                |
 |            |             | timing         |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r08        | ctr_slice   | detailed route | +10.5    | 0         | +14.1    | 0        | 0            | 30,121 um2, 78%  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r08        | kerrera_ctr | placement      | -56.2    | -302.6    | -        | -        | -            | 107,400 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r08        | kerrera_ctr | detailed route | -126.6   | -21,911   | -4.2     | -        | 0            | 196,420 um2, 69% |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r09        | ctr_slice   | placement      | +56.1    | 0         | -        | -        | -            | 118,045 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r09        | ctr_slice   | detailed route | +8.6     | 0         | +12.5    | -        | 0            | 30,071 um2, 78%  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r09        | kerrera_ctr | placement      | +58.9    | 0         | -        | -        | -            | 102,701 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r09        | kerrera_ctr | detailed route | -93.3    | -14,236   | -9.1     | -        | 0            | 195,129 um2, 68% |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are:
 
@@ -50,3 +64,6 @@ The records are:
 - r04_top_routed_hold.rst, hold lost after routing and its repair.
 - r05_both_levels_routed.rst, both levels routed on the fixed RTL.
 - r06_slice_signoff_timing.rst, the first sign-off timing run of the slice.
+- r07_mutants.rst, the mutant checks of both levels.
+- r08_clean_build.rst, both levels built from a clean checkout as CI builds them.
+- r09_clean_build_fitted.rst, the same with the committed wire RC fit.

@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst  --  first synthesis and the choice of BANKS
 .. =============================================================================
 
-=======================================
+========================================
 r01  First synthesis and choice of BANKS
-=======================================
+========================================
 
 Both levels were synthesized at full size on the RTL of commit 73f2031
 (``make synth``, slow corner, 4 threads). ``BANKS`` = 2 was synthesized from a

@@ -2,9 +2,9 @@
 .. r02_slice_layout.rst  --  slice passes to a clean route
 .. =============================================================================
 
-=====================================
+==================================
 r02  Slice passes to a clean route
-=====================================
+==================================
 
 The slice was taken from placement to detailed routing four times on the
 netlist of run r01's RTL, with the flow's own timer at SS for setup and at

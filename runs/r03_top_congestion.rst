@@ -2,9 +2,9 @@
 .. r03_top_congestion.rst  --  top congestion between slices and tiers
 .. =============================================================================
 
-===============================================
+================================================
 r03  Top congestion between the slices and tiers
-===============================================
+================================================
 
 The top was placed and routed on slice views from run r02. At global route
 in pass top3, 72,080 tracks were over the adjusted capacity on 53,910

@@ -2,9 +2,9 @@
 .. r06_slice_signoff_timing.rst  --  first sign-off timing run of the slice
 .. =============================================================================
 
-==========================================
+===========================================
 r06  First sign-off timing run of the slice
-==========================================
+===========================================
 
 The timing group of the sign-off command was run on the routed slice of
 run r05 (``signoff run signoff/ctr_slice.toml --only timing -j 2``, 23

@@ -2,9 +2,9 @@
 .. r07_mutants.rst  --  mutant checks of both levels
 .. =============================================================================
 
-==============================
+===============================
 r07  Mutant checks, both levels
-==============================
+===============================
 
 The sign-off command's mutant check (``--only mutants -j 2``) was run at
 both levels. It first failed at the top before drawing any mutant, because
