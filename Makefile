@@ -95,11 +95,11 @@ ci:
 # -----------------------------------------------------------------------------
 # Pictures for the documents
 # -----------------------------------------------------------------------------
-# The README's picture is the routed top, drawn small. It is committed.
+# The routed levels, drawn small for the documents. They are committed.
 DOC_PICTURE_WIDTH := 800
 
 .PHONY: doc-images
-doc-images: doc/images/kerrera_ctr.png
+doc-images: doc/images/kerrera_ctr.png doc/images/ctr_slice.png
 
 doc/images/%.png: $(BUILD)/%/layout/final.def flow/picture.tcl
 	@mkdir -p $(@D)
