@@ -152,14 +152,14 @@ stood, and each fix changed the design described in the Specification.
 |      | against the required two events per  |          |                                        |                                |
 |      | cycle.                               |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| D3   | The message model found that a flow  | serious  | The drain also waits until no old-     | message model, whose switch    |
-|      | wide drain started when every narrow |          | parity spill is left in the narrow     | for the fix shows the trace.   |
-|      | flow bank had finished its sweep     |          | flow banks' spill queues or in the     | No bench run has a directed    |
-|      | could read the old copy while the    |          | wide tier pipeline (Specification,     | case for it yet.               |
-|      | sweep's own flush spill was still on |          | section 5.1, rule 4).                  |                                |
-|      | its way to the wide tier. The FLOW   |          |                                        |                                |
-|      | record then missed that count, which |          |                                        |                                |
-|      | reappeared two epochs later.         |          |                                        |                                |
+| D3   | The message model found that a flow  | serious  | A bank's sweep ends only when no old-  | message model, whose switch    |
+|      | wide drain started when every narrow |          | parity spill is left in its spill      | for the fix shows the trace.   |
+|      | flow bank had finished its sweep     |          | queue, and the wide tier takes a       | Every bench advance flushes    |
+|      | could read the old copy while the    |          | waiting spill before a drain read      | flow entries and checks the    |
+|      | sweep's own flush spill was still on |          | (Specification, section 5.1, rule 4).  | FLOW records, but with both    |
+|      | its way to the wide tier. The FLOW   |          |                                        | guards removed all eight runs  |
+|      | record then missed that count, which |          |                                        | still passed, so no run is     |
+|      | reappeared two epochs later.         |          |                                        | shown to catch it.             |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D4   | With two banks per level, each bank  | serious  | BANKS stays at 4 although 2 comes      | workload run on a copy with    |
 |      | takes one update per cycle at two    |          | nearer the planned cell count          | BANKS = 2 (run r01)            |
