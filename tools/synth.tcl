@@ -52,6 +52,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The reset synchronizers' bypass gates stand as instantiated: merged into
+# the reset tree, they would give the reset ports paths to every flop that
+# scan_mode's case analysis cannot cut.
+set bypass_gates [get_cells -hierarchical *u_bypass]
+if {[llength $bypass_gates] == 0} {
+    puts stderr "no reset bypass gate found"
+    exit 1
+}
+set_dont_touch $bypass_gates
+
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Port budgets count from the registers' mean clock arrival. A latency of
