@@ -9,7 +9,10 @@ CTS_DB_NAME   ?= cts.odb
 SLICE_COPIES  := u_slice0 u_slice1 u_slice2 u_slice3
 
 MACRO_MODELS  := $(wildcard rtl/models/*.v)
-KIT_SEQ_MODEL  = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+# The RTL instantiates kit cells in its wrappers: the clock gate (SEQ) and
+# the reset bypass gate (SIMPLE).
+KIT_SEQ_MODEL  = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v) \
+                 $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_*.v)
 OWN_SIM        = SIM="$(SIM_RUN) --threads $(THREADS)"
 
 # Newest database of a level: routed, then clock tree, then placed

@@ -34,13 +34,3 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ctr_slice.ports.sdc]
-
-# -----------------------------------------------------------------------------
-# Reset around the synchronizers
-# -----------------------------------------------------------------------------
-# With scan_mode at 0 the synchronizers' bypasses pass only the synchronized
-# release, but synthesis merges the bypass muxes into gates of the reset
-# tree, where case analysis cannot block rst_n. Its paths into register data
-# pins are therefore false in this mode, and rst_n keeps only its bound to
-# the synchronizers.
-set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]

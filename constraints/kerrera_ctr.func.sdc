@@ -45,17 +45,6 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] kerrera_ctr.ports.sdc]
 
 # -----------------------------------------------------------------------------
-# Resets around the synchronizers
-# -----------------------------------------------------------------------------
-# With scan_mode at 0 the synchronizers' bypasses pass only the synchronized
-# release, but synthesis merges the bypass muxes into gates of the reset
-# trees, where case analysis cannot block the reset ports. Their paths into
-# register data pins and outputs are therefore false in this mode, and each
-# reset keeps only its bound to its synchronizers.
-set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_registers -data_pins]
-set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
-
-# -----------------------------------------------------------------------------
 # Scan ports in functional operation
 # -----------------------------------------------------------------------------
 # With scan_en at 0 no scan flop captures its SI pin, so the setup of the

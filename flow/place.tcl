@@ -5,6 +5,10 @@
 set stage_input floorplan
 source [file join [file dirname [file normalize [info script]]] open.tcl]
 
+# The reset synchronizers' bypass gates keep the form that the RTL gives
+# them, so no repair merges the reset ports into other logic.
+set_dont_touch [get_cells *.u_bypass]
+
 # -----------------------------------------------------------------------------
 # Global placement and scan chains
 # -----------------------------------------------------------------------------

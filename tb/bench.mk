@@ -5,7 +5,10 @@
 BENCH_DIR   ?= $(BUILD)/bench
 BENCH_TOP   := kerrera_ctr_tb
 BENCH_CLOCK := +period_ns=0.6896
-ICG_MODEL   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# Models of the kit cells that the RTL's wrappers instantiate: the clock
+# gate and the reset synchronizers' bypass gate
+KIT_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # -----------------------------------------------------------------------------
 # Sources and runs
@@ -25,14 +28,14 @@ run_seed = $(word 2,$(subst :, ,$(1)))
 # -----------------------------------------------------------------------------
 $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES) tb/kerrera_ctr_runs.svh FORCE
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' --timescale 1ns/1ps +incdir+tb $(BENCH_RTL) $(ICG_MODEL) $(BENCH_FILES) > $@.new
+	@printf '%s\n' --timescale 1ns/1ps +incdir+tb $(BENCH_RTL) $(KIT_MODELS) $(BENCH_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_FILES) tb/kerrera_ctr_runs.svh
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
 	  --Mdir $(BENCH_DIR)/obj -o bench -j $(THREADS) -Itb \
-	  $(BENCH_RTL) $(ICG_MODEL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_RTL) $(KIT_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -20 $(BENCH_DIR)/build.log; exit 1)
 
 bench-build: $(BENCH_DIR)/obj/bench
