@@ -99,19 +99,26 @@ module ctr_skid
   // Ready leaves out this cycle's pop, to keep steering's decision off the
   // ready flop. With at most three events held, one more accepted still
   // fits in the four entries even if no event leaves meanwhile.
-  logic [2:0] held;
+  // The count of what is already held comes from registers alone, and the
+  // event at the pins only picks between two limits, so the input pin meets
+  // the last choice before the ready flop and no adder: ready stays while
+  // fewer than three are held, or while three are held and none is taken.
+  logic [2:0] held_before;
+  logic       taken;
 
   always_comb begin
-    held = 3'(pin_valid_q) + 3'(in_valid && ready_q);
+    held_before = 3'(pin_valid_q);
     for (int i = 0; i < DEPTH; i++)
-      held = held + 3'(valid_q[i]);
+      held_before = held_before + 3'(valid_q[i]);
   end
+
+  assign taken = in_valid && ready_q;
 
   always_ff @(posedge clk) begin
     if (rst)
       ready_q <= 1'b0;
     else
-      ready_q <= enable && (held <= 3'd3);
+      ready_q <= enable && (taken ? (held_before <= 3'd2) : (held_before <= 3'd3));
   end
 
   // ---------------------------------------------------------------------------
