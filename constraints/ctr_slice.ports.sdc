@@ -20,19 +20,29 @@ set outside [at_mean_arrival clk]
 # -----------------------------------------------------------------------------
 # The top's 45% budget on its event ports, plus its port buffer and the
 # wire to this pin. No top register sits on the path, and the top's tree
-# feeds the slice early by its insertion delay, so both ends count from
-# the same mean arrival.
+# feeds the slice early by its insertion delay, so both ends count from the
+# same mean arrival.
 set event_share   0.45
 set event_route   25.0
 set event_delay   [expr {$event_share * $clk_period + $event_route}]
-
+# The ready outputs also carry the part of the top's clock that the two
+# levels do not share: the slices' branch and the top's register tree split
+# at the clock port, so the derates take about 40 ps of each path at the
+# slow corner.
+set event_clock   40.0
+# The least input delay is below zero by part of what the top's hold needs
+# at the fast corner, where its register tree and this slice's port
+# registers stand about 20 ps apart, with derates on both clock paths. Those
+# hold buffers then stand inside the slice, where an event input meets a
+# register at once. At 60 ps the slice's own setup and hold windows on these
+# inputs no longer met.
+set event_hold    30.0
 set event_inputs  [get_ports {ing_valid ing_data* egr_valid egr_data*}]
 set event_outputs [get_ports {ing_ready egr_ready}]
-
-set_input_delay  {*}$outside -max $event_delay $event_inputs
-set_input_delay  {*}$outside -min 0.0          $event_inputs
-set_output_delay {*}$outside -max $event_delay $event_outputs
-set_output_delay {*}$outside -min 0.0          $event_outputs
+set_input_delay  {*}$outside -max $event_delay                         $event_inputs
+set_input_delay  {*}$outside -min [expr {-$event_hold}]                $event_inputs
+set_output_delay {*}$outside -max [expr {$event_delay + $event_clock}] $event_outputs
+set_output_delay {*}$outside -min 0.0                                  $event_outputs
 
 # -----------------------------------------------------------------------------
 # Up link and control port (north edge)
