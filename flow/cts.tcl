@@ -6,35 +6,48 @@ set stage_input placed
 source [file join [file dirname [file normalize [info script]]] open.tcl]
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# Macro clock pins off the tree
 # -----------------------------------------------------------------------------
 # The tree builder puts SRAMs on a macro tree of their own, which clocks them
 # well before the registers and costs hold buffers at every macro input. They
 # are taken off before the tree and hung on the register tree's nearest leaf
-# after it. Slices stay on the tree, as sinks with their own insertion delay.
+# after it. The slices' clock pins are taken off too: balanced as sinks with
+# the latest insertion delay of their views, they drew the whole register
+# tree out to 930 ps at the slow corner, and every path without a common
+# clock path then paid the derates on it. They get a branch of their own.
 set block [ord::get_db_block]
 set detached {}
+set slice_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] || ([info exists slice_master] && [$master getName] eq $slice_master)} {
+    if {![$master isBlock]} {
         continue
     }
+    set is_slice [expr {[info exists slice_master] && [$master getName] eq $slice_master}]
     foreach pin $cts_macro_clock_pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        lappend detached [list $iterm [[$iterm getNet] getName]]
+        if {$is_slice} {
+            lappend slice_pins [list $iterm [[$iterm getNet] getName]]
+        } else {
+            lappend detached [list $iterm [[$iterm getNet] getName]]
+        }
         $iterm disconnect
     }
 }
-puts "CTS [llength $detached] SRAM clock pins off the tree"
+puts "CTS [llength $detached] SRAM clock pins and [llength $slice_pins] slice clock pins off the tree"
 
 # -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
+set tree_options {}
+if {[info exists cts_max_slew]} {
+    lappend tree_options -max_slew $cts_max_slew
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_buffer [lindex $cts_buffers 0] -max_skew $cts_max_skew
+    -sink_clustering_buffer [lindex $cts_buffers 0] -max_skew $cts_max_skew {*}$tree_options
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins on the nearest leaf
@@ -118,6 +131,10 @@ foreach entry $detached {
 }
 puts "CTS SRAM clock pins hung on the register tree, each behind a buffer of its own"
 
+if {[llength $slice_pins] > 0} {
+    source $flow_dir/slice_branch.tcl
+}
+
 # -----------------------------------------------------------------------------
 # Repair behind the tree
 # -----------------------------------------------------------------------------
@@ -130,7 +147,7 @@ foreach sdc $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-if {[info exists slice_master]} {
+if {[llength $slice_pins] > 0} {
     source $flow_dir/slice_clocks.tcl
 }
 

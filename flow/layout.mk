@@ -99,7 +99,7 @@ $(call layout_dir,$(1))/floorplan.odb: $(call layout_dir,$(1))/floorplan.md5 $(c
 $(call layout_dir,$(1))/floorplan.def: $(call layout_dir,$(1))/floorplan.odb
 
 $(call stage_rules,$(1),place,floorplan,placed,$(PLACE_SCRIPTS),^(SCAN chain|PLACED|worst|tns))
-$(call stage_rules,$(1),cts,placed,cts,flow/cts.tcl flow/slice_clocks.tcl,^(CTS [0-9]|CTS u_|worst|tns|.*network latency|.*skew$$$$))
+$(call stage_rules,$(1),cts,placed,cts,flow/cts.tcl flow/slice_branch.tcl flow/slice_clocks.tcl,^(CTS [0-9]|CTS u_|worst|tns|.*network latency|.*skew$$$$))
 $(call stage_rules,$(1),groute,cts,groute,flow/groute.tcl,^(GROUTE|worst|tns)|GRT-90(10|11)|GRT-0018)
 $(call stage_rules,$(1),route,groute,final,flow/route.tcl,^(ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
 

@@ -1,13 +1,16 @@
 # =============================================================================
-# slice_clocks.tcl  --  slice clock pins delayed onto the top's mean
+# slice_clocks.tcl  --  slice port registers brought onto the top's mean
 # =============================================================================
 
-# The tree aims each slice clock pin early by the latency in the slice's
-# timing view, but that figure is not the port registers' latency, and the
-# tree adds its own skew. Each pin is therefore delayed one buffer at a time
-# while the next buffer would bring its port registers nearer the top's mean
-# at the corner that lies farther from it. A buffer delays the slow corner
-# about 1.6 times as much as the fast one, so neither corner alone decides.
+# Each slice's port registers arrive at its clock pin's arrival plus the
+# port registers' latency of its timing view. The slices' branch reaches its
+# pins well before the top's registers, but the slices' own trees are long,
+# so their port registers first come after the top's mean. The register
+# tree is then delayed as a whole, and any slice still early is delayed at
+# its own pin. Each step is one buffer, taken while it brings the offset
+# nearer at the corner that lies farther from the mean: a buffer delays the
+# slow corner about 1.6 to 1.9 times as much as the fast one, so neither
+# corner alone decides.
 foreach {corner path} [list slow $::env(BLOCK_PORT_LATENCY) fast $::env(BLOCK_PORT_LATENCY_FAST)] {
     set channel [open $path]
     set port_latency($corner) [string trim [read $channel]]
@@ -35,7 +38,52 @@ proc farthest {offsets} {
     return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
 }
 
-foreach slice [get_cells -filter "ref_name == $slice_master" *] {
+set slices [get_cells -filter "ref_name == $slice_master" *]
+
+# -----------------------------------------------------------------------------
+# Register tree behind the slices
+# -----------------------------------------------------------------------------
+# Where every slice's port registers come after the top's mean, the register
+# tree is delayed as a whole, one buffer at a time ahead of its root, while
+# that brings the farthest slice nearer at the corner that lies farther.
+proc all_offsets {slices} {
+    set offsets {}
+    foreach slice $slices {
+        lappend offsets {*}[port_offsets [get_pins [get_full_name $slice]/clk]]
+    }
+    return $offsets
+}
+
+proc all_late {offsets} {
+    foreach offset $offsets {
+        if {$offset <= 0.0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set before [all_offsets $slices]
+set offsets $before
+set register_steps [lrepeat [llength $slices] {*}$slice_clock_steps]
+set added 0
+while {$added < $register_clock_buffers && [all_late $offsets] &&
+       [farthest [lmap offset $offsets step $register_steps {expr {$offset - $step}}]] < [farthest $offsets]} {
+    insert_buffer -load_pins [get_pins [$register_root getName]/A] -buffer_cell $slice_clock_buffer \
+        -buffer_name register_clock_delay -net_name register_clock_delay
+    estimate_parasitics -placement
+    set last $offsets
+    set offsets [all_offsets $slices]
+    set register_steps [lmap offset $offsets previous $last {expr {$previous - $offset}}]
+    incr added
+}
+puts [format "CTS register tree: %d buffers ahead of its root, slice port registers from the mean (slow fast per slice) %s before, %s after" \
+    $added [join [lmap offset $before {format %+.1f $offset}]] [join [lmap offset $offsets {format %+.1f $offset}]]]
+
+# -----------------------------------------------------------------------------
+# Each slice's pin
+# -----------------------------------------------------------------------------
+foreach slice $slices {
     set name [get_full_name $slice]
     set pin [get_pins $name/clk]
     set before [port_offsets $pin]

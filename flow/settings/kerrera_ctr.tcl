@@ -44,10 +44,14 @@ set macro_gap        36.0
 # Pins
 # -----------------------------------------------------------------------------
 # The ring pins stand at the east end of the north edge, near the ring node.
+# The clock pin stands at the middle of the north edge, so the register
+# tree and the slices' branch start over the die's centre line: from the
+# west end the slices' branch needed 420 ps to reach the far slice.
 set pin_layer        M5
 set pin_groups {
-    north  0.10  0.28  {clk rst_n scan_en scan_mode scan_in* scan_out*}
-    north  0.30  0.78  {snap_*}
+    north  0.10  0.46  {rst_n scan_en scan_mode scan_in* scan_out*}
+    north  0.49  0.51  {clk}
+    north  0.53  0.80  {snap_*}
     north  0.82  0.96  {ring_clk ring_rst_n ring_in_* ring_out_*}
 }
 set pin_follow       {south ev*}
@@ -122,12 +126,19 @@ set test_net_stages       {}
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# The slices' clock pins are sinks with the insertion delay of their timing
-# views, so the tree reaches them early by that much.
+# The registers' tree is built with the SRAMs and the slices off it; the
+# slices then get a branch of their own (slice_branch.tcl).
 set clock_wire_layer      M5
 set cts_root_buffer       BUFx24_ASAP7_75t_R
 set cts_buffers           {BUFx12f_ASAP7_75t_R}
 set cts_max_skew          25.0
+# Clock slew aimed at the register pins at the slow corner, under the
+# specification's 60 ps at the typical one. At the builder's own aim of
+# 37 ps the register tree took 700 ps from the west end of the north edge;
+# at 50 ps, from the middle of that edge, it takes about 350.
+set cts_max_slew          50.0
+# The slices' branch is balanced over its four pins alone.
+set slice_branch_skew     10.0
 set cts_macro_clock_pins  {clk}
 
 # Each slice clock pin is then delayed by whole buffers, of about 33 ps at
@@ -137,6 +148,9 @@ set cts_macro_clock_pins  {clk}
 set slice_clock_buffer    BUFx4_ASAP7_75t_R
 set slice_clock_steps     {33.0 20.0}
 set slice_clock_buffers   6
+# Where the slices' port registers all come late, the register tree is
+# delayed ahead of its root by buffers of the same kind, at most this many.
+set register_clock_buffers 12
 
 # -----------------------------------------------------------------------------
 # Routing
