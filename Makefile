@@ -51,7 +51,7 @@ define signoff_rules
 function-$(1):
 	signoff run signoff/$(1).toml -j $$(THREADS) --only $$(CI_FUNCTION) --out $$(SIGNOFF_OUT)/$(1).function
 
-signoff-$(1):
+signoff-$(1): gds-$(1)
 	signoff run signoff/$(1).toml -j $$(THREADS) --out $$(SIGNOFF_OUT)/$(1)
 endef
 
@@ -62,7 +62,7 @@ function: $(addprefix function-,$(LEVELS))
 # The slice is signed off first, since the top's run needs its verdict. The
 # project's own checks follow, and every one of them runs even if one fails.
 signoff:
-	$(MAKE) -j1 route views
+	$(MAKE) -j1 route views gds
 	$(MAKE) -j1 signoff-ctr_slice; \
 	status=$$?; \
 	$(MAKE) -j1 signoff-kerrera_ctr || status=1; \
