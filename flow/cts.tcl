@@ -46,6 +46,9 @@ set tree_options {}
 if {[info exists cts_max_slew]} {
     lappend tree_options -max_slew $cts_max_slew
 }
+if {[info exists cts_options]} {
+    lappend tree_options {*}$cts_options
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_buffer [lindex $cts_buffers 0] -max_skew $cts_max_skew {*}$tree_options
 

@@ -65,11 +65,11 @@ proc all_late {offsets} {
 
 set before [all_offsets $slices]
 set offsets $before
-set register_steps [lrepeat [llength $slices] {*}$slice_clock_steps]
+set register_steps [lrepeat [llength $slices] {*}$register_clock_steps]
 set added 0
 while {$added < $register_clock_buffers && [all_late $offsets] &&
        [farthest [lmap offset $offsets step $register_steps {expr {$offset - $step}}]] < [farthest $offsets]} {
-    insert_buffer -load_pins [get_pins [$register_root getName]/A] -buffer_cell $slice_clock_buffer \
+    insert_buffer -load_pins [get_pins [$register_root getName]/A] -buffer_cell $register_clock_buffer \
         -buffer_name register_clock_delay -net_name register_clock_delay
     estimate_parasitics -placement
     set last $offsets

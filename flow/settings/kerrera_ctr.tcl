@@ -137,6 +137,10 @@ set cts_max_skew          25.0
 # 37 ps the register tree took 700 ps from the west end of the north edge;
 # at 50 ps, from the middle of that edge, it takes about 350.
 set cts_max_slew          50.0
+# The builder's timing-driven mode drew the same register tree out to 18
+# to 21 levels (750 ps) on one placement and 7 (400 ps) on another, so the
+# tree is built on skew and slew alone; timing repair follows it.
+set cts_options           {-no_timing}
 # The slices' branch is balanced over its four pins alone.
 set slice_branch_skew     10.0
 set cts_macro_clock_pins  {clk}
@@ -149,8 +153,13 @@ set slice_clock_buffer    BUFx4_ASAP7_75t_R
 set slice_clock_steps     {33.0 20.0}
 set slice_clock_buffers   6
 # Where the slices' port registers all come late, the register tree is
-# delayed ahead of its root by buffers of the same kind, at most this many.
-set register_clock_buffers 12
+# delayed ahead of its root, by at most this many buffers of a kind whose
+# fast corner keeps a larger share of its slow delay than the RVT one's
+# (0.60 against 0.52), so that the slices' port registers, which meet the
+# mean at the slow corner, come early rather than late at the fast one.
+set register_clock_buffer  BUFx4_ASAP7_75t_SL
+set register_clock_steps   {28.0 17.0}
+set register_clock_buffers 16
 
 # -----------------------------------------------------------------------------
 # Routing
