@@ -4,6 +4,11 @@
 
 BUILD   ?= build
 THREADS ?= 4
+
+# Synthesis and layout give different results at different thread counts,
+# so the flow always runs at this one, whatever THREADS the checks get, and
+# a build here repeats CI's.
+FLOW_THREADS := 8
 LEVELS  := ctr_slice kerrera_ctr
 
 .PHONY: all help

@@ -54,7 +54,7 @@ $(call synth_netlist,$(1)): $(call synth_dir,$(1))/inputs.md5
 	SYNTH_OUT=$(call synth_dir,$(1)) \
 	SYNTH_BLOCKS="$$(SYNTH_BLOCKS_$(1))" \
 	SYNTH_BLOCK_LIBS="$$(SYNTH_LIBS_$(1))" \
-	THREADS=$(THREADS) \
+	THREADS=$(FLOW_THREADS) \
 	$$(SYNTH_RUN) > $(call synth_dir,$(1))/synth.log 2>&1 \
 		|| { tail -20 $(call synth_dir,$(1))/synth.log; exit 1; }
 
