@@ -88,6 +88,11 @@ set_output_delay {*}$ring_outside -min 0.0              [get_ports {scan_out[39]
 # around them in each mode's own constraints.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 
+# The slices' timing views check rst_n against clk, and a check from an
+# input with no delay at all is left untimed, so rst_n is given a delay of
+# zero at the clock's source. The bound above still decides its paths.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+
 # The synchronizers' clear arcs carry only the asynchronous assertion, which
 # every flop behind them takes through its synchronous reset during the
 # specification's minimum reset length, and the stream's handshake mask
