@@ -110,7 +110,7 @@ flow-gate-bad: $(TECH_DIR)/done
 check-margins: $(foreach level,$(LEVELS),$(call layout_dir,$(level))/final.odb)
 	@status=0; for level in $(LEVELS); do \
 		python3 checks/stage_margins.py --level $$level --settings flow/settings/$$level.tcl \
-			--cts-log $(BUILD)/$$level/layout/cts.log --route-log $(BUILD)/$$level/layout/route.log \
+			--cts-log $(BUILD)/$$level/layout/cts.log --route-log $(BUILD)/$$level/layout/eco.log \
 			|| status=1; done; exit $$status
 
 # A routed WNS 45 ps under the clock tree's must fail the 20 ps margin.

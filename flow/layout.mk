@@ -61,7 +61,7 @@ stage_inputs = $(STAGE_SCRIPTS) flow/settings/$(1).tcl $(call tech_file,$(1)) \
 
 .PHONY: floorplan place cts groute route gds pictures views early-defs
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) \
-	groute-$(level) route-$(level) gds-$(level) picture-$(level))
+	groute-$(level) route-$(level) eco-$(level) gds-$(level) picture-$(level))
 
 # -----------------------------------------------------------------------------
 # Stages after the floorplan
@@ -101,7 +101,8 @@ $(call layout_dir,$(1))/floorplan.def: $(call layout_dir,$(1))/floorplan.odb
 $(call stage_rules,$(1),place,floorplan,placed,$(PLACE_SCRIPTS),^(SCAN chain|PLACED|worst|tns))
 $(call stage_rules,$(1),cts,placed,cts,flow/cts.tcl flow/slice_branch.tcl flow/slice_clocks.tcl,^(CTS [0-9]|CTS u_|worst|tns|.*network latency|.*skew$$$$))
 $(call stage_rules,$(1),groute,cts,groute,flow/groute.tcl,^(GROUTE|worst|tns)|GRT-90(10|11)|GRT-0018)
-$(call stage_rules,$(1),route,groute,final,flow/route.tcl,^(ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
+$(call stage_rules,$(1),route,groute,routed,flow/route.tcl,^(ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
+$(call stage_rules,$(1),eco,routed,final,flow/eco.tcl,^(ECO|ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
 
 $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def flow/gds.py $(GDS_INPUTS_$(1))
 	$$(GDS_RUN) -rd def_file=$$< -rd gds_file=$$@ -rd tech_tcl=$(call tech_file,$(1)) \
@@ -131,7 +132,7 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 cts: $(addprefix cts-,$(LEVELS))
 groute: $(addprefix groute-,$(LEVELS))
-route: $(addprefix route-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS)) $(addprefix eco-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
 pictures: $(addprefix picture-,$(LEVELS))
 early-defs: $(foreach level,$(LEVELS),$(call layout_dir,$(level))/placed.def)

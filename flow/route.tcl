@@ -1,5 +1,5 @@
 # =============================================================================
-# route.tcl  --  detailed route, antennas, fill and extraction
+# route.tcl  --  detailed route and repair on extracted wires
 # =============================================================================
 
 set stage_input      groute
@@ -45,27 +45,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $out_dir/route_drc.rpt -verbose 1
 
-# -----------------------------------------------------------------------------
-# Antennas, fill and supplies
-# -----------------------------------------------------------------------------
-puts "ROUTE antenna check"
-check_antennas -report_file $out_dir/antenna.rpt
+write_db  $out_dir/routed.odb
+write_def $out_dir/routed.def
 
-filler_placement $fill_cells
-global_connect
-check_placement
-
-write_db  $out_dir/final.odb
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
-
-# -----------------------------------------------------------------------------
-# Extraction and routed timing
-# -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
-read_spef -corner slow $out_dir/final.spef
-read_spef -corner fast $out_dir/final.spef
-
-set stage route
-source $flow_dir/report.tcl
+# Antennas, fill, the final database and its extraction follow in eco.tcl.

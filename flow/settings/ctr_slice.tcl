@@ -91,6 +91,9 @@ set hold_margin           15.0
 # to sign-off's own extraction is left to cover.
 set routed_hold_margin    5.0
 set routed_setup_margin   0.0
+# The ECO puts this cell on the port buffer of a late port path, which the
+# repairs leave as placed (flow/eco.tcl).
+set eco_port_buffer       BUFx4f_ASAP7_75t_SL
 
 # Nets of the scan controls are repaired for slew with their case analysis
 # lifted, and with a margin for the gap between the router's extraction and
