@@ -57,6 +57,11 @@ foreach {corner path spef} $::env(PARASITICS) {
 # The top's constraints may name a slice as a cell of its timing view. Such
 # lines have no meaning in the flat netlist, so errors are reported and the
 # rest of each file is still read.
+# Port budgets count from the registers' mean arrival once the trees are
+# built, which the constraints' helper does only when told so.
+if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+    set ::clock_tree_built 1
+}
 set ::sta_continue_on_error 1
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
