@@ -93,15 +93,6 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # zero at the clock's source. The bound above still decides its paths.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 
-# Inside each slice, rst_n reaches the synchronizers through the slice's own
-# reset buffers, about 330 ps at the slow corner in the flat timing of run
-# r10, which the slices' timing views do not carry. The wire to the slices'
-# pins keeps the rest of the period, so the release reaches every
-# synchronizer of the block within one period.
-set slice_reset_delay 360.0
-set_max_delay -ignore_clock_latency [expr {$clk_period - $slice_reset_delay}] \
-    -from [get_ports rst_n] -to [get_pins u_slice*/rst_n]
-
 # The synchronizers' clear arcs carry only the asynchronous assertion, which
 # every flop behind them takes through its synchronous reset during the
 # specification's minimum reset length, and the stream's handshake mask
