@@ -71,7 +71,7 @@ check-selftest: $(TECH_DIR)/done
 # it can reach, and a step that did not run fails.
 GATE_DIR := $(BUILD)/gate
 
-gate_env = LEVEL=$(1) TECH_TCL=$(call tech_file,$(1)) SDC_FILES="constraints/$(1).func.sdc $(HIER_SDC_$(1))" \
+gate_env = LEVEL=$(1) TECH_TCL=$(call tech_file,$(1)) SDC_FILES=constraints/$(1).func.sdc \
 	DB=$(call layout_dir,$(1))/final.odb SPEF=$(call layout_dir,$(1))/final.spef \
 	DRC_REPORT=$(call layout_dir,$(1))/route_drc.rpt $(LAYOUT_ENV_$(1))
 

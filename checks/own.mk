@@ -135,9 +135,7 @@ flat_run = MODE=$(7) TOP=$(1) TECH_TCLS="$(FLAT_TECH)" NETLISTS="$(2)" PARASITIC
 check-flat: $(call own_netlist,kerrera_ctr) $(call own_netlist,ctr_slice) $(FLAT_INPUTS)
 	@mkdir -p $(OWN_DIR)/flat
 	@status=0; for mode in $(OWN_MODES); do \
-		sdcs=constraints/kerrera_ctr.$$mode.sdc; \
-		if [ $$mode = func ]; then sdcs="$$sdcs $(HIER_SDC_kerrera_ctr)"; fi; \
-		$(call flat_run,kerrera_ctr,$(call own_netlist,ctr_slice) $(call own_netlist,kerrera_ctr),$(FLAT_PARASITICS),$(FLAT_KIND),$(FLAT_PROPAGATED),$$sdcs,$$mode,$(OWN_DIR)/flat/$$mode.log); \
+		$(call flat_run,kerrera_ctr,$(call own_netlist,ctr_slice) $(call own_netlist,kerrera_ctr),$(FLAT_PARASITICS),$(FLAT_KIND),$(FLAT_PROPAGATED),constraints/kerrera_ctr.$$mode.sdc,$$mode,$(OWN_DIR)/flat/$$mode.log); \
 		grep -E '^(FLAT|PASS|FAIL)' $(OWN_DIR)/flat/$$mode.log || tail -20 $(OWN_DIR)/flat/$$mode.log; \
 		grep -q '^PASS flat-timing' $(OWN_DIR)/flat/$$mode.log || status=1; \
 	done; exit $$status

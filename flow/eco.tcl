@@ -6,11 +6,6 @@ set stage_input      routed
 set clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] open.tcl]
 
-# Budgets across the hierarchy, which only the routed top can be held to
-foreach sdc $::env(ECO_SDC_FILES) {
-    read_sdc $sdc
-}
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

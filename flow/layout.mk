@@ -50,14 +50,8 @@ RC_DIR       := $(BUILD)/rc
 RC_FIT       := flow/rc/layer_rc.tcl
 RC_FIT_USED  := $(wildcard $(RC_FIT))
 
-# Budgets across the hierarchy, read on the routed top alone (the ECO
-# stage, the flow gate, flat timing and sign-off)
-HIER_SDC_ctr_slice   :=
-HIER_SDC_kerrera_ctr := constraints/kerrera_ctr.hier.sdc
-
 layout_env = LEVEL=$(1) OUT_DIR=$(call layout_dir,$(1)) TECH_TCL=$(call tech_file,$(1)) \
 	NETLIST=$(call synth_netlist,$(1)) SDC_FILES=constraints/$(1).func.sdc RC_FIT=$(RC_FIT_USED) \
-	ECO_SDC_FILES="$(HIER_SDC_$(1))" \
 	$(LAYOUT_ENV_$(1))
 
 # Inputs of every stage after the floorplan, besides its own script and the

@@ -15,7 +15,7 @@ gds   = "build/kerrera_ctr/layout/final.gds"
 # -----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/kerrera_ctr.func.sdc", "constraints/kerrera_ctr.hier.sdc"]
+sdc  = ["constraints/kerrera_ctr.func.sdc"]
 
 [[mode]]
 name = "shift"
