@@ -85,6 +85,23 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
+# The slices are hardened blocks: what a top port reaches inside one is
+# checked by that slice's own run, whose crossings check covers its reset
+# synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*.rst_n"]
+modes  = ["func"]
+reason = "each slice's rst_n pin feeds that slice's own two-flop reset synchronizers, which the slice's sign-off run checks"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "the slices' scan chains pass straight from the top's scan inputs; in the functional mode scan_en holds every scan flop on its functional input, so no scan input is read"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
