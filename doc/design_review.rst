@@ -128,8 +128,8 @@ given in the following table.
 =========================================
 
 Later work found the faults in the following table. Each was shown by a
-bench run, a protocol model or a synthesis run of the design as it then
-stood, and each fix changed the design described in the Specification.
+bench run, a protocol model, a synthesis or layout run, a sign-off check or
+the flat timing of the routed levels, on the design as it then stood, and each fix changed the design described in the Specification.
 
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | ID   | Failing case                         | Severity | Fix                                    | Covered by                     |
@@ -176,4 +176,29 @@ stood, and each fix changed the design described in the Specification.
 |      | an out-of-range select, so only      |          |                                        |                                |
 |      | DATA0 was written and four bench     |          |                                        |                                |
 |      | runs failed there.                   |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| D6   | Sign-off's crossing search on the    | serious  | The bypass passes the raw reset        | sign-off's crossings check on  |
+|      | routed slice found the raw reset     |          | through one kit NOR2 of its own, which | the routed slice (passes, run  |
+|      | reaching 1,660 flops in functional   |          | scan_mode closes, kept by synthesis    | r11)                           |
+|      | mode: synthesis had merged each      |          | and the layout's repairs.              |                                |
+|      | reset synchronizer's scan bypass     |          |                                        |                                |
+|      | into the gates of the reset tree,    |          |                                        |                                |
+|      | where scan_mode at 0 leaves no       |          |                                        |                                |
+|      | constant to stop it.                 |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| D7   | An event valid pin reached the skid  | serious  | The count of held events comes from    | the bench's eight runs,        |
+|      | buffer's ready flop through a six-   |          | registers alone, and the pin only      | unchanged; the top's routed    |
+|      | input adder, 227 ps of the slice's   |          | picks between two limits; the same     | timing (run r10)               |
+|      | input path at the slow corner, which |          | function (Specification, section 4.1). |                                |
+|      | the top's event budget could not     |          |                                        |                                |
+|      | carry.                               |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| D8   | Flat timing of the routed levels     | minor    | Open. The two levels' reset buffers    | flat timing of the routed      |
+|      | found the reset release reaching the |          | must be planned together; a budget of  | levels, which fails on it (run |
+|      | far slice's synchronizer 96 ps after |          | 329.6 ps from rst_n to the slices'     | r11)                           |
+|      | its one-period bound: the slices'    |          | pins could not be met by the top's ECO |                                |
+|      | timing views do not carry the        |          | stage (-143.1 ps), and was taken out   |                                |
+|      | slices' own reset buffers (330 ps),  |          | again (run r11).                       |                                |
+|      | and the top's reset buffers take 472 |          |                                        |                                |
+|      | ps.                                  |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+

@@ -282,7 +282,10 @@ Each event stream lands in a plain pin register at the south edge, with
 only its valid and ready in front of it, and then in a four-entry input queue
 (``ctr_skid``) whose head sits in fixed flops. ``ing_ready`` and
 ``egr_ready`` come from flops, and stay high while the queue has room for
-the events already in flight. Each event is stamped with the slice's epoch
+the events already in flight. The ready flop's next state takes the count
+of held events from registers alone, and the valid pin only chooses between
+the two limits (at most two held if an event is taken this cycle, else
+three), so an event pin meets no adder before a flop. Each event is stamped with the slice's epoch
 parity as it lands in the pin register, and checked for refusal there. The
 steering unit (``ctr_steer``) takes the two queue heads and splits each good
 event into one update per level, sent to the bank queue chosen by the index
@@ -712,13 +715,22 @@ the slices' port registers. Without care, the slice's own clock insertion
 (260 to 480 ps in this kit) adds to the ready path: 0.55 × 689.6 - 20.7 =
 359 ps must hold that insertion, 101 ps of clock to output and about 25 ps of
 wire, which fails by 28 to 250 ps, and the same offset becomes hold need on
-1,056 input bits. The top's clock tree therefore feeds each slice's ``clk``
-pin early by that slice's insertion delay, read from its timing view. The
-slices' port registers then clock within the skew limit of the top's mean,
-and both the 45% budgets and the hold at 0% are met. The slices' own port
-budgets follow from that offset and are checked by the flat timing of the
-whole block. Each up link has a register stage every 200 um or so across the
-top.
+1,056 input bits. The slices' port registers must therefore clock at the
+top's mean arrival. The top's register tree is built with the SRAMs and the
+slices off it; the slices' ``clk`` pins then hang on a branch of their own
+from the clock port, balanced over the four pins, and the register tree is
+delayed ahead of its root until the slices' port registers meet the top's
+mean at the slow and the fast corner (section 9.4).
+
+The two trees share only the clock port, so the 5% derates take the whole
+of both clock paths on an event port: about 60 ps of the 55% of the period
+that the 45% budget leaves inside, with no reconvergence credit. The slices'
+own port budgets follow: the event inputs keep the top's 45% plus 25 ps for
+the top's port buffer and wire, with a least delay of -30 ps, so that part
+of the top's hold on these inputs is bought inside the slice; the ready
+outputs take 40 ps more for the derates. The whole block's flat timing
+checks them. Each up link has a register stage every 200 um or so across
+the top.
 
 9 Floorplan and clocking
 ========================
@@ -823,8 +835,15 @@ outline and the slices set its size.
 9.4 Clock trees and scan
 ------------------------
 
-Each slice has its own ``clk`` tree. The top's tree reaches the slices'
-``clk`` pins early by each slice's insertion (section 8.3). ``ring_clk`` has a
+Each slice has its own ``clk`` tree. The top's ``clk`` pin stands at the
+middle of the north edge. Its register tree is built on skew and slew alone
+(a 50 ps slew aim at the slow corner), with the SRAMs and the slices off it;
+each SRAM's clock pin then hangs on the nearest register leaf behind a
+buffer of its own. The slices' ``clk`` pins get a branch of their own from
+the clock port, and the register tree is delayed ahead of its root by SLVT
+buffers, whose fast-corner delay keeps the same share of the slow one as the
+slices' branch and trees do, until the slices' port registers meet the top's
+mean at both corners (section 8.3). ``ring_clk`` has a
 small tree in the ring node. Scan flops are swapped in after the floorplan
 and stitched by location after the first global placement, at both levels.
 Each slice has 8 chains, the top has 7 ``clk`` chains and one ``ring_clk``

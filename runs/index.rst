@@ -56,14 +56,15 @@ own timer.
 | r09        | kerrera_ctr | detailed route | -93.3    | -14,236   | -9.1     | -        | 0            | 195,129 um2, 68% |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
-The records are:
+The records are, by run:
 
-- r01_first_synthesis.rst, first synthesis and the choice of BANKS.
-- r02_slice_layout.rst, the slice's first passes to a clean route.
-- r03_top_congestion.rst, the top's congestion between slices and tiers.
-- r04_top_routed_hold.rst, hold lost after routing and its repair.
-- r05_both_levels_routed.rst, both levels routed on the fixed RTL.
-- r06_slice_signoff_timing.rst, the first sign-off timing run of the slice.
-- r07_mutants.rst, the mutant checks of both levels.
-- r08_clean_build.rst, both levels built from a clean checkout as CI builds them.
-- r09_clean_build_fitted.rst, the same with the committed wire RC fit.
+- r01, First synthesis and choice of BANKS.
+- r02, Slice passes to a clean route.
+- r03, Top congestion between the slices and tiers.
+- r04, Hold lost after routing at the top.
+- r05, Both levels routed on the fixed RTL.
+- r06, First sign-off timing run of the slice.
+- r07, Mutant checks, both levels.
+- r08, Both levels built from a clean checkout.
+- r09, Clean build with the committed wire RC fit.
+- r10, The top's clock structure and the slices' event ports.
