@@ -960,31 +960,34 @@ following table.
 11.3 Measured sizes
 -------------------
 
-The counts of the first synthesis (run r01) and of the synthesis of commit
-7132120, both at ``BANKS`` = 4, are given in the following table with the
-die that 66% starting utilization gives. They count every cell of the
-synthesized netlist but the macros and, at the top, the slices. The count
-at commit 7132120 is the corrected planned size of each level.
+The counts of the first synthesis (run r01) and of the synthesis of the
+frozen RTL (commit 239291f, run r11), both at ``BANKS`` = 4, are given in
+the following table with the die that 66% starting utilization gives. They
+count every cell of the synthesized netlist but the macros and, at the top,
+the slices. The count of the frozen RTL is the corrected planned size of
+each level.
 
-+-----------------+------------+--------------+---------------+----------------+
-| Level           | First plan | First        | Synthesis at  | Die at 66%     |
-|                 |            | synthesis    | commit        | (um)           |
-|                 |            | (r01)        | 7132120       |                |
-+=================+============+==============+===============+================+
-| Slice           | 70,000     | 105,468      | 109,461       | 178.4 x 219.2  |
-+-----------------+------------+--------------+---------------+----------------+
-| Top, own cells  | 35,000     | 79,366       | 90,173        | 757.6 x 378.8  |
-+-----------------+------------+--------------+---------------+----------------+
-| Block           | 315,000    | 501,238      | 528,017       |                |
-+-----------------+------------+--------------+---------------+----------------+
++-----------------+------------+--------------+---------------+------------------+
+| Level           | First plan | First        | Frozen RTL    | Die at 66%       |
+|                 |            | synthesis    | (r11)         | (um)             |
+|                 |            | (r01)        |               |                  |
++=================+============+==============+===============+==================+
+| Slice           | 70,000     | 105,468      | 108,853       | 178.308 x        |
+|                 |            |              |               | 219.240          |
++-----------------+------------+--------------+---------------+------------------+
+| Top, own cells  | 35,000     | 79,366       | 90,162        | 757.080 x        |
+|                 |            |              |               | 378.540          |
++-----------------+------------+--------------+---------------+------------------+
+| Block           | 315,000    | 501,238      | 525,574       |                  |
++-----------------+------------+--------------+---------------+------------------+
 
 The counts exceed the first plan by about 55% in a slice and 2.6 times at
-the top. Most of the excess is registers (28,383 in a slice and 24,016 in
-the top at commit 7132120), because ASAP7 has no flip-flop with an enable,
+the top. Most of the excess is registers (28,383 in a slice and 24,020 in
+the top in run r11), because ASAP7 has no flip-flop with an enable,
 so nearly every held register bit also costs a multiplexer. ``BANKS`` = 2
 comes nearer the first plan (316,334 cells) but cannot carry two events per
 cycle (run r01), so ``BANKS`` stays at 4 and the plan is corrected instead.
-The slice's cells average 0.153 um2 (16,716 um2 for 109,461 cells), against
+The slice's cells average 0.153 um2 (16,694 um2 for 108,853 cells), against
 the 0.13 um2 assumed in sections 9.2 and 9.3, which is why both dies are
 larger than derived there. Port buffers, the clock tree and hold repair add
 about a quarter to each level's count by the end of routing (run r05).

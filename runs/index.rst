@@ -55,6 +55,26 @@ own timer.
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 | r09        | kerrera_ctr | detailed route | -93.3    | -14,236   | -9.1     | -        | 0            | 195,129 um2, 68% |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r10 t1     | kerrera_ctr | clock tree     | -35.0    | -5,300    | -        | -        | -            | -                |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r10        | ctr_slice   | detailed route | +5.9     | 0         | +13.8    | 325      | 0            | 30,083 um2, 78%  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r10        | kerrera_ctr | detailed route | -60.9    | -24,764   | met      | -        | 0            | -                |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r10 x5     | kerrera_ctr | detailed route | -51.5    | -18,796   | +5.1     | 453      | 0            | -                |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r11        | ctr_slice   | placement      | +51.8    | 0         | -        | -        | -            | 117,400 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r11        | ctr_slice   | sign-off       | +6.4     | 0         | +12.7    | 325      | 0            | 30,083 um2, 78%  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r11        | kerrera_ctr | placement      | +52.3    | 0         | -        | -        | -            | 103,051 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r11        | kerrera_ctr | ECO on the     | -26.9    | -7,308    | +5.2     | 453      | 0            | 194,317 um2, 68% |
+|            |             | routed top     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r11        | kerrera_ctr | sign-off       | -8.8     | -8.8      | +5.6     | 453      | 0 (DRC       | -                |
+|            |             | timing         |          |           |          |          | passes)      |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -68,3 +88,4 @@ The records are, by run:
 - r08, Both levels built from a clean checkout.
 - r09, Clean build with the committed wire RC fit.
 - r10, The top's clock structure and the slices' event ports.
+- r11, Layout and sign-off of both levels.
