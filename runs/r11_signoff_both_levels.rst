@@ -149,7 +149,11 @@ in ``runs/signoff.csv`` yet.
 
 The DRC windows ran slowly beside the function checks; the drc check was
 also run alone (``--only drc -j 6``, its own out folder) and passed 3 of 3
-items in 597 s.
+items in 597 s. The coverage check was then run alone twice (``--only
+coverage -j 1``): beside the top's timing run its compiler process was
+killed for memory at 26.7 GB; with the machine otherwise idle its first
+compile unit had grown to 36.5 GB in 26 minutes, and it was stopped when
+the session's time ran out. Coverage is not measured.
 
 Sign-off of the top
 ===================
