@@ -188,21 +188,25 @@ package ctr_ref_model;
   // ---------------------------------------------------------------------------
   // SEC-DED code of the narrow word
   // ---------------------------------------------------------------------------
-  function automatic logic [6:0] secded_check(logic [56:0] data);
-    logic [5:0] hamming = '0;
-    int position = 1;
-    logic overall;
-    for (int d = 0; d < 57; d++) begin
-      position++;
-      while ((position & (position - 1)) == 0)
+  // The code is a static method, so that the simulator builds it once. A
+  // package function is copied into every caller with its loops unrolled.
+  class secded;
+    static function logic [6:0] check_bits(logic [56:0] data);
+      logic [5:0] hamming = '0;
+      int position = 1;
+      logic overall;
+      for (int d = 0; d < 57; d++) begin
         position++;
-      for (int k = 0; k < 6; k++)
-        if (position[k])
-          hamming[k] ^= data[d];
-    end
-    overall = ^data ^ ^hamming;
-    return {overall, hamming};
-  endfunction
+        while ((position & (position - 1)) == 0)
+          position++;
+        for (int k = 0; k < 6; k++)
+          if (position[k])
+            hamming[k] ^= data[d];
+      end
+      overall = ^data ^ ^hamming;
+      return {overall, hamming};
+    endfunction
+  endclass
 
   function automatic logic [63:0] encode_narrow(counts_t c, bit tag);
     logic [56:0] data;
@@ -211,7 +215,7 @@ package ctr_ref_model;
     data[NW_EGR_BYTES +: NW_BYTES_W] = c.egr_bytes[NW_BYTES_W-1:0];
     data[NW_EGR_PKTS +: NW_PKTS_W]   = c.egr_packets[NW_PKTS_W-1:0];
     data[NW_TAG_BIT]                 = tag;
-    return {secded_check(data), data};
+    return {secded::check_bits(data), data};
   endfunction
 
   function automatic counts_t narrow_counts(logic [63:0] word);

@@ -436,18 +436,6 @@ module kerrera_ctr_tb;
     end
   endfunction
 
-  task automatic drain_streams(int max_cycles = 20000);
-    int waited = 0;
-    while (!scripts_done() && waited < max_cycles) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (!scripts_done())
-      fail("scripted events were not taken in time");
-    stop_streams();
-    repeat (2) @(posedge clk);
-  endtask
-
   // ===========================================================================
   // Reset behaviour
   // ===========================================================================
@@ -501,79 +489,6 @@ module kerrera_ctr_tb;
     core_live  = 0;
   end
 
-  // The reset is asserted a fraction of a period after the call, so that it
-  // never falls on the clock edge at which the caller woke up.
-  task automatic core_reset_begin();
-    #(period_ns * 0.3);
-    if (snap_tvalid === 1'b1)
-      resets_with_valid++;
-    rst_n     = 0;
-    core_live = 0;
-    ready_seen      = 0;
-    in_epoch_change = 0;
-    fork
-      begin
-        #(0.02);
-        check_core_outputs_low("20 ps after the core reset was asserted");
-      end
-    join_none
-    model.reset(0);
-    epoch_number = 0;
-    sink.records.delete();
-    snapshot_open = 0;
-  endtask
-
-  task automatic core_reset_end();
-    rst_n = 1;
-    fork
-      begin
-        repeat (3) @(posedge clk);
-        core_live = 1;
-      end
-    join_none
-  endtask
-
-  task automatic pulse_core_reset(real low_ns);
-    core_reset_begin();
-    #(low_ns);
-    core_reset_end();
-  endtask
-
-  task automatic pulse_ring_reset(real low_ns);
-    ring_rst_n = 0;
-    ring.drop_outstanding();
-    #(low_ns);
-    ring_rst_n = 1;
-  endtask
-
-  task automatic pulse_both_resets(real low_ns);
-    core_reset_begin();
-    ring_rst_n = 0;
-    ring.drop_outstanding();
-    #(low_ns);
-    ring_rst_n = 1;
-    core_reset_end();
-  endtask
-
-  // Wait until every event ready output is high after the core reset
-  task automatic wait_init(int max_cycles = 2000);
-    int waited = 0;
-    do begin
-      @(posedge clk);
-      waited++;
-    end while ((ing_ready !== 4'hf || egr_ready !== 4'hf) && waited < max_cycles);
-    if (ing_ready !== 4'hf || egr_ready !== 4'hf)
-      fail($sformatf("event ready outputs not high %0d cycles after reset", max_cycles));
-  endtask
-
-  // The first reset falls before the first clock edge, so no assertion in
-  // the design samples its random power-up state.
-  task automatic start_up();
-    #(0.3);
-    pulse_both_resets(reset_ns);
-    wait_init();
-  endtask
-
   // ===========================================================================
   // Register ring access
   // ===========================================================================
@@ -609,23 +524,6 @@ module kerrera_ctr_tb;
     endcase
   endfunction
 
-  task automatic reg_read(logic [15:0] address, output logic [31:0] data, input logic [15:0] want = RING_DONE);
-    logic [15:0] status;
-    ring.access(0, address, 0, status, data);
-    if (status != want)
-      fail($sformatf("read of 0x%04h answered %s, expected %s", address, status_text(status), status_text(want)));
-  endtask
-
-  task automatic reg_write(logic [15:0] address, logic [31:0] data, input logic [15:0] want = RING_DONE);
-    logic [15:0] status;
-    logic [31:0] unused;
-    ring.access(1, address, data, status, unused);
-    if (status != want)
-      fail($sformatf("write of 0x%04h answered %s, expected %s", address, status_text(status), status_text(want)));
-    if (status == RING_DONE && unused != 0)
-      fail($sformatf("write of 0x%04h answered with payload %08h", address, unused));
-  endtask
-
   function automatic logic [31:0] command_word(int op, int target, int slice, int copy, int index);
     logic [31:0] word = '0;
     word[3:0]   = 4'(op);
@@ -639,52 +537,6 @@ module kerrera_ctr_tb;
   function automatic int data_words(int target);
     return target <= TARGET_PC ? 2 : target == TARGET_FLOW_WIDE ? 4 : 8;
   endfunction
-
-  task automatic command(int op, int target, int slice, int copy, int index, output logic [15:0] status);
-    logic [31:0] unused;
-    ring.access(1, REG_COMMAND, command_word(op, target, slice, copy, index), status, unused);
-  endtask
-
-  task automatic read_data(int words, output logic [255:0] value);
-    logic [31:0] word;
-    value = '0;
-    for (int w = 0; w < words; w++) begin
-      reg_read(REG_DATA + 16'(w), word);
-      value[32*w +: 32] = word;
-    end
-  endtask
-
-  task automatic write_data(int words, logic [255:0] value);
-    for (int w = 0; w < words; w++)
-      reg_write(REG_DATA + 16'(w), value[32*w +: 32]);
-  endtask
-
-  // READ or CLEAR of one location, with its value
-  task automatic counter_op(int op, int target, int slice, int copy, int index,
-                            output logic [255:0] value, output logic [15:0] status);
-    command(op, target, slice, copy, index, status);
-    value = '0;
-    if (status == RING_DONE || status == RING_ERROR)
-      read_data(data_words(target), value);
-  endtask
-
-  task automatic raw_write(int target, int slice, int copy, int index, logic [255:0] value);
-    logic [15:0] status;
-    write_data(data_words(target), value);
-    command(OP_RAW_WRITE, target, slice, copy, index, status);
-    if (status != RING_DONE)
-      fail($sformatf("RAW_WRITE target %0d slice %0d index %0d answered %s", target, slice, index, status_text(status)));
-  endtask
-
-  task automatic read_status(int slice, int index, output logic [63:0] value);
-    logic [15:0]  status;
-    logic [255:0] data;
-    command(OP_READ_STATUS, 0, slice, 0, index, status);
-    if (status != RING_DONE)
-      fail($sformatf("READ_STATUS %0d of slice %0d answered %s", index, slice, status_text(status)));
-    read_data(2, data);
-    value = data[63:0];
-  endtask
 
   function automatic int target_level(int target);
     case (target)
@@ -703,58 +555,6 @@ module kerrera_ctr_tb;
     return top_counts(value);
   endfunction
 
-  // CLEAR of a location in the current epoch; the model moves the value
-  task automatic clear_counter(int target, int slice, int index, bit traffic_on, output counts_t value);
-    logic [255:0] data;
-    logic [15:0]  status;
-    int           level = target_level(target);
-    int           record_slice = slice;
-    int           record_index = index;
-    counter_op(OP_CLEAR, target, slice, parity(), index, data, status);
-    if (status != RING_DONE)
-      fail($sformatf("CLEAR target %0d slice %0d index %0d answered %s", target, slice, index, status_text(status)));
-    value = value_counts(target, data);
-    if (target <= TARGET_PC && data[63:0] != encode_narrow(value, parity()))
-      fail($sformatf("CLEAR of narrow target %0d index %0d returned %016h, not a clean word of the current tag",
-                     target, index, data[63:0]));
-    if (target == TARGET_TOP_PC) begin
-      record_slice = index / 8;
-      record_index = index % 8;
-    end
-    model.clear(level, record_slice, record_index, value, target <= TARGET_PC);
-    if (traffic_on)
-      model.mark_inexact(record_slice, level, record_index);
-  endtask
-
-  // READ of a narrow entry, checked against the model where it is exact
-  // An isolated entry is one that no running stream can reach.
-  task automatic check_narrow(int target, int slice, int index, bit isolated = 0, bit required = 0);
-    logic [255:0] data;
-    logic [15:0]  status;
-    counts_t      want;
-    counts_t      got;
-    bit           exact;
-    int           level = target_level(target);
-    counter_op(OP_READ, target, slice, 0, index, data, status);
-    if (status != RING_DONE) begin
-      fail($sformatf("READ of narrow target %0d slice %0d index %0d answered %s", target, slice, index, status_text(status)));
-      return;
-    end
-    got   = narrow_counts(data[63:0]);
-    exact = model.narrow_expected(slice, level, index, want) && (isolated || streams_quiet());
-    if (required && !exact)
-      fail($sformatf("the model has no exact value for narrow target %0d slice %0d index %0d", target, slice, index));
-    if (data[63:0] != encode_narrow(got, parity()))
-      fail($sformatf("READ of narrow target %0d index %0d gave %016h, not a clean word with tag %0d",
-                     target, index, data[63:0], parity()));
-    if (exact && !same_counts(got, want))
-      fail($sformatf("narrow target %0d slice %0d index %0d holds %s, expected %s",
-                     target, slice, index, counts_text(got), counts_text(want)));
-    if (got.ing_packets > threshold(index) || got.egr_packets > threshold(index))
-      fail($sformatf("narrow target %0d index %0d holds %0d/%0d packets above its threshold %0d",
-                     target, index, got.ing_packets, got.egr_packets, threshold(index)));
-  endtask
-
   // ===========================================================================
   // Epoch advance
   // ===========================================================================
@@ -765,49 +565,6 @@ module kerrera_ctr_tb;
   longint advance_cycle;
   longint advance_done_cycle;
   longint trailer_cycle;
-
-  task automatic advance(output logic [15:0] status);
-    logic [31:0] unused;
-    model.begin_advance();
-    advance_cycle = cycle;
-    if (!snapshot_open) begin
-      for (int st = 0; st < 8; st++)
-        change_stalls[st] = 0;
-      in_epoch_change       = 1;
-      stream_held_in_change = sink.ready_mode != READY_ALWAYS;
-    end
-    ring.access(1, REG_COMMAND, command_word(OP_ADVANCE, 0, 0, 0, 0), status, unused);
-    if (status == RING_DONE && !model.advancing)
-      fail("ADVANCE answered DONE while the last snapshot was still open");
-    if (status == RING_DONE) begin
-      epoch_number++;
-      snapshot_open      = 1;
-      advance_done_cycle = cycle;
-      model.end_advance(1, epoch_number);
-    end else begin
-      model.end_advance(0, epoch_number);
-      if (!snapshot_open)
-        in_epoch_change = 0;
-    end
-  endtask
-
-  task automatic advance_expect_done();
-    logic [15:0] status;
-    advance(status);
-    if (status != RING_DONE)
-      fail($sformatf("ADVANCE answered %s, expected DONE", status_text(status)));
-  endtask
-
-  task automatic wait_snapshot(int max_cycles = 30000);
-    int checked = snapshots_checked;
-    int waited  = 0;
-    while (snapshots_checked == checked && waited < max_cycles) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (snapshots_checked == checked)
-      fail($sformatf("no complete snapshot %0d cycles after the advance", max_cycles));
-  endtask
 
   // ===========================================================================
   // Snapshot check
@@ -1008,21 +765,286 @@ module kerrera_ctr_tb;
   endfunction
 
   // ===========================================================================
-  // Runs
+  // Steps and runs
   // ===========================================================================
-  `include "kerrera_ctr_runs.svh"
+  // Every step that waits, and every run, is a method of this class. The
+  // simulator copies a module task into each of its callers, and the runs
+  // call these steps from hundreds of places.
+  class bench_runs;
+
+    // -------------------------------------------------------------------------
+    // Streams
+    // -------------------------------------------------------------------------
+    task automatic drain_streams(int max_cycles = 20000);
+      int waited = 0;
+      while (!scripts_done() && waited < max_cycles) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!scripts_done())
+        fail("scripted events were not taken in time");
+      stop_streams();
+      repeat (2) @(posedge clk);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Resets
+    // -------------------------------------------------------------------------
+    // The reset is asserted a fraction of a period after the call, so that it
+    // never falls on the clock edge at which the caller woke up.
+    task automatic core_reset_begin();
+      #(period_ns * 0.3);
+      if (snap_tvalid === 1'b1)
+        resets_with_valid++;
+      rst_n     = 0;
+      core_live = 0;
+      ready_seen      = 0;
+      in_epoch_change = 0;
+      fork
+        begin
+          #(0.02);
+          check_core_outputs_low("20 ps after the core reset was asserted");
+        end
+      join_none
+      model.reset(0);
+      epoch_number = 0;
+      sink.records.delete();
+      snapshot_open = 0;
+    endtask
+
+    task automatic core_reset_end();
+      rst_n = 1;
+      fork
+        begin
+          repeat (3) @(posedge clk);
+          core_live = 1;
+        end
+      join_none
+    endtask
+
+    task automatic pulse_core_reset(real low_ns);
+      core_reset_begin();
+      #(low_ns);
+      core_reset_end();
+    endtask
+
+    task automatic pulse_ring_reset(real low_ns);
+      ring_rst_n = 0;
+      ring.drop_outstanding();
+      #(low_ns);
+      ring_rst_n = 1;
+    endtask
+
+    task automatic pulse_both_resets(real low_ns);
+      core_reset_begin();
+      ring_rst_n = 0;
+      ring.drop_outstanding();
+      #(low_ns);
+      ring_rst_n = 1;
+      core_reset_end();
+    endtask
+
+    // Wait until every event ready output is high after the core reset
+    task automatic wait_init(int max_cycles = 2000);
+      int waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while ((ing_ready !== 4'hf || egr_ready !== 4'hf) && waited < max_cycles);
+      if (ing_ready !== 4'hf || egr_ready !== 4'hf)
+        fail($sformatf("event ready outputs not high %0d cycles after reset", max_cycles));
+    endtask
+
+    // The first reset falls before the first clock edge, so no assertion in
+    // the design samples its random power-up state.
+    task automatic start_up();
+      #(0.3);
+      pulse_both_resets(reset_ns);
+      wait_init();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Register ring access
+    // -------------------------------------------------------------------------
+    task automatic reg_read(logic [15:0] address, output logic [31:0] data, input logic [15:0] want = RING_DONE);
+      logic [15:0] status;
+      ring.access(0, address, 0, status, data);
+      if (status != want)
+        fail($sformatf("read of 0x%04h answered %s, expected %s", address, status_text(status), status_text(want)));
+    endtask
+
+    task automatic reg_write(logic [15:0] address, logic [31:0] data, input logic [15:0] want = RING_DONE);
+      logic [15:0] status;
+      logic [31:0] unused;
+      ring.access(1, address, data, status, unused);
+      if (status != want)
+        fail($sformatf("write of 0x%04h answered %s, expected %s", address, status_text(status), status_text(want)));
+      if (status == RING_DONE && unused != 0)
+        fail($sformatf("write of 0x%04h answered with payload %08h", address, unused));
+    endtask
+
+    task automatic command(int op, int target, int slice, int copy, int index, output logic [15:0] status);
+      logic [31:0] unused;
+      ring.access(1, REG_COMMAND, command_word(op, target, slice, copy, index), status, unused);
+    endtask
+
+    task automatic read_data(int words, output logic [255:0] value);
+      logic [31:0] word;
+      value = '0;
+      for (int w = 0; w < words; w++) begin
+        reg_read(REG_DATA + 16'(w), word);
+        value[32*w +: 32] = word;
+      end
+    endtask
+
+    task automatic write_data(int words, logic [255:0] value);
+      for (int w = 0; w < words; w++)
+        reg_write(REG_DATA + 16'(w), value[32*w +: 32]);
+    endtask
+
+    // READ or CLEAR of one location, with its value
+    task automatic counter_op(int op, int target, int slice, int copy, int index,
+                              output logic [255:0] value, output logic [15:0] status);
+      command(op, target, slice, copy, index, status);
+      value = '0;
+      if (status == RING_DONE || status == RING_ERROR)
+        read_data(data_words(target), value);
+    endtask
+
+    task automatic raw_write(int target, int slice, int copy, int index, logic [255:0] value);
+      logic [15:0] status;
+      write_data(data_words(target), value);
+      command(OP_RAW_WRITE, target, slice, copy, index, status);
+      if (status != RING_DONE)
+        fail($sformatf("RAW_WRITE target %0d slice %0d index %0d answered %s", target, slice, index, status_text(status)));
+    endtask
+
+    task automatic read_status(int slice, int index, output logic [63:0] value);
+      logic [15:0]  status;
+      logic [255:0] data;
+      command(OP_READ_STATUS, 0, slice, 0, index, status);
+      if (status != RING_DONE)
+        fail($sformatf("READ_STATUS %0d of slice %0d answered %s", index, slice, status_text(status)));
+      read_data(2, data);
+      value = data[63:0];
+    endtask
+
+    // CLEAR of a location in the current epoch; the model moves the value
+    task automatic clear_counter(int target, int slice, int index, bit traffic_on, output counts_t value);
+      logic [255:0] data;
+      logic [15:0]  status;
+      int           level = target_level(target);
+      int           record_slice = slice;
+      int           record_index = index;
+      counter_op(OP_CLEAR, target, slice, parity(), index, data, status);
+      if (status != RING_DONE)
+        fail($sformatf("CLEAR target %0d slice %0d index %0d answered %s", target, slice, index, status_text(status)));
+      value = value_counts(target, data);
+      if (target <= TARGET_PC && data[63:0] != encode_narrow(value, parity()))
+        fail($sformatf("CLEAR of narrow target %0d index %0d returned %016h, not a clean word of the current tag",
+                       target, index, data[63:0]));
+      if (target == TARGET_TOP_PC) begin
+        record_slice = index / 8;
+        record_index = index % 8;
+      end
+      model.clear(level, record_slice, record_index, value, target <= TARGET_PC);
+      if (traffic_on)
+        model.mark_inexact(record_slice, level, record_index);
+    endtask
+
+    // READ of a narrow entry, checked against the model where it is exact
+    // An isolated entry is one that no running stream can reach.
+    task automatic check_narrow(int target, int slice, int index, bit isolated = 0, bit required = 0);
+      logic [255:0] data;
+      logic [15:0]  status;
+      counts_t      want;
+      counts_t      got;
+      bit           exact;
+      int           level = target_level(target);
+      counter_op(OP_READ, target, slice, 0, index, data, status);
+      if (status != RING_DONE) begin
+        fail($sformatf("READ of narrow target %0d slice %0d index %0d answered %s", target, slice, index, status_text(status)));
+        return;
+      end
+      got   = narrow_counts(data[63:0]);
+      exact = model.narrow_expected(slice, level, index, want) && (isolated || streams_quiet());
+      if (required && !exact)
+        fail($sformatf("the model has no exact value for narrow target %0d slice %0d index %0d", target, slice, index));
+      if (data[63:0] != encode_narrow(got, parity()))
+        fail($sformatf("READ of narrow target %0d index %0d gave %016h, not a clean word with tag %0d",
+                       target, index, data[63:0], parity()));
+      if (exact && !same_counts(got, want))
+        fail($sformatf("narrow target %0d slice %0d index %0d holds %s, expected %s",
+                       target, slice, index, counts_text(got), counts_text(want)));
+      if (got.ing_packets > threshold(index) || got.egr_packets > threshold(index))
+        fail($sformatf("narrow target %0d index %0d holds %0d/%0d packets above its threshold %0d",
+                       target, index, got.ing_packets, got.egr_packets, threshold(index)));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Epoch advance
+    // -------------------------------------------------------------------------
+    task automatic advance(output logic [15:0] status);
+      logic [31:0] unused;
+      model.begin_advance();
+      advance_cycle = cycle;
+      if (!snapshot_open) begin
+        for (int st = 0; st < 8; st++)
+          change_stalls[st] = 0;
+        in_epoch_change       = 1;
+        stream_held_in_change = sink.ready_mode != READY_ALWAYS;
+      end
+      ring.access(1, REG_COMMAND, command_word(OP_ADVANCE, 0, 0, 0, 0), status, unused);
+      if (status == RING_DONE && !model.advancing)
+        fail("ADVANCE answered DONE while the last snapshot was still open");
+      if (status == RING_DONE) begin
+        epoch_number++;
+        snapshot_open      = 1;
+        advance_done_cycle = cycle;
+        model.end_advance(1, epoch_number);
+      end else begin
+        model.end_advance(0, epoch_number);
+        if (!snapshot_open)
+          in_epoch_change = 0;
+      end
+    endtask
+
+    task automatic advance_expect_done();
+      logic [15:0] status;
+      advance(status);
+      if (status != RING_DONE)
+        fail($sformatf("ADVANCE answered %s, expected DONE", status_text(status)));
+    endtask
+
+    task automatic wait_snapshot(int max_cycles = 30000);
+      int checked = snapshots_checked;
+      int waited  = 0;
+      while (snapshots_checked == checked && waited < max_cycles) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (snapshots_checked == checked)
+        fail($sformatf("no complete snapshot %0d cycles after the advance", max_cycles));
+    endtask
+
+    `include "kerrera_ctr_runs.svh"
+
+  endclass
+
+  bench_runs runs;
 
   initial begin
     wait (model != null);
+    runs = new();
     case (test_name)
-      "workload":     run_workload();
-      "spacing":      run_spacing();
-      "hot":          run_hot();
-      "offsets":      run_offsets();
-      "backpressure": run_backpressure();
-      "ring":         run_ring();
-      "resets":       run_resets();
-      "crossing":     run_crossing();
+      "workload":     runs.run_workload();
+      "spacing":      runs.run_spacing();
+      "hot":          runs.run_hot();
+      "offsets":      runs.run_offsets();
+      "backpressure": runs.run_backpressure();
+      "ring":         runs.run_ring();
+      "resets":       runs.run_resets();
+      "crossing":     runs.run_crossing();
       default: begin
         fail($sformatf("no run named %s", test_name));
       end
