@@ -42,9 +42,16 @@ foreach {lower upper cut_pitch} $upper_connects {
 # -----------------------------------------------------------------------------
 # Memories
 # -----------------------------------------------------------------------------
-# Their supply pins are horizontal M4 bars, joined by the M5 straps above.
+# Their supply pins are horizontal M4 bars. The core's M5 pitch left a
+# regfile's bars with one or two vias each, and its whole current crossed
+# them sideways, so the memories get denser M5 straps of their own.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fake.*} \
     -halo $macro_halo
+if {[info exists memory_straps]} {
+    lassign $memory_straps width spacing pitch offset
+    add_pdn_stripe -grid memories -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_connect -grid memories -layers {M5 M6}
+}
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # -----------------------------------------------------------------------------

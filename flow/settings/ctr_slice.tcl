@@ -58,6 +58,7 @@ set supply_pin_layer M6
 set strap_pitch      5.4
 set strap_layout(vertical)    {0.12  0.096 1.35}
 set strap_layout(horizontal)  {0.288 0.096 1.35}
+set memory_straps    {0.12  0.096 0.675 0.3}
 set upper_straps     {}
 set upper_connects   {}
 
@@ -90,10 +91,14 @@ set hold_margin           15.0
 # Margins after detailed routing, on extracted wires, where only the gap
 # to sign-off's own extraction is left to cover.
 set routed_hold_margin    5.0
-set routed_setup_margin   0.0
+# The slice keeps a few picoseconds for the gap to sign-off's extraction,
+# which read its setup 0.6 ps worse than the flow in run r11.
+set routed_setup_margin   5.0
 # The ECO puts this cell on the port buffer of a late port path, which the
 # repairs leave as placed (flow/eco.tcl).
 set eco_port_buffer       BUFx4f_ASAP7_75t_SL
+# Slew limit of the ECO, 10% inside the specification's 320 ps.
+set eco_max_slew          288.0
 
 # Nets of the scan controls are repaired for slew with their case analysis
 # lifted, and with a margin for the gap between the router's extraction and

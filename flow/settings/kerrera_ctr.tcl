@@ -117,6 +117,8 @@ set routed_setup_margin   0.0
 # The ECO puts this cell on the port buffer of a late port path, which the
 # repairs leave as placed (flow/eco.tcl).
 set eco_port_buffer       BUFx4f_ASAP7_75t_SL
+# Slew limit of the ECO, 10% inside the specification's 320 ps.
+set eco_max_slew          288.0
 
 # The slice's slew repair on the scan-control nets is left out here. With
 # its case analysis lifted it put 8,700 to 14,700 buffers on the top's long
