@@ -42,6 +42,18 @@ module ctr_secded_dec
   // ---------------------------------------------------------------------------
   // Syndrome and overall parity
   // ---------------------------------------------------------------------------
+  localparam logic [NW_DATA_W-1:0] CHECK_MASK [6] = '{check_mask(0), check_mask(1), check_mask(2),
+                                                      check_mask(3), check_mask(4), check_mask(5)};
+
+  function automatic logic [NW_DATA_W-1:0][5:0] all_positions();
+    logic [NW_DATA_W-1:0][5:0] positions;
+    for (int i = 0; i < NW_DATA_W; i++)
+      positions[i] = data_position(i);
+    return positions;
+  endfunction
+
+  localparam logic [NW_DATA_W-1:0][5:0] POSITION = all_positions();
+
   logic [NW_DATA_W-1:0] stored;
   logic [5:0]           syndrome;
   logic                 parity;
@@ -50,7 +62,7 @@ module ctr_secded_dec
 
   always_comb begin
     for (int k = 0; k < 6; k++)
-      syndrome[k] = word[NW_CHECK_LSB + k] ^ (^(stored & check_mask(k)));
+      syndrome[k] = word[NW_CHECK_LSB + k] ^ (^(stored & CHECK_MASK[k]));
   end
 
   assign parity = ^word;
@@ -62,7 +74,7 @@ module ctr_secded_dec
   // a check bit, so the data passes unchanged.
   always_comb begin
     for (int i = 0; i < NW_DATA_W; i++)
-      data[i] = stored[i] ^ (parity && syndrome == data_position(i));
+      data[i] = stored[i] ^ (parity && syndrome == POSITION[i]);
   end
 
   assign single = parity;

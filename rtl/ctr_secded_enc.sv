@@ -41,11 +41,14 @@ module ctr_secded_enc
   // ---------------------------------------------------------------------------
   // Check bits
   // ---------------------------------------------------------------------------
+  localparam logic [NW_DATA_W-1:0] CHECK_MASK [6] = '{check_mask(0), check_mask(1), check_mask(2),
+                                                      check_mask(3), check_mask(4), check_mask(5)};
+
   logic [5:0] hamming;
 
   always_comb begin
     for (int k = 0; k < 6; k++)
-      hamming[k] = ^(data & check_mask(k));
+      hamming[k] = ^(data & CHECK_MASK[k]);
   end
 
   // The overall parity is taken straight from the data bits whose position
@@ -62,6 +65,8 @@ module ctr_secded_enc
 
   assign word[NW_DATA_W-1:0]   = data;
   assign word[62:NW_CHECK_LSB] = hamming;
-  assign word[63]              = ^(data & parity_mask());
+  localparam logic [NW_DATA_W-1:0] PARITY_MASK = parity_mask();
+
+  assign word[63]              = ^(data & PARITY_MASK);
 
 endmodule
