@@ -959,6 +959,40 @@
       end
       pulse_core_reset(reset_ns);
       wait_init();
+
+      // Ring reset while a slice clear waits behind an epoch's flushes
+      // Just after the advance of a full epoch, the banks' spill FIFOs and the
+      // up links are full, and a CLEAR can outlast a ring reset of minimum
+      // length and the node's settling. The access after the reset must still
+      // get its own answer. About one round in four reaches that point, so
+      // sixteen rounds are run, and all but the last end with a core reset
+      // instead of the snapshot to save time. The cleared entries see no
+      // events, so the clears move nothing.
+      begin
+        int       quiet_vf     = 20;
+        int       quiet_tenant = 8;
+        traffic_t busy         = full_traffic();
+        busy.avoid = '{-1, quiet_vf, quiet_tenant, -1};
+        for (int round = 0; round < 16; round++) begin
+          int target = round % 2 ? TARGET_TENANT : TARGET_VF;
+          int index  = round % 2 ? quiet_tenant : quiet_vf;
+          set_all_streams(RANDOM, busy);
+          wait_cycles(1500);
+          advance_expect_done();
+          tag = ring.send_request(1, REG_COMMAND, command_word(OP_CLEAR, target, 1, 0, index));
+          wait (ring.consumed[tag] || ring.answered[tag]);
+          repeat (1 + round % 2) @(posedge clk);
+          pulse_ring_reset(reset_ns);
+          check_first_access();
+          stop_streams();
+          if (round == 15) begin
+            wait_snapshot();
+          end else begin
+            pulse_core_reset(reset_ns);
+            wait_init();
+          end
+        end
+      end
     endtask
 
     // ---------------------------------------------------------------------------
