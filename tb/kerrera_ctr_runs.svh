@@ -201,6 +201,45 @@
         model.lose(target_level(target), slice, index, narrow_counts(data[63:0]));
     endtask
 
+    // Data bit of a code position, which skips the powers of two
+    function automatic int position_bit(int position);
+      int bit_index = -1;
+      for (int p = 3; p <= position; p++)
+        if ((p & (p - 1)) != 0)
+          bit_index++;
+      return bit_index;
+    endfunction
+
+    // Single-bit errors in every bank of every level and slice
+    // Each position has syndrome bit 3 set among others. The position turns
+    // with slice, level and bank, so every bank of a level meets all three
+    // over the four slices.
+    localparam int PLANT_ROW = 30;
+
+    task automatic plant_every_bank();
+      int          targets[3]   = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT};
+      int          positions[3] = '{15, 45, 58};
+      logic [63:0] counted[4];
+      logic [63:0] value;
+      for (int s = 0; s < 4; s++)
+        read_status(s, 0, counted[s]);
+
+      for (int s = 0; s < 4; s++)
+        for (int l = 0; l < 3; l++)
+          for (int bank = 0; bank < BANKS; bank++) begin
+            int index    = BANKS * PLANT_ROW + bank;
+            int position = positions[(s + l + bank) % 3];
+            plant_error(targets[l], s, index, 64'd1 << position_bit(position));
+            check_narrow(targets[l], s, index, 1, 1);
+          end
+
+      for (int s = 0; s < 4; s++) begin
+        read_status(s, 0, value);
+        expect_equal(value, counted[s] + 3 * BANKS,
+                     $sformatf("single-bit errors of slice %0d after one read back from each planted entry", s));
+      end
+    endtask
+
     task automatic run_hot();
       int           hot_flow[4] = '{100, 101, 102, 103};
       int           hot_tenant[4] = '{9, 9, 9, 10};
@@ -307,6 +346,8 @@
         expect_equal(value, count[s] + 1, $sformatf("single-bit errors of slice %0d after one met by spaced updates", s));
         check_narrow(TARGET_VF, s, 80 + (s + 2) % 4, 1, 1);
       end
+
+      plant_every_bank();
 
       $display("FIGURE hot_events_per_cycle %0.4f", worst_rate);
       $display("FIGURE epoch_change_stall_cycles %0d", worst_change_stalls);
