@@ -117,11 +117,14 @@ given in the following table.
 |      |                                      |          | request is unchanged (Interface,       |                                |
 |      |                                      |          | section 8.2).                          |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| S5   | After a ring reset, a slice response | serious  | After a ring reset the top control     | resets run. Not seen to fail   |
-|      | still outstanding is returned as the |          | takes no new request until the         | with the guard removed: a slice|
-|      | answer to the next read.             |          | outstanding slice response has arrived | access here ends before a ring |
-|      |                                      |          | and been discarded (Specification,     | reset of minimum length and its|
-|      |                                      |          | section 7.3).                          | settling are over              |
+| S5   | After a ring reset, a slice response | serious  | After a ring reset the top control     | resets run: sixteen CLEARs of  |
+|      | still outstanding is returned as the |          | takes no new request until the         | a slice are ring-reset one or  |
+|      | answer to the next read.             |          | outstanding slice response has arrived | two cycles after an advance of |
+|      |                                      |          | and been discarded (Specification,     | a full epoch; with the guard   |
+|      |                                      |          | section 7.3).                          | removed the run fails (the     |
+|      |                                      |          |                                        | first access after a reset     |
+|      |                                      |          |                                        | returns 0, not the ID) in four |
+|      |                                      |          |                                        | of the sixteen rounds          |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 
 2 Findings during design and verification
@@ -154,12 +157,15 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D3   | The message model found that a flow  | serious  | A bank's sweep ends only when no old-  | message model, whose switch    |
 |      | wide drain started when every narrow |          | parity spill is left in its spill      | for the fix shows the trace.   |
-|      | flow bank had finished its sweep     |          | queue, and the wide tier takes a       | Every bench advance flushes    |
-|      | could read the old copy while the    |          | waiting spill before a drain read      | flow entries and checks the    |
-|      | sweep's own flush spill was still on |          | (Specification, section 5.1, rule 4).  | FLOW records, but with both    |
-|      | its way to the wide tier. The FLOW   |          |                                        | guards removed all eight runs  |
-|      | record then missed that count, which |          |                                        | still passed, so no run is     |
-|      | reappeared two epochs later.         |          |                                        | shown to catch it.             |
+|      | flow bank had finished its sweep     |          | queue, and the wide tier takes a       | No port shows the fault: with  |
+|      | could read the old copy while the    |          | waiting spill before a drain read      | both guards removed all eight  |
+|      | sweep's own flush spill was still on |          | (Specification, section 5.1, rule 4).  | runs still pass, because the   |
+|      | its way to the wide tier. The FLOW   |          |                                        | drain waits for every level's  |
+|      | record then missed that count, which |          |                                        | sweep and reads rows in        |
+|      | reappeared two epochs later.         |          |                                        | ascending order while the late |
+|      |                                      |          |                                        | spills are rows 125 to 127,    |
+|      |                                      |          |                                        | which land hundreds of cycles  |
+|      |                                      |          |                                        | before the drain reaches them  |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D4   | With two banks per level, each bank  | serious  | BANKS stays at 4 although 2 comes      | workload run on a copy with    |
 |      | takes one update per cycle at two    |          | nearer the planned cell count          | BANKS = 2 (run r01)            |
@@ -201,4 +207,13 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 |      | slices' own reset buffers (330 ps),  |          | again (run r11).                       |                                |
 |      | and the top's reset buffers take 472 |          |                                        |                                |
 |      | ps.                                  |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| D9   | Sign-off's coverage build of the     | minor    | The masks and positions are localparam | sign-off's coverage check at   |
+|      | bench could not be compiled: the     |          | tables filled by the same functions. A | both levels (run r12)          |
+|      | SEC-DED encoder and decoder called   |          | SAT proof of all inputs gives both     |                                |
+|      | their mask and position functions    |          | modules equal to the earlier ones, and |                                |
+|      | inside always_comb, so every copy    |          | synthesis writes the same netlists     |                                |
+|      | carried fully unrolled loops with a  |          | (run r12).                             |                                |
+|      | line counter each, and one compile   |          |                                        |                                |
+|      | unit of 634 MB grew past 40 GB.      |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
