@@ -75,6 +75,22 @@ own timer.
 | r11        | kerrera_ctr | sign-off       | -8.8     | -8.8      | +5.6     | 453      | 0 (DRC       | -                |
 |            |             | timing         |          |           |          |          | passes)      |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r12 x1     | kerrera_ctr | ECO with full  | -288.0   | -96,804   | -        | -        | -            | -                |
+|            |             | slew repair    |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r12        | ctr_slice   | placement      | +52.5    | 0         | -        | -        | -            | 117,618 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r12        | ctr_slice   | sign-off       | +9.1     | 0         | +8.3     | 755      | 0 (DRC       | 30,042 um2, 78%  |
+|            |             |                |          |           |          |          | passes)      |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r12        | kerrera_ctr | placement      | +55.6    | 0         | -        | -        | -            | 102,506 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r12        | kerrera_ctr | ECO on the     | -25.5    | -7,896    | +2.3     | 643      | 0            | 194,696 um2, 68% |
+|            |             | routed top     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r12        | kerrera_ctr | sign-off       | -6.9     | -392.5    | +7.1     | 643      | 0            | -                |
+|            |             | timing         |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -89,3 +105,4 @@ The records are, by run:
 - r09, Clean build with the committed wire RC fit.
 - r10, The top's clock structure and the slices' event ports.
 - r11, Layout and sign-off of both levels.
+- r12, Memory straps, the ECO's slew pass and sign-off.
