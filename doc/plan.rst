@@ -857,8 +857,9 @@ The power grid is given in the following table.
 +----------+----------------------------------------------------+
 | Level    | Grid                                               |
 +==========+====================================================+
-| Slice    | M1 and M2 rails, M5 and M6 straps, supply pins on  |
-|          | M6                                                 |
+| Slice    | M1 and M2 rails, M5 and M6 straps at 5.4 um, M5    |
+|          | straps at 0.675 um over the memories (their supply |
+|          | bars are M4), supply pins on M6                    |
 +----------+----------------------------------------------------+
 | Top      | M7 straps onto the slices' M6 pins, M8 and M9 mesh |
 |          | fed from a bump array over the die                 |
