@@ -208,8 +208,10 @@ the function checks (``-j 2``, 35 min), first on the bench of commit
 33b80f4 and again on that of commit fa96a3b; (2) the logic, layout and
 timing groups (``-j 2``), which the machine's memory limit ended after
 the IR drop check, with five other runs beside it; (3) the checks that run
-(2) had not reached, again (``-j 3``); (4) LVS (``-j 2``); (5) the sampled
-DRC alone (``-j 8``). Their lines, shortened::
+(2) had not reached, again (``-j 3``); (4) LVS and DRC (``-j 2``), stopped
+once LVS had passed, because its DRC windows ran too slowly beside the
+other runs; (5) the sampled DRC alone (``-j 8``, 48 min). Their lines,
+shortened::
 
     PASS  lock, design, bench, gatesim                              (run 1)
     PASS  coverage     3 of 3 items passed                          (run 1)
@@ -229,6 +231,14 @@ DRC alone (``-j 8``). Their lines, shortened::
             fail setup/func/SS: -0.006929 ns (at least 0), ev1_egr_data[0] to u_slice1/egr_data[0];
                  143 of 50323 endpoints miss, by 0.3925 ns in all
     PASS  lvs          7 of 7 items passed                          (run 4)
+    PASS  drc          3 of 3 items passed                          (run 5)
+            note: the deck ran on 578 of the die's 2888 windows
+    ERROR record       0 of 1 items passed                          (run 5)
+            error run: the checks that ran gave no figure
+
+Run 5 was given ``--record`` with the DRC check alone, which records no
+figure, so its record check could only error; the figures of the other
+parts were recorded.
 
 Bench and mutant survivors
 ==========================
