@@ -222,6 +222,7 @@ shortened::
             control: 85 % (at least 70), 17 of 20 caught
     PASS  size, structure, equiv, rtl, crossings, placement, grid,
           power, parasitics, corners, ir                            (run 2)
+    PASS  macros       15 of 15 items passed                        (run 3)
     OPEN  electrical   7 of 13 items passed                         (run 2)
             fail slew/func/SS: 11 pins over; worst _093247_/A 0.6958 ns (at most 0.32)
             fail slew/func/TT: 9 pins over; worst _093247_/A 0.4828 ns (at most 0.32)
@@ -235,6 +236,12 @@ shortened::
             note: the deck ran on 578 of the die's 2888 windows
     ERROR record       0 of 1 items passed                          (run 5)
             error run: the checks that ran gave no figure
+
+Run 3 passed the macros check (15 of 15 items) and was still timing the
+shift mode's audits when the session's time ran out; it was stopped, so
+the top's clocks, sdc, constrained, exceptions and routing checks, and the
+levels, goals and record checks, were not judged on this layout (run r11
+passed the first five on its own layout, which does not count here).
 
 Run 5 was given ``--record`` with the DRC check alone, which records no
 figure, so its record check could only error; the figures of the other
@@ -289,7 +296,9 @@ open.
 Not run or not finished
 =======================
 
-- The top's whole run in one piece; its parts are listed above.
+- The top's whole run in one piece; its parts are listed above, and the
+  top's clocks, sdc, constrained, exceptions, routing, levels, goals and
+  record checks were not judged on this layout.
 - The four-state bench (``make bench-sim``) ran on the bench of commit
   fa96a3b and passed all eight runs; the new checks' failing copies of the
   RTL were run in scratch copies only and are not part of the project.
