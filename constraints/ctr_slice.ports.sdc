@@ -37,9 +37,14 @@ set event_clock   40.0
 # register at once. At 60 ps the slice's own setup and hold windows on these
 # inputs no longer met.
 set event_hold    30.0
+# The inputs' capture lies behind the same unshared branch. At sign-off the
+# top read them 19 ps worse than this slice did (run r12), and its flow 35
+# ps worse, so they carry 30 ps of it. Within that window the slice's hold
+# repair has to use cells whose fast corner keeps more of their slow delay.
+set event_clock_in 30.0
 set event_inputs  [get_ports {ing_valid ing_data* egr_valid egr_data*}]
 set event_outputs [get_ports {ing_ready egr_ready}]
-set_input_delay  {*}$outside -max $event_delay                         $event_inputs
+set_input_delay  {*}$outside -max [expr {$event_delay + $event_clock_in}] $event_inputs
 set_input_delay  {*}$outside -min [expr {-$event_hold}]                $event_inputs
 set_output_delay {*}$outside -max [expr {$event_delay + $event_clock}] $event_outputs
 set_output_delay {*}$outside -min 0.0                                  $event_outputs
@@ -79,11 +84,15 @@ set_output_delay {*}$outside -min 0.0         $scan_outputs
 # -----------------------------------------------------------------------------
 # rst_n is asserted asynchronously and released by the slice's reset
 # synchronizers (one for the logic, one that masks the port handshakes), so
-# its paths need only a bound of one period of the mode. The bound names the
-# port alone, which leaves the port without a budget of its own, and it ends
-# at the synchronizers: their clear arcs are cut below and the paths around
-# them in each mode's own constraints.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# its paths from the top's reset port need only a bound of one period of
+# the mode. The two levels share that period: the top's reset buffers take
+# three quarters of it to this pin and the slice a quarter from it
+# (design review D8). The bound names the port alone, which leaves the port
+# without a budget of its own, and it ends at the synchronizers: their clear
+# arcs are cut below and the paths around them in each mode's own
+# constraints.
+set reset_share 0.25
+set_max_delay -ignore_clock_latency [expr {$reset_share * $clk_period}] -from [get_ports rst_n]
 
 # The synchronizers' clear arcs carry only the asynchronous assertion. The
 # logic takes it through its synchronous reset during the specification's

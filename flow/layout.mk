@@ -26,7 +26,7 @@ GDS_EMPTY   := fake.*
 CONGESTION_RUN ?= klayout -zz -r flow/congestion_map.py
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-STAGE_SCRIPTS     := flow/open.tcl flow/report.tcl flow/test_nets.tcl
+STAGE_SCRIPTS     := flow/open.tcl flow/report.tcl flow/test_nets.tcl flow/port_buffers.tcl
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl
 
 # The top reads the routed slice as a hardened block.
@@ -98,11 +98,11 @@ $(call layout_dir,$(1))/floorplan.odb: $(call layout_dir,$(1))/floorplan.md5 $(c
 
 $(call layout_dir,$(1))/floorplan.def: $(call layout_dir,$(1))/floorplan.odb
 
-$(call stage_rules,$(1),place,floorplan,placed,$(PLACE_SCRIPTS),^(SCAN chain|PLACED|worst|tns))
+$(call stage_rules,$(1),place,floorplan,placed,$(PLACE_SCRIPTS),^(SCAN chain|PORTS|PLACED|worst|tns))
 $(call stage_rules,$(1),cts,placed,cts,flow/cts.tcl flow/slice_branch.tcl flow/slice_clocks.tcl,^(CTS [0-9]|CTS u_|worst|tns|.*network latency|.*skew$$$$))
 $(call stage_rules,$(1),groute,cts,groute,flow/groute.tcl,^(GROUTE|worst|tns)|GRT-90(10|11)|GRT-0018)
 $(call stage_rules,$(1),route,groute,routed,flow/route.tcl,^(ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
-$(call stage_rules,$(1),eco,routed,final,flow/eco.tcl,^(ECO|ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
+$(call stage_rules,$(1),eco,routed,final,flow/eco.tcl,^(ECO|PORTS|ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
 
 $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def flow/gds.py $(GDS_INPUTS_$(1))
 	$$(GDS_RUN) -rd def_file=$$< -rd gds_file=$$@ -rd tech_tcl=$(call tech_file,$(1)) \

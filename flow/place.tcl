@@ -26,6 +26,8 @@ write_def $out_dir/global.def
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -case_ports
+source $flow_dir/port_buffers.tcl
+buffer_loose_ports $eco_port_buffer
 detailed_placement
 
 estimate_parasitics -placement
