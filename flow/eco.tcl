@@ -24,69 +24,6 @@ proc extracted_timing {label} {
     report_worst_slack -min -digits 1
 }
 
-extracted_timing "before"
-
-# -----------------------------------------------------------------------------
-# Hold buffers that a late path carries without need
-# -----------------------------------------------------------------------------
-# Hold is repaired at each stage on that stage's wires, and a buffer placed
-# for a hold miss that the routed wires no longer show stays on its path.
-# On a path that misses setup, each hold buffer goes whose fast-corner delay
-# the path's hold slack covers with the routed margin to spare. A path's
-# buffers are judged one at a time, and each taken buffer's delay comes off
-# the slack that the next one is judged against. The port buffers of late
-# port paths, which the repairs leave as placed, take the faster cell that
-# the settings name.
-set late_paths [find_timing_paths -path_delay max -corner slow -slack_max $routed_setup_margin \
-    -group_path_count 100000 -endpoint_path_count 1]
-set removable {}
-set port_buffers {}
-foreach path $late_paths {
-    set endpoint [get_property $path endpoint]
-    set hold_path [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint -endpoint_path_count 1] 0]
-    if {$hold_path eq ""} {
-        continue
-    }
-    set hold_slack [get_property $hold_path slack]
-    # Fast-corner delay of each cell on the hold path, from its input pin's
-    # arrival to its output pin's
-    set last_arrival {}
-    array unset cell_delay
-    foreach point [get_property $hold_path points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {[get_property $pin direction] eq "output" && $last_arrival ne ""} {
-            set cell_delay([get_full_name [get_cells -of_objects $pin]]) [expr {$arrival - $last_arrival}]
-        }
-        set last_arrival $arrival
-    }
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-            continue
-        }
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {[string match hold* $name] && [info exists cell_delay($name)]
-            && [lsearch -exact $removable $name] < 0
-            && $hold_slack - $cell_delay($name) >= $routed_hold_margin} {
-            lappend removable $name
-            set hold_slack [expr {$hold_slack - $cell_delay($name)}]
-        }
-    }
-    # The port buffer of a late port path, which the repairs leave as placed
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {[regexp {^(input|output)[0-9]+$} $name] && [lsearch -exact $port_buffers $name] < 0} {
-            lappend port_buffers $name
-        }
-    }
-}
-puts "ECO [llength $late_paths] late ends, [llength $removable] hold buffers to take out, [llength $port_buffers] port buffers to resize"
-
 # -----------------------------------------------------------------------------
 # Drivers of pins over the slew limit
 # -----------------------------------------------------------------------------
@@ -124,26 +61,36 @@ proc stronger_master {master} {
     return $best
 }
 
-proc slew_drivers {report_file} {
+proc slew_pins {report_file} {
     report_check_types -max_slew -violators -no_line_splits > $report_file
     set channel [open $report_file]
     set report [read $channel]
     close $channel
-    set drivers {}
+    set pins {}
     foreach line [split $report "\n"] {
         if {![regexp {^\s*(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin_name]} {
             continue
         }
-        set pin [get_pins -quiet $pin_name]
-        if {$pin eq ""} {
-            continue
+        # Flop names carry brackets, which a pattern would read as a set.
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {$pin ne ""} {
+            lappend pins $pin
         }
-        if {[get_property $pin direction] eq "output"} {
-            set driver $pin
-        } else {
-            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        }
-        foreach driver_pin $driver {
+    }
+    return $pins
+}
+
+proc net_driver {pin} {
+    if {[get_property $pin direction] eq "output"} {
+        return $pin
+    }
+    return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc slew_drivers {report_file} {
+    set drivers {}
+    foreach pin [slew_pins $report_file] {
+        foreach driver_pin [net_driver $pin] {
             set name [get_full_name [get_cells -of_objects $driver_pin]]
             if {[lsearch -exact $drivers $name] < 0} {
                 lappend drivers $name
@@ -153,9 +100,237 @@ proc slew_drivers {report_file} {
     return $drivers
 }
 
+# Loads still over the limit behind a driver that has no stronger cell of
+# its kind get a buffer halfway along the wire, between the driver and the
+# middle of those loads, which drives them alone. The scan controls' case
+# analysis is lifted for the search, as for the drivers.
+proc cell_centre {cell} {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc wire_splits {report_file buffer_cell} {
+    global test_ports
+    if {[info exists test_ports] && [llength $test_ports] > 0} {
+        unset_case_analysis [get_ports $test_ports]
+    }
+    set loads {}
+    foreach pin [slew_pins $report_file] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+            continue
+        }
+        set driver [net_driver $pin]
+        if {[llength $driver] != 1 || [get_property $driver is_port]} {
+            continue
+        }
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        if {[stronger_master $master] ne "" || ![regexp {_ASAP7_75t_} $master]} {
+            continue
+        }
+        dict lappend loads [get_full_name $driver] $pin
+    }
+    if {[info exists test_ports] && [llength $test_ports] > 0} {
+        foreach sdc $::env(SDC_FILES) {
+            read_sdc $sdc
+        }
+        set_propagated_clock [all_clocks]
+        set_max_transition $::eco_max_slew [current_design]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set added 0
+    dict for {driver_name pins} $loads {
+        set driver [get_pins $driver_name]
+        lassign [cell_centre [get_cells -of_objects $driver]] driver_x driver_y
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [cell_centre [get_cells -of_objects $pin]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+        insert_buffer -load_pins $pins -buffer_cell $buffer_cell -location [list $x $y] \
+            -buffer_name slew_split -net_name slew_split
+        incr added
+    }
+    puts "ECO [dict size $loads] nets over the slew limit behind their strongest driver, $added buffers halfway"
+    return $added
+}
+
+# The constraints hold the scan controls constant, and the timer gives the
+# nets they feed no slew, so the drivers are looked for with that case
+# analysis lifted and the constraints are read again afterwards. Sign-off
+# limits the slew on those nets all the same.
+# -----------------------------------------------------------------------------
+# Late paths' drivers, judged on the routed wires
+# -----------------------------------------------------------------------------
+# Timing repair in this stage works on global-route wires, and on the top it
+# left paths late whose extraction shows one weak driver on a long net (a
+# BUFx2 taking 160 ps over 21 fF, run r13). On each late path the stage
+# with the largest delay of its own and of the wire after it, among cells
+# that have a stronger cell of their kind, takes the stronger cell. A change
+# stays if its end gains, the worst slack does not fall and the worst hold
+# slack neither falls nor drops under its margin; else it is taken back and
+# the next slowest stage is tried, up to three. The timer reads the
+# extracted wires throughout.
+proc path_stages {path} {
+    set stages {}
+    set last_arrival {}
+    set last_pin {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$last_arrival ne ""} {
+            lappend stages [list $last_pin $pin [expr {$arrival - $last_arrival}]]
+        }
+        set last_arrival $arrival
+        set last_pin $pin
+    }
+    return $stages
+}
+
+proc worst_hold {} {
+    set path [lindex [find_timing_paths -path_delay min -corner fast] 0]
+    if {$path eq ""} {
+        return 1e30
+    }
+    return [get_property $path slack]
+}
+
+proc upsize_late_drivers {margin hold_margin passes} {
+    set kept 0
+    set tried 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set changed 0
+        set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+            -group_path_count 100000 -endpoint_path_count 1]
+        foreach path $paths {
+            # Delay of each driving cell with the wire after it. Cells are
+            # kept as objects, since flop names carry brackets.
+            set delay {}
+            set cells {}
+            foreach stage [path_stages $path] {
+                lassign $stage from to time
+                set driver ""
+                if {[get_property $from direction] eq "output" && ![get_property $from is_port]} {
+                    set driver $from
+                } elseif {[get_property $to direction] eq "output" && ![get_property $to is_port]} {
+                    set driver $to
+                }
+                if {$driver eq ""} {
+                    continue
+                }
+                set cell [get_cells -of_objects $driver]
+                set name [get_full_name $cell]
+                if {![dict exists $delay $name]} {
+                    dict set delay $name 0.0
+                    dict set cells $name $cell
+                }
+                dict set delay $name [expr {[dict get $delay $name] + $time}]
+            }
+            # The three slowest stages that have a stronger cell are tried
+            # in turn, until one is kept.
+            set candidates {}
+            dict for {name time} $delay {
+                set master [get_property [dict get $cells $name] ref_name]
+                set stronger [stronger_master $master]
+                if {$stronger ne ""} {
+                    lappend candidates [list $time [dict get $cells $name] $master $stronger]
+                }
+            }
+            set end_pin [get_property $path endpoint]
+            foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 2] {
+                lassign $candidate time cell master stronger
+                set end_before [end_slack $end_pin max slow]
+                set worst_before [sta::worst_slack_cmd max]
+                set hold_before [worst_hold]
+                replace_cell $cell $stronger
+                incr tried
+                set hold_after [worst_hold]
+                if {[end_slack $end_pin max slow] > $end_before + 0.5 && [sta::worst_slack_cmd max] >= $worst_before
+                    && ($hold_after >= $hold_before || $hold_after >= $hold_margin)} {
+                    incr kept
+                    incr changed
+                    break
+                }
+                replace_cell $cell $master
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "ECO $kept of $tried stronger drivers kept on late paths"
+    return $kept
+}
+
+# -----------------------------------------------------------------------------
+# Hold misses that timing repair leaves
+# -----------------------------------------------------------------------------
+# Timing repair can leave hold misses on paths that have the setup slack to
+# mend them (RSZ-0064), such as the event inputs, whose window at a slice
+# lies between the top's budget at the slow corner and its hold need at the
+# fast one. Each such end gets delay cells at its own pin, one at a time,
+# while its slow-corner setup slack stays above the margin; a cell that
+# takes it below is taken out again. The settings name a cell whose fast
+# corner keeps a large share of its slow delay.
+proc end_slack {pin path_delay corner} {
+    set path [lindex [find_timing_paths -to $pin -path_delay $path_delay -corner $corner] 0]
+    if {$path eq ""} {
+        return 1e30
+    }
+    return [get_property $path slack]
+}
+
+proc hold_delay_cells {hold_margin setup_margin cell most} {
+    set added {}
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        lappend ends [get_full_name $pin]
+    }
+    foreach name $ends {
+        for {set count 0} {$count < $most} {incr count} {
+            set pin [get_pins $name]
+            if {[end_slack $pin min fast] >= $hold_margin} {
+                break
+            }
+            set inst [insert_buffer -load_pins $pin -buffer_cell $cell \
+                -buffer_name hold_delay -net_name hold_delay]
+            if {[end_slack [get_pins $name] max slow] < $setup_margin} {
+                remove_buffers [get_full_name $inst]
+                break
+            }
+            lappend added [get_full_name $inst]
+        }
+    }
+    puts "ECO [llength $ends] ends under the hold margin after repair, [llength $added] delay cells added"
+    return $added
+}
+
 proc slew_fixes {report_file} {
+    global test_ports
+    set lifted 0
+    if {[info exists test_ports] && [llength $test_ports] > 0} {
+        unset_case_analysis [get_ports $test_ports]
+        set lifted 1
+    }
+    set drivers [slew_drivers $report_file]
+    if {$lifted} {
+        foreach sdc $::env(SDC_FILES) {
+            read_sdc $sdc
+        }
+        set_propagated_clock [all_clocks]
+        set_max_transition $::eco_max_slew [current_design]
+    }
     set fixes {}
-    foreach name [slew_drivers $report_file] {
+    foreach name $drivers {
         set stronger [stronger_master [get_property [get_cells $name] ref_name]]
         if {$stronger ne ""} {
             lappend fixes $name $stronger
@@ -167,44 +342,142 @@ proc slew_fixes {report_file} {
 # The limit is held below the specification's by a margin for the gap
 # between the router's extraction and sign-off's.
 set_max_transition $eco_max_slew [current_design]
-set slew_fixes [slew_fixes $out_dir/eco_slew.rpt]
-puts "ECO [sta::max_slew_violation_count] pins over the slew limit, [expr {[llength $slew_fixes] / 2}] drivers to strengthen"
+source $flow_dir/port_buffers.tcl
 
 # -----------------------------------------------------------------------------
-# Repair and routing of the touched nets
+# Rounds of repair
 # -----------------------------------------------------------------------------
-# A level that meets setup, hold and the slew limit on its routed wires is
-# left as routed.
-set early_paths [find_timing_paths -path_delay min -corner fast -slack_max 0.0 -group_path_count 1]
-if {[llength $late_paths] > 0 || [llength $early_paths] > 0 || [llength $slew_fixes] > 0} {
-    remove_fillers
-    global_route -start_incremental
-    # remove_buffers with no name would take out every buffer, so it is
-    # only called with names.
-    if {[llength $removable] > 0} {
-        remove_buffers {*}$removable
+# Each round reads the routed wires' extraction, repairs on it and routes
+# the touched nets again. A level's settings may ask for more than one
+# round, where the extraction after a round still shows misses that the
+# next can take.
+if {![info exists eco_rounds]} {
+    set eco_rounds 1
+}
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin $routed_setup_margin
+}
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+
+    if {$eco_round == 1} {
+        extracted_timing "before"
+    } else {
+        extracted_timing "before round $eco_round"
     }
-    foreach name $port_buffers {
-        if {[get_property [get_cells $name] ref_name] ne $eco_port_buffer} {
-            replace_cell $name $eco_port_buffer
+    set upsized 0
+    if {[info exists eco_driver_passes] && $eco_driver_passes > 0} {
+        set upsized [upsize_late_drivers $eco_setup_margin $routed_hold_margin $eco_driver_passes]
+    }
+
+    # -----------------------------------------------------------------------------
+    # Hold buffers that a late path carries without need
+    # -----------------------------------------------------------------------------
+    # Hold is repaired at each stage on that stage's wires, and a buffer placed
+    # for a hold miss that the routed wires no longer show stays on its path.
+    # On a path that misses setup, each hold buffer goes whose fast-corner delay
+    # the path's hold slack covers with the routed margin to spare. A path's
+    # buffers are judged one at a time, and each taken buffer's delay comes off
+    # the slack that the next one is judged against. The port buffers of late
+    # port paths, which the repairs leave as placed, take the faster cell that
+    # the settings name.
+    set late_paths [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
+        -group_path_count 100000 -endpoint_path_count 1]
+    set removable {}
+    set port_buffers {}
+    foreach path $late_paths {
+        set endpoint [get_property $path endpoint]
+        set hold_path [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint -endpoint_path_count 1] 0]
+        if {$hold_path eq ""} {
+            continue
+        }
+        set hold_slack [get_property $hold_path slack]
+        # Fast-corner delay of each cell on the hold path, from its input pin's
+        # arrival to its output pin's
+        set last_arrival {}
+        array unset cell_delay
+        foreach point [get_property $hold_path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "output" && $last_arrival ne ""} {
+                set cell_delay([get_full_name [get_cells -of_objects $pin]]) [expr {$arrival - $last_arrival}]
+            }
+            set last_arrival $arrival
+        }
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+                continue
+            }
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[string match hold* $name] && [info exists cell_delay($name)]
+                && [lsearch -exact $removable $name] < 0
+                && $hold_slack - $cell_delay($name) >= $routed_hold_margin} {
+                lappend removable $name
+                set hold_slack [expr {$hold_slack - $cell_delay($name)}]
+            }
+        }
+        # The port buffer of a late port path, which the repairs leave as placed
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[regexp {^(input|output)[0-9]+$} $name] && [lsearch -exact $port_buffers $name] < 0} {
+                lappend port_buffers $name
+            }
         }
     }
-    foreach {name master} $slew_fixes {
-        replace_cell $name $master
+    puts "ECO [llength $late_paths] late ends, [llength $removable] hold buffers to take out, [llength $port_buffers] port buffers to resize"
+
+    set slew_fixes [slew_fixes $out_dir/eco_slew.rpt]
+    puts "ECO [sta::max_slew_violation_count] pins over the slew limit, [expr {[llength $slew_fixes] / 2}] drivers to strengthen"
+
+    # -----------------------------------------------------------------------------
+    # Repair and routing of the touched nets
+    # -----------------------------------------------------------------------------
+    # A level that meets setup and hold with the routed margins, and the slew
+    # limit, on its routed wires is left as routed. Hold is judged against its
+    # margin too: sign-off read the slice's hold 3 ps worse than this timer
+    # (run r12).
+    set early_paths [find_timing_paths -path_delay min -corner fast -slack_max $routed_hold_margin -group_path_count 1]
+    if {[llength $late_paths] > 0 || [llength $early_paths] > 0 || [llength $slew_fixes] > 0 || $upsized > 0} {
+        remove_fillers
+        global_route -start_incremental
+        # remove_buffers with no name would take out every buffer, so it is
+        # only called with names.
+        if {[llength $removable] > 0} {
+            remove_buffers {*}$removable
+        }
+        foreach name $port_buffers {
+            if {[get_property [get_cells $name] ref_name] ne $eco_port_buffer} {
+                replace_cell $name $eco_port_buffer
+            }
+        }
+        foreach {name master} $slew_fixes {
+            replace_cell $name $master
+        }
+        repair_timing -setup_margin $eco_setup_margin -hold_margin $routed_hold_margin
+        hold_delay_cells $routed_hold_margin $eco_setup_margin $eco_hold_cell $eco_hold_cells
+        buffer_loose_ports $eco_port_buffer
+        # Timing repair moves loads about, so the drivers are looked at again.
+        set more_fixes [slew_fixes $out_dir/eco_slew.rpt]
+        puts "ECO [expr {[llength $more_fixes] / 2}] more drivers to strengthen after timing repair"
+        foreach {name master} $more_fixes {
+            replace_cell $name $master
+        }
+        if {[info exists eco_split_buffer]} {
+            wire_splits $out_dir/eco_slew.rpt $eco_split_buffer
+        }
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $out_dir/route_drc.rpt -verbose 1
+    } else {
+        puts "ECO nothing to repair"
+        break
     }
-    repair_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin
-    # Timing repair moves loads about, so the drivers are looked at again.
-    set more_fixes [slew_fixes $out_dir/eco_slew.rpt]
-    puts "ECO [expr {[llength $more_fixes] / 2}] more drivers to strengthen after timing repair"
-    foreach {name master} $more_fixes {
-        replace_cell $name $master
-    }
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $out_dir/route_drc.rpt -verbose 1
-} else {
-    puts "ECO nothing to repair"
+
 }
 
 # -----------------------------------------------------------------------------

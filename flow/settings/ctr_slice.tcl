@@ -99,6 +99,12 @@ set routed_setup_margin   5.0
 set eco_port_buffer       BUFx4f_ASAP7_75t_SL
 # Slew limit of the ECO, 10% inside the specification's 320 ps.
 set eco_max_slew          288.0
+# Delay cell for the hold misses that timing repair leaves, and the most
+# that one end takes. The SLVT BUFx2 keeps 0.56 of its slow delay at the
+# fast corner, the RVT one 0.45 (medians on the routed top, run r13), so it
+# buys hold at less setup.
+set eco_hold_cell         BUFx2_ASAP7_75t_SL
+set eco_hold_cells        3
 
 # Nets of the scan controls are repaired for slew with their case analysis
 # lifted, and with a margin for the gap between the router's extraction and

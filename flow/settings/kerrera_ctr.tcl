@@ -114,11 +114,31 @@ set hold_margin           15.0
 # to sign-off's own extraction is left to cover.
 set routed_hold_margin    5.0
 set routed_setup_margin   0.0
+# The ECO stage repairs setup to its own margin, and in rounds.
+set eco_setup_margin      5.0
+# One round took the routed top from -110.1 to -25.1 ps, and its
+# extraction still showed 58 late ends and 17 pins over the slew limit,
+# which a second round of repair on the new wires takes to one pin and
+# +2.7 ps. A third round split that pin's wire, and its repair and routing
+# left another path at -12.6 ps (run r13).
+set eco_rounds            2
+# Passes over the late paths' drivers, judged on the extraction, at the
+# start of each round (flow/eco.tcl).
+set eco_driver_passes     3
+# Buffer put halfway along a wire whose loads stay over the slew limit
+# behind the strongest driver of its kind (flow/eco.tcl).
+set eco_split_buffer      BUFx6f_ASAP7_75t_R
 # The ECO puts this cell on the port buffer of a late port path, which the
 # repairs leave as placed (flow/eco.tcl).
 set eco_port_buffer       BUFx4f_ASAP7_75t_SL
 # Slew limit of the ECO, 10% inside the specification's 320 ps.
 set eco_max_slew          288.0
+# Delay cell for the hold misses that timing repair leaves, and the most
+# that one end takes. The SLVT BUFx2 keeps 0.56 of its slow delay at the
+# fast corner, the RVT one 0.45 (medians on the routed top, run r13), so it
+# buys hold at less setup.
+set eco_hold_cell         BUFx2_ASAP7_75t_SL
+set eco_hold_cells        3
 
 # The slice's slew repair on the scan-control nets is left out here. With
 # its case analysis lifted it put 8,700 to 14,700 buffers on the top's long
