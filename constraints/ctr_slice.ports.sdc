@@ -84,22 +84,27 @@ set_output_delay {*}$outside -min 0.0         $scan_outputs
 # -----------------------------------------------------------------------------
 # rst_n is asserted asynchronously and released by the slice's reset
 # synchronizers (one for the logic, one that masks the port handshakes), so
-# its paths from the top's reset port need only a bound of one period of
-# the mode. The two levels share that period: the top's reset buffers take
-# three quarters of it to this pin and the slice a quarter from it
-# (design review D8). The bound names the port alone, which leaves the port
-# without a budget of its own, and it ends at the synchronizers: their clear
-# arcs are cut below and the paths around them in each mode's own
-# constraints.
+# its paths need only a bound of one period of the mode. The bound names the
+# port alone, which leaves the port without a budget of its own, and it ends
+# at the synchronizers: their clear arcs are cut below and the paths around
+# them in each mode's own constraints.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+
+# The release reaches the synchronizers from the top's reset port within
+# one period, which the two levels share: the top's reset buffers take
+# three quarters of it to this pin and the slice a quarter from it to the
+# synchronizers' clears (design review D8). In the shift mode rst_n also
+# passes the bypass to the reset tree, whose paths keep the whole period.
 set reset_share 0.25
-set_max_delay -ignore_clock_latency [expr {$reset_share * $clk_period}] -from [get_ports rst_n]
+set reset_synchronizers [get_pins {u_*reset_sync.release_n*/RESETN}]
+set_max_delay -ignore_clock_latency [expr {$reset_share * $clk_period}] \
+    -from [get_ports rst_n] -to $reset_synchronizers
 
 # The synchronizers' clear arcs carry only the asynchronous assertion. The
 # logic takes it through its synchronous reset during the specification's
 # minimum reset length, and the port mask takes it at once, by design and
 # without a clock. Timed, those arcs would put the reset tree on rst_n as
 # one setup path and into the slice's timing view.
-set reset_synchronizers [get_pins {u_*reset_sync.release_n*/RESETN}]
 set_disable_timing -from RESETN -to QN [get_cells -of_objects $reset_synchronizers]
 
 # rst_n is asynchronous to clk, so a hold check on it has no meaning.
