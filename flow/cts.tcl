@@ -119,13 +119,18 @@ foreach entry $detached {
     }
     $iterm connect $best
 
-    # A buffer beside the leaf's driver takes the SRAM's wire and pin load
-    # off the leaf, whose registers would else see up to 95 ps of clock slew
-    # at the typical corner, over the specification's 60 ps.
+    # A buffer takes the SRAM's wire and pin load off the leaf, whose
+    # registers would else see up to 95 ps of clock slew at the typical
+    # corner, over the specification's 60 ps. It stands halfway between the
+    # leaf's driver and the SRAM's pin: beside the driver, two or three
+    # strong clock buffers stood together, and the slice's static drop on
+    # VSS peaked there (1.097% against 1.0%, run r13).
     set location [driver_location $best]
     if {$location ne ""} {
         set dbu [$block getDbUnitsPerMicron]
         lassign $location x y
+        set x [expr {($x + $pin_x) / 2}]
+        set y [expr {($y + $pin_y) / 2}]
         insert_buffer -buffer_cell [lindex $cts_buffers 0] \
             -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
