@@ -56,10 +56,11 @@ set pin_groups {
 # offset from the core's edge.
 set supply_pin_layer M6
 set strap_pitch      5.4
-# Rows beside a memory's grid met their first M5 strap up to 7.5 um from
-# the row's end, and the SRAM clock buffers there drew the slice's worst
-# static drop on VSS (1.097% against 1.0%, run r13). The M5 straps stand at
-# half the pitch.
+# The core strap nearest a memory falls inside the memory's grid and is
+# left out, so rows beside a memory met their first M5 strap up to 5.4 um
+# from their end, with 7.5 um between straps, and the clock buffers there
+# drew the slice's worst static drop on VSS (1.097% against 1.0%, run
+# r13). The M5 straps stand at half the pitch.
 set vertical_strap_pitch 2.7
 set strap_layout(vertical)    {0.12  0.096 1.35}
 set strap_layout(horizontal)  {0.288 0.096 1.35}
