@@ -199,14 +199,21 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 |      | the top's event budget could not     |          |                                        |                                |
 |      | carry.                               |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| D8   | Flat timing of the routed levels     | minor    | Open. The two levels' reset buffers    | flat timing of the routed      |
-|      | found the reset release reaching the |          | must be planned together; a budget of  | levels, which fails on it (run |
-|      | far slice's synchronizer 96 ps after |          | 329.6 ps from rst_n to the slices'     | r11)                           |
-|      | its one-period bound: the slices'    |          | pins could not be met by the top's ECO |                                |
-|      | timing views do not carry the        |          | stage (-143.1 ps), and was taken out   |                                |
-|      | slices' own reset buffers (330 ps),  |          | again (run r11).                       |                                |
-|      | and the top's reset buffers take 472 |          |                                        |                                |
-|      | ps.                                  |          |                                        |                                |
+| D8   | Flat timing of the routed levels     | minor    | Open. The two levels share the period: | flat timing of the routed      |
+|      | found the reset release reaching the |          | the slice's constraints give its paths | levels, which fails on it by   |
+|      | far slice's synchronizer 96 ps after |          | from rst_n to its synchronizers'       | 12.2 ps (run r14)              |
+|      | its one-period bound: the slices'    |          | clears a quarter of it (172.4 ps; the  |                                |
+|      | timing views do not carry the        |          | slice takes 0.13 to 0.14 ns). The      |                                |
+|      | slices' own reset buffers (330 ps),  |          | top's three quarters are not bound in  |                                |
+|      | and the top's reset buffers take 472 |          | its own constraints: run r13's top     |                                |
+|      | ps.                                  |          | took 0.55 ns (flat +23.1 ps at the far |                                |
+|      |                                      |          | slice's synchronizer), run r14's 0.585 |                                |
+|      |                                      |          | ns (-12.2 ps). A bound there is an     |                                |
+|      |                                      |          | input of synthesis, which then wrote a |                                |
+|      |                                      |          | slower top netlist (run r13); a budget |                                |
+|      |                                      |          | of 329.6 ps on the top's side alone    |                                |
+|      |                                      |          | could not be met by its ECO stage (run |                                |
+|      |                                      |          | r11).                                  |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D9   | Sign-off's coverage build of the     | minor    | The masks and positions are localparam | sign-off's coverage check at   |
 |      | bench could not be compiled: the     |          | tables filled by the same functions. A | both levels (run r12)          |

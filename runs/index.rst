@@ -91,6 +91,46 @@ own timer.
 | r12        | kerrera_ctr | sign-off       | -6.9     | -392.5    | +7.1     | 643      | 0            | -                |
 |            |             | timing         |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r13 x1     | kerrera_ctr | ECO, top reset | -55.8    | -1,453    | -        | -        | 0            | 88,288 cells     |
+|            |             | bound in its   |          |           |          |          |              |                  |
+|            |             | constraints    |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r13 x3     | kerrera_ctr | ECO, three     | -12.6    | -12.6     | -        | -        | 0            | -                |
+|            |             | rounds         |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r13        | ctr_slice   | placement      | +54.0    | 0         | -        | -        | -            | 117,449 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r13 x2     | ctr_slice   | sign-off,      | -2,930.7 | -13,500   | -        | -        | 0            | 110,593 cells    |
+|            |             | reset quarter  | (shift)  | (shift)   |          |          |              |                  |
+|            |             | named by the   |          |           |          |          |              |                  |
+|            |             | port           |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r13        | ctr_slice   | sign-off       | +5.7     | 0         | +4.1     | 501      | 0 (DRC       | 30,045 um2, 78%  |
+|            |             |                |          |           |          |          | passes)      |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r13        | kerrera_ctr | placement      | +56.6    | 0         | -        | -        | -            | 102,315 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r13        | kerrera_ctr | ECO on the     | -4.3     | -25       | +7.7     | 1,036    | 0            | 194,692 um2, 68% |
+|            |             | routed top     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r13        | kerrera_ctr | sign-off,      | -        | -         | -        | -        | -            | -                |
+|            |             | ended by the   |          |           |          |          |              |                  |
+|            |             | memory limit   |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r14 x1     | ctr_slice   | ECO, SRAM      | +4.7     | 0         | -        | -        | 0            | -                |
+|            |             | clock buffers  |          |           |          |          |              |                  |
+|            |             | halfway        |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r14        | ctr_slice   | placement      | +52.5    | 0         | -        | -        | -            | 117,486 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r14        | ctr_slice   | sign-off       | +9.3     | 0         | +4.0     | 610      | 0 (DRC       | 29,958 um2, 77%  |
+|            |             | (SIGNOFF PASS) |          |           |          |          | passes)      |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r14        | kerrera_ctr | placement      | +53.3    | 0         | -        | -        | -            | 104,422 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r14        | kerrera_ctr | ECO on the     | +6.3     | 0         | +11.3    | 2,477    | 0            | 194,742 um2, 68% |
+|            |             | routed top     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -106,3 +146,5 @@ The records are, by run:
 - r10, The top's clock structure and the slices' event ports.
 - r11, Layout and sign-off of both levels.
 - r12, Memory straps, the ECO's slew pass and sign-off.
+- r13, Port buffers, the reset budget, event inputs and the ECO's rounds.
+- r14, The slice's drop beside memories.

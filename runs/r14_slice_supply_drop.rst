@@ -1,0 +1,164 @@
+.. =============================================================================
+.. r14_slice_supply_drop.rst  --  the slice's drop beside its memories
+.. =============================================================================
+
+======================================
+r14  The slice's drop beside memories
+======================================
+
+The slice's whole sign-off of run r13 failed only on its static drop on
+VSS: 1.097% against 1.0% (7.68 mV), at sram_clock13577 (101.0, 120.4 um).
+Run r12's layout had read 0.75% there; the placement moved with run r13's
+netlist.
+
+Diagnosis
+=========
+
+Three BUFx12f clock buffers stood within 1 um of each other at that place:
+a leaf of the register tree and two SRAM clock buffers, which the clock
+tree stage placed beside their leaf's driver. The rows there begin 1.5 um
+east of the two back-to-back 64x64 regfiles (x 80.9 to 97.6 um) and meet
+their first M5 VSS strap at x = 104.49 um, 5.4 um from their end. The core
+strap that would stand at the rows' end falls inside the memories' grid
+and is left out, and the memories' own straps stop over the halo, where no
+rail reaches; so 7.5 um lie between straps there.
+
+The own drop estimate (the flow's grid analysis with sign-off's
+per-instance power of run r13 and the extraction rules' sheet resistances;
+it reads higher than sign-off, and serves to compare layouts) gave, on VSS:
+
++-----------------------------------------------+-------------+-----------------------------+
+| Slice layout                                  | VSS         | Worst node                  |
++===============================================+=============+=============================+
+| run r13 (sign-off 1.097%)                     | 1.44%       | sram_clock13577             |
++-----------------------------------------------+-------------+-----------------------------+
+| SRAM clock buffers halfway to their pin       | 1.30%       | clkbuf_1_0_0_clk, same rows |
+| (trial r14 x1)                                |             |                             |
++-----------------------------------------------+-------------+-----------------------------+
+| and M5 straps at 2.7 um (taken)               | 1.25%       | the 64x64 regfiles' centres |
+|                                               | (VDD 1.15%) |                             |
++-----------------------------------------------+-------------+-----------------------------+
+
+Fix
+===
+
+Commit 46ef699: the SRAM clock buffers stand halfway between their leaf's
+driver and the SRAM's clock pin (``flow/cts.tcl``), and the slice's M5
+straps stand 2.7 um apart (``vertical_strap_pitch``; the M6 straps and the
+top keep 5.4 um). The slice was built again from the floorplan; its
+netlist is that of run r13.
+
+Layout
+======
+
++-----------------------------+-----------------------------+------------------------------+
+| Figure                      | Slice                       | Top                          |
++=============================+=============================+==============================+
+| Synthesized cells           | 108,796 (as run r13)        | 89,912 (the slice's new      |
+|                             |                             | views)                       |
++-----------------------------+-----------------------------+------------------------------+
+| Die (66% start)             | 178.362 x 219.240 um        | 757.620 x 378.810 um         |
++-----------------------------+-----------------------------+------------------------------+
+| Placed WNS                  | +52.5 ps                    | +53.3 ps                     |
++-----------------------------+-----------------------------+------------------------------+
+| WNS after the clock tree    | +20.4 ps                    | +20.8 ps                     |
++-----------------------------+-----------------------------+------------------------------+
+| Global route WNS, TNS       | +11.4 ps, 0 (overflow 610   | -30.4 ps, -0.56 ns (overflow |
+| (after repair)              | tracks, no edge short)      | 2,477 tracks, no edge short) |
++-----------------------------+-----------------------------+------------------------------+
+| Routed WNS, TNS             | +13.8 ps before the ECO     | -69.8 ps, -11.1 ns before    |
+|                             | stage, +7.9 ps after it     | the ECO stage; +6.3 ps, 0    |
+|                             |                             | after it                     |
++-----------------------------+-----------------------------+------------------------------+
+| Routed hold WNS (CI gate)   | +5.0 ps                     | +11.3 ps                     |
++-----------------------------+-----------------------------+------------------------------+
+| Router violations           | 0                           | 0                            |
++-----------------------------+-----------------------------+------------------------------+
+| Cell area after routing     | 29,958 um2, 77%             | 194,742 um2, 68%             |
++-----------------------------+-----------------------------+------------------------------+
+| SLVT share, routed          | 8.0%                        | 10.1%                        |
++-----------------------------+-----------------------------+------------------------------+
+
+The top's synthesis reads the slice's timing view, so the top's netlist
+changed with the slice's layout. Its ECO stage took the routed top from
+-69.8 ps to +6.3 ps in two rounds (drivers' pass kept 5 of 34 and then
+more; two slew drivers strengthened).
+
+Slice sign-off
+==============
+
+``signoff run signoff/ctr_slice.toml -j 4 --record`` on this layout, 66
+minutes: **SIGNOFF PASS**, 26 checks passed. The run was made from a
+second checkout of commit 46ef699 beside the project's, which has no
+specification lock beside it, so lock read "not applicable" there; the
+lock check run on its own from the project's checkout passes (2 of 2).
+
+Its report's lines, shortened::
+
+    PASS  size, design, structure, placement, equiv, lvs, crossings, grid,
+          bench, macros, parasitics, electrical, slack, corners, coverage,
+          rtl, exceptions, constrained, clocks, sdc, power, routing,
+          gatesim, ir, drc, mutants
+            pass drop/VDD: 0.40443 % (at most 1), 2.83 mV at sram_clock14157
+            pass drop/VSS: 0.72286 % (at most 1), 5.06 mV at _184542_
+    SIGNOFF PASS ctr_slice: 26 passed; not applicable: lock, frozen, antenna,
+          rebuilt, levels, goals, faults, record
+
++------------------------------+-----------------------------------------------+
+| Check                        | Result                                        |
++==============================+===============================================+
+| Setup, func (SS, TT, FF)     | +9.3, +99.1, +146.1 ps; shift +4,385 ps at SS |
++------------------------------+-----------------------------------------------+
+| Hold, func (SS, TT, FF)      | +24.3, +22.1, +4.0 ps; shift the same         |
++------------------------------+-----------------------------------------------+
+| Static IR drop               | VDD 0.40%, VSS 0.72% (limit 1.0%)             |
++------------------------------+-----------------------------------------------+
+| Clocks                       | slew 37.5 ps at TT, port skew 12.4 ps at SS   |
++------------------------------+-----------------------------------------------+
+| Coverage, mutants            | 98.44% lines, 98.03% branches; 29 of 30 and   |
+|                              | 15 of 20                                      |
++------------------------------+-----------------------------------------------+
+| Power (workload, TT)         | 218.5 mW                                      |
++------------------------------+-----------------------------------------------+
+| DRC, LVS, equivalence,       | pass                                          |
+| electrical, crossings        |                                               |
++------------------------------+-----------------------------------------------+
+
+Own checks
+==========
+
++------------------------------+-----------------------------------------------+
+| Check                        | Result                                        |
++==============================+===============================================+
+| CI gate                      | slice setup +7.9 ps, hold +5.0 ps; top setup  |
+|                              | +6.3 ps, hold +11.3 ps; 0 router violations.  |
+|                              | The top's setup row was taken out of the      |
+|                              | pending list, since the gate fails a row that |
+|                              | passes                                        |
++------------------------------+-----------------------------------------------+
+| Early sign-off, placed DEFs  | both levels pass                              |
++------------------------------+-----------------------------------------------+
+| Floorplan and SLVT targets   | pass (slice 65.93%, top 65.93%; SLVT placed   |
+|                              | 7.3% and 7.9%)                                |
++------------------------------+-----------------------------------------------+
+| Scan shift, four-state reset | pass (8 of 8 and 40 of 40 chains; every       |
+|                              | control output known after reset)             |
++------------------------------+-----------------------------------------------+
+| Clock tree (own script)      | slice skew 28.2 ps at SS, port registers      |
+|                              | within 15.1 ps; top clk skew 67.7 ps, port    |
+|                              | registers within 12.7 ps                      |
++------------------------------+-----------------------------------------------+
+| Flat timing                  | func SS -36.4 ps (TNS -1.03 ns), TT +62.7, FF |
+|                              | +113.5; hold +21.3, +12.7, +4.2 ps; shift     |
+|                              | passes. Misses: the stream's outputs (-36.4   |
+|                              | ps), the far slice's reset bypass gate's held |
+|                              | input (-33.1 ps) and the reset release into   |
+|                              | its synchronizer (-12.2 ps: the top's buffers |
+|                              | took 0.585 ns, the slice 0.13 ns)             |
++------------------------------+-----------------------------------------------+
+| RC correlation               | slice -3.26%, top +0.02% (limit 5%)           |
++------------------------------+-----------------------------------------------+
+| Stage margins                | slice -12.5 ps, top -14.5 ps (limit 20)       |
++------------------------------+-----------------------------------------------+
+| Equivalence, final netlists  | both levels proved                            |
++------------------------------+-----------------------------------------------+
