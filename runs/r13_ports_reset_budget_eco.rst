@@ -2,9 +2,9 @@
 .. r13_ports_reset_budget_eco.rst  --  port buffers, reset budget, ECO rounds
 .. =============================================================================
 
-=====================================================================
+======================================================================
 r13  Port buffers, the reset budget, event inputs and the ECO's rounds
-=====================================================================
+======================================================================
 
 Run r12 left these misses that the layout could answer: the slice's rst_n
 met the port reset synchronizer's clear with no buffer (sign-off's

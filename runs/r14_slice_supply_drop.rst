@@ -162,3 +162,61 @@ Own checks
 +------------------------------+-----------------------------------------------+
 | Equivalence, final netlists  | both levels proved                            |
 +------------------------------+-----------------------------------------------+
+
+Top sign-off
+============
+
+``signoff run signoff/kerrera_ctr.toml -j 8 --record`` on this layout, from
+the project's checkout, nothing else running (the main process held up to
+32 GB; run r13's top run had been ended by the machine's memory limit at
+31.8 GB with other runs beside it). Its report's lines, shortened::
+
+    PASS  lock, size, structure, bench (12 of 12), design, equiv,
+          coverage, gatesim (16 of 16), rtl, placement, drc, grid,
+          electrical (13 of 13), parasitics, slack (42 of 42), corners,
+          power, lvs
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught [open: tool: ...]
+
++------------------------------+-----------------------------------------------+
+| Check                        | Result                                        |
++==============================+===============================================+
+| Setup, func (SS, TT, FF)     | +10.3, +100.1, +144.3 ps; shift +4,390 ps at  |
+|                              | SS (worst ends of the timing facts)           |
++------------------------------+-----------------------------------------------+
+| Hold, func (SS, TT, FF)      | +24.2, +17.2, +2.9 ps; shift the same         |
++------------------------------+-----------------------------------------------+
+| Electrical                   | passes: no pin over 320 ps at any corner      |
+|                              | (run r12: 11 pins)                            |
++------------------------------+-----------------------------------------------+
+| Mutants                      | 25 of 30 over all modules (bar 26; the        |
+|                              | ``tool:`` row), survivors 0, 7, 16, 19 and 28 |
+|                              | as in run r12; 17 of 20 in control logic      |
++------------------------------+-----------------------------------------------+
+| Power (workload, TT)         | 55.2 mW in the top's own cells and macros     |
+|                              | (sum of the check's per-instance table); the  |
+|                              | check counts each slice with its run's 218.5  |
+|                              | mW                                            |
++------------------------------+-----------------------------------------------+
+| DRC, LVS, equivalence,       | pass                                          |
+| gatesim, coverage            |                                               |
++------------------------------+-----------------------------------------------+
+
+After 4,894 s the run was in the shift mode's timing audit at SS, which ran
+alone for more than half an hour, as in run r12; it was stopped before the
+session's end. Crossings, IR drop, macros, clocks, sdc, constrained,
+exceptions, routing, levels, goals and record were not judged on this
+layout, so the top has no verdict, and runs/signoff.csv keeps the top's
+figures of run r12.
+
+Still open
+==========
+
+- The top's unjudged checks above; the top's shift-mode audit takes longer
+  than one session leaves after the rest of the run.
+- Flat timing: the stream's outputs (-36.4 ps), the far slice's reset
+  bypass gate's held input (-33.1 ps) and the reset release into its
+  synchronizer (-12.2 ps, design review D8): the top's three quarters of
+  the reset period are bound in no constraint of the top, since a bound in
+  its constraints reaches synthesis (trial r13 x1).
+- The top's mutant bar (``tool:`` row).
