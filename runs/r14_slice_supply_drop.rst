@@ -174,7 +174,7 @@ the project's checkout, nothing else running (the main process held up to
     PASS  lock, size, structure, bench (12 of 12), design, equiv,
           coverage, gatesim (16 of 16), rtl, placement, drc, grid,
           electrical (13 of 13), parasitics, slack (42 of 42), corners,
-          power, lvs
+          power, lvs, crossings (10 of 10)
     OPEN  mutants      1 of 2 items passed
             fail all: 83.333 % (at least 85), 25 of 30 caught [open: tool: ...]
 
@@ -202,18 +202,20 @@ the project's checkout, nothing else running (the main process held up to
 | gatesim, coverage            |                                               |
 +------------------------------+-----------------------------------------------+
 
-After 4,894 s the run was in the shift mode's timing audit at SS, which ran
-alone for more than half an hour, as in run r12; it was stopped before the
-session's end. Crossings, IR drop, macros, clocks, sdc, constrained,
-exceptions, routing, levels, goals and record were not judged on this
-layout, so the top has no verdict, and runs/signoff.csv keeps the top's
-figures of run r12.
+The timing audits ran one at a time, each alone: the shift mode's at SS
+took about 28 minutes and ended about 6,600 s into the run, crossings then
+passed (6,627 s), and the
+run was stopped 15 minutes into the functional mode's audit at SS, before
+the session's end. IR drop, macros, clocks, sdc, constrained, exceptions,
+routing, levels, goals and record were not judged on this layout, so the
+top has no verdict, and runs/signoff.csv keeps the top's figures of run
+r12.
 
 Still open
 ==========
 
-- The top's unjudged checks above; the top's shift-mode audit takes longer
-  than one session leaves after the rest of the run.
+- The top's unjudged checks above: with its audits run one at a time, a
+  whole run of the top takes longer than one session leaves.
 - Flat timing: the stream's outputs (-36.4 ps), the far slice's reset
   bypass gate's held input (-33.1 ps) and the reset release into its
   synchronizer (-12.2 ps, design review D8): the top's three quarters of
