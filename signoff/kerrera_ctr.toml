@@ -5,6 +5,10 @@
 include = "signoff/kerrera_ctr.limits.toml"
 design  = "designs/kerrera_ctr.json"
 
+# The top's timing audits run one at a time and take about half an hour
+# each at this size, so every tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/kerrera_ctr/synth/kerrera_ctr.v"
 def   = "build/kerrera_ctr/layout/final.def"
