@@ -50,8 +50,13 @@ RC_DIR       := $(BUILD)/rc
 RC_FIT       := flow/rc/layer_rc.tcl
 RC_FIT_USED  := $(wildcard $(RC_FIT))
 
+# The layout stages read a level's functional constraints and, where the
+# level has one, its layout file, which tightens paths that flat timing of
+# both levels reads late. Synthesis and sign-off read the functional ones.
+layout_sdc = constraints/$(1).func.sdc $(wildcard constraints/$(1).layout.sdc)
+
 layout_env = LEVEL=$(1) OUT_DIR=$(call layout_dir,$(1)) TECH_TCL=$(call tech_file,$(1)) \
-	NETLIST=$(call synth_netlist,$(1)) SDC_FILES=constraints/$(1).func.sdc RC_FIT=$(RC_FIT_USED) \
+	NETLIST=$(call synth_netlist,$(1)) SDC_FILES="$(call layout_sdc,$(1))" RC_FIT=$(RC_FIT_USED) \
 	$(LAYOUT_ENV_$(1))
 
 # Inputs of every stage after the floorplan, besides its own script and the
