@@ -199,21 +199,21 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 |      | the top's event budget could not     |          |                                        |                                |
 |      | carry.                               |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| D8   | Flat timing of the routed levels     | minor    | Open. The two levels share the period: | flat timing of the routed      |
-|      | found the reset release reaching the |          | the slice's constraints give its paths | levels, which fails on it by   |
-|      | far slice's synchronizer 96 ps after |          | from rst_n to its synchronizers'       | 12.2 ps (run r14)              |
-|      | its one-period bound: the slices'    |          | clears a quarter of it (172.4 ps; the  |                                |
-|      | timing views do not carry the        |          | slice takes 0.13 to 0.14 ns). The      |                                |
-|      | slices' own reset buffers (330 ps),  |          | top's three quarters are not bound in  |                                |
-|      | and the top's reset buffers take 472 |          | its own constraints: run r13's top     |                                |
-|      | ps.                                  |          | took 0.55 ns (flat +23.1 ps at the far |                                |
-|      |                                      |          | slice's synchronizer), run r14's 0.585 |                                |
-|      |                                      |          | ns (-12.2 ps). A bound there is an     |                                |
-|      |                                      |          | input of synthesis, which then wrote a |                                |
-|      |                                      |          | slower top netlist (run r13); a budget |                                |
-|      |                                      |          | of 329.6 ps on the top's side alone    |                                |
-|      |                                      |          | could not be met by its ECO stage (run |                                |
-|      |                                      |          | r11).                                  |                                |
+| D8   | Flat timing of the routed levels     | minor    | Fixed in layout. The two levels share  | flat timing of the routed      |
+|      | found the reset release reaching the |          | the period: the slice's constraints    | levels: the far slice's        |
+|      | far slice's synchronizer 96 ps after |          | give its paths from rst_n to its       | synchronizer at 495.3 ps,      |
+|      | its one-period bound: the slices'    |          | synchronizers' clears a quarter of it  | +210.9 ps (run r15; run r14    |
+|      | timing views do not carry the        |          | (172.4 ps; the slice takes 0.13 to     | failed on it by 12.2 ps)       |
+|      | slices' own reset buffers (330 ps),  |          | 0.14 ns), and the top's layout         |                                |
+|      | and the top's reset buffers take 472 |          | constraints bound rst_n to each        |                                |
+|      | ps.                                  |          | slice's rst_n pin by the other three   |                                |
+|      |                                      |          | quarters (517.2 ps), with the view's   |                                |
+|      |                                      |          | check at that pin left out in layout.  |                                |
+|      |                                      |          | That bound is not an input of          |                                |
+|      |                                      |          | synthesis, which wrote a slower top    |                                |
+|      |                                      |          | netlist with it (run r13); run r14's   |                                |
+|      |                                      |          | top took 0.604 ns and missed by 12.2   |                                |
+|      |                                      |          | ps, run r15's takes 0.401 ns.          |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D9   | Sign-off's coverage build of the     | minor    | The masks and positions are localparam | sign-off's coverage check at   |
 |      | bench could not be compiled: the     |          | tables filled by the same functions. A | both levels (run r12)          |

@@ -131,6 +131,11 @@ own timer.
 | r14        | kerrera_ctr | ECO on the     | +6.3     | 0         | +11.3    | 2,477    | 0            | 194,742 um2, 68% |
 |            |             | routed top     |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r15        | kerrera_ctr | placement      | +57.2    | 0         | -        | -        | -            | 104,180 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r15        | kerrera_ctr | ECO on the     | +5.0     | 0         | +12.1    | 398      | 0            | 194,393 um2, 68% |
+|            |             | routed top     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -148,3 +153,4 @@ The records are, by run:
 - r12, Memory straps, the ECO's slew pass and sign-off.
 - r13, Port buffers, the reset budget, event inputs and the ECO's rounds.
 - r14, The slice's drop beside memories.
+- r15, Layout-only bounds: the reset's share and the stream.
