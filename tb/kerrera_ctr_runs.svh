@@ -1101,3 +1101,162 @@
       stop_streams();
       wait_snapshot();
     endtask
+
+    // ---------------------------------------------------------------------------
+    // stall: every stream offered through the whole epoch change
+    // ---------------------------------------------------------------------------
+    // Old counts in every flow group, VF and port class of every slice, and in
+    // every tenant, or in the even ones only
+    task automatic fill_every_entry(int tenant_step = 1);
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < FLOW_ENTRIES / 2; k++) begin
+          int tenant = (tenant_step * k) % TENANT_ENTRIES;
+          add_script(2*s, 0, make_event(2*k, 2*k, tenant, k % PC_ENTRIES, 1 + random_below(16383), 1));
+          add_script(2*s+1, 0, make_event(2*k + 1, 2*k + 1, (tenant + 128) % TENANT_ENTRIES, (k + 3) % PC_ENTRIES,
+                                          1 + random_below(16383), 1));
+        end
+        stream_mode[2*s]   = SCRIPT;
+        stream_mode[2*s+1] = SCRIPT;
+      end
+      drain_streams();
+    endtask
+
+    // Counter reads on the ring until the trailer has been taken
+    int change_reads;
+    bit reader_done;
+
+    task automatic read_through_change(int targets[$]);
+      logic [255:0] data;
+      logic [15:0]  status;
+      while (snapshot_open) begin
+        int target  = targets[random_below(targets.size())];
+        int entries = target == TARGET_TOP_PC ? SLICES * PC_ENTRIES : level_entries(target_level(target));
+        counter_op(OP_READ, target, random_below(4), random_below(2), random_below(entries), data, status);
+        if (status != RING_DONE)
+          fail($sformatf("READ of target %0d in the epoch change answered %s", target, status_text(status)));
+        change_reads++;
+      end
+      reader_done = 1;
+    endtask
+
+    // Entries lo + 32 k, which have the lowest packet thresholds and, for an
+    // even lo, all sit in one bank of each top tier
+    function automatic traffic_t low_thresholds(int lo[4]);
+      traffic_t t = full_traffic();
+      t.lo   = lo;
+      t.step = '{32, 32, 32, 1};
+      t.span = '{FLOW_ENTRIES / 32, VF_ENTRIES / 32, TENANT_ENTRIES / 32, 1};
+      t.packet_percent = 100;
+      return t;
+    endfunction
+
+    // Every entry of one narrow bank at each level
+    function automatic traffic_t one_bank(int bank);
+      traffic_t t = full_traffic();
+      t.lo   = '{bank, bank, bank, 0};
+      t.step = '{BANKS, BANKS, BANKS, 1};
+      t.span = '{FLOW_ROWS, VF_ROWS, TENANT_ROWS, PC_ENTRIES};
+      return t;
+    endfunction
+
+    // One advance from a fresh core reset, streams offered until the trailer
+    // A tenant step of zero leaves the old counts to the lead traffic alone.
+    task automatic stall_variant(string name, int tenant_step, int lead_cycles, traffic_t lead,
+                                 traffic_t ingress, traffic_t egress, int targets[$]);
+      int  worst = 0;
+      int  closed;
+      real lowest;
+      pulse_core_reset(reset_ns);
+      wait_init();
+
+      // Old epoch
+      if (tenant_step != 0)
+        fill_every_entry(tenant_step);
+      for (int s = 0; s < 4; s++) begin
+        stream_mode[2*s]   = RANDOM;
+        stream_mode[2*s+1] = RANDOM;
+        traffic[2*s]       = lead;
+        traffic[2*s+1]     = lead;
+      end
+      wait_cycles(lead_cycles);
+
+      // The change traffic alone, measured before the advance
+      for (int s = 0; s < 4; s++) begin
+        traffic[2*s]   = ingress;
+        traffic[2*s+1] = egress;
+      end
+      measure_rate(200, lowest);
+      $display("variant %s: %0.2f events per cycle on the slowest slice before the advance", name, lowest);
+
+      // Epoch change with the ring busy
+      closed       = windows_closed;
+      change_reads = 0;
+      reader_done  = 0;
+      advance_expect_done();
+      fork
+        read_through_change(targets);
+      join_none
+      wait_snapshot();
+      stop_streams();
+      wait (reader_done);
+      if (windows_closed != closed + 1)
+        fail($sformatf("variant %s closed %0d stall windows, expected one", name, windows_closed - closed));
+
+      for (int st = 1; st < 8; st++)
+        if (window_stalls[st] > window_stalls[worst])
+          worst = st;
+      $display("variant %s: %0d cycles in the window, %0d ring reads, most stalls on %s",
+               name, window_length, change_reads, stream_text(worst));
+      $display("FIGURE stall_%s %0d", name, window_stalls[worst]);
+    endtask
+
+    task automatic run_stall();
+      int       slice_targets[$] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC};
+      int       every_target[$]  = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC, TARGET_FLOW_WIDE,
+                                     TARGET_TOP_VF, TARGET_TOP_TENANT, TARGET_TOP_PC};
+      int       top_targets[$]   = '{TARGET_TOP_VF, TARGET_TOP_TENANT, TARGET_TOP_PC};
+      traffic_t full   = full_traffic();
+      traffic_t recipe = full_traffic();
+      traffic_t ingress_low;
+      traffic_t egress_low;
+      recipe.span[LVL_VF] = 128;
+
+      // Ingress on narrow bank 0 and egress on narrow bank 2 of VF and tenant,
+      // so the two never collide, while both land in top tenant bank 0
+      ingress_low = low_thresholds('{0, 0, 0, 0});
+      egress_low  = low_thresholds('{1, 2, 2, 1});
+
+      window_check = 1;
+      start_up();
+      stall_variant("recipe", 0, 1500, recipe, recipe, recipe, slice_targets);
+      stall_variant("every_entry", 1, 300, full, full, full, every_target);
+      stall_variant("every_entry_top_reads", 1, 300, full, full, full, top_targets);
+      stall_variant("even_tenants", 2, 300, full, full, full, every_target);
+      stall_variant("low_threshold", 1, 300, full, ingress_low, egress_low, every_target);
+      stall_variant("recipe_low_threshold", 0, 1500, recipe, ingress_low, egress_low, top_targets);
+      stall_variant("bank_per_stream", 1, 300, full, one_bank(0), one_bank(1), every_target);
+
+      $display("most stalls per stream over the variants: %0d %0d %0d %0d %0d %0d %0d %0d",
+               window_worst[0], window_worst[1], window_worst[2], window_worst[3],
+               window_worst[4], window_worst[5], window_worst[6], window_worst[7]);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // stall_collide: both streams on different entries of one bank
+    // ---------------------------------------------------------------------------
+    // Interface, section 10, serves the second of two such events a cycle
+    // later, so a slice takes one event a cycle here outside the change too.
+    // The window still counts those cycles as stalls.
+    task automatic run_stall_collide();
+      traffic_t ingress = one_bank(0);
+      traffic_t egress;
+      int       slice_targets[$] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC};
+      ingress.step = '{2 * BANKS, 2 * BANKS, 2 * BANKS, 1};
+      ingress.span = '{FLOW_ROWS / 2, VF_ROWS / 2, TENANT_ROWS / 2, PC_ENTRIES};
+      egress       = ingress;
+      egress.lo    = '{BANKS, BANKS, BANKS, 0};
+
+      window_check = 1;
+      start_up();
+      stall_variant("collide", 1, 300, full_traffic(), ingress, egress, slice_targets);
+    endtask

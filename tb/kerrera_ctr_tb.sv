@@ -222,6 +222,7 @@ module kerrera_ctr_tb;
   typedef struct {
     int lo[4];
     int span[4];
+    int step[4];
     int avoid[4];
     int bytes_max;
     int packet_percent;
@@ -271,6 +272,7 @@ module kerrera_ctr_tb;
     for (int l = 0; l < 4; l++) begin
       t.lo[l]    = 0;
       t.span[l]  = level_entries(l);
+      t.step[l]  = 1;
       t.avoid[l] = -1;
     end
     t.bytes_max      = 16383;
@@ -282,9 +284,10 @@ module kerrera_ctr_tb;
   function automatic logic [63:0] random_event(traffic_t t);
     int index[4];
     for (int l = 0; l < 4; l++) begin
-      index[l] = t.lo[l] + random_below(t.span[l]);
-      if (index[l] == t.avoid[l])
-        index[l] = t.lo[l] + (index[l] - t.lo[l] + 1) % t.span[l];
+      index[l] = random_below(t.span[l]);
+      if (t.lo[l] + t.step[l] * index[l] == t.avoid[l])
+        index[l] = (index[l] + 1) % t.span[l];
+      index[l] = t.lo[l] + t.step[l] * index[l];
     end
     return make_event(index[0], index[1], index[2], index[3],
                       random_below(t.bytes_max + 1), random_below(100) < t.packet_percent);
@@ -765,6 +768,117 @@ module kerrera_ctr_tb;
   endfunction
 
   // ===========================================================================
+  // Stall window at the ports
+  // ===========================================================================
+  // The window opens at the ring edge that samples the header of an ADVANCE
+  // request and closes at the core edge that takes the trailer. A stall is a
+  // core edge with valid high and ready low on one stream.
+  localparam logic [5:0] NODE_ID = 6'h2a;
+
+  int     window_limit;
+  bit     window_check;
+  bit     window_open;
+  bit     window_tready_low;
+  bit     ring_payload_next;
+  bit     command_header;
+  longint stall_edges   [8];
+  longint header_stalls [8];
+  longint window_base   [8];
+  longint window_stalls [8];
+  longint window_worst  [8];
+  longint header_cycle;
+  longint window_start;
+  longint window_length;
+  int     windows_closed;
+
+  initial begin
+    if (!$value$plusargs("stall_limit=%d", window_limit))
+      window_limit = EPOCH_STALL_LIMIT;
+    window_check      = 0;
+    window_open       = 0;
+    window_tready_low = 0;
+    ring_payload_next = 0;
+    command_header    = 0;
+    windows_closed    = 0;
+    for (int st = 0; st < 8; st++) begin
+      stall_edges[st]  = 0;
+      window_worst[st] = 0;
+    end
+  end
+
+  function automatic string stream_text(int st);
+    string direction = "ingress";
+    if (st % 2 == 1)
+      direction = "egress";
+    return $sformatf("slice %0d %s", st / 2, direction);
+  endfunction
+
+  // Header and payload alternate from the first valid word after the ring reset
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_payload_next = 0;
+      command_header    = 0;
+    end else if (ring_in_valid === 1'b1) begin
+      if (!ring_payload_next) begin
+        command_header = ring_in_data[31:30] == 2'd1 && ring_in_data[29:24] == NODE_ID
+                      && ring_in_data[23] && ring_in_data[15:0] == REG_COMMAND;
+        if (command_header) begin
+          header_cycle  = cycle;
+          header_stalls = stall_edges;
+        end
+      end else begin
+        if (command_header && ring_in_data[3:0] == 4'(OP_ADVANCE) && !window_open && rst_n) begin
+          window_open       = 1;
+          window_tready_low = 0;
+          window_start      = header_cycle;
+          window_base       = header_stalls;
+        end
+        command_header = 0;
+      end
+      ring_payload_next = !ring_payload_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      window_open = 0;
+    end else begin
+      for (int st = 0; st < 8; st++) begin
+        logic valid;
+        logic ready;
+        valid = st % 2 ? egr_valid[st / 2] : ing_valid[st / 2];
+        ready = st % 2 ? egr_ready[st / 2] : ing_ready[st / 2];
+        if (valid === 1'b1 && ready !== 1'b1)
+          stall_edges[st]++;
+      end
+      if (window_open && snap_tready !== 1'b1)
+        window_tready_low = 1;
+      if (window_open && snap_tvalid === 1'b1 && snap_tready === 1'b1 && snap_tlast === 1'b1)
+        close_window();
+    end
+  end
+
+  function automatic void close_window();
+    int worst = 0;
+    window_open   = 0;
+    window_length = cycle - window_start;
+    windows_closed++;
+    for (int st = 0; st < 8; st++) begin
+      window_stalls[st] = stall_edges[st] - window_base[st];
+      if (window_stalls[st] > window_stalls[worst])
+        worst = st;
+      if (window_stalls[st] > window_worst[st])
+        window_worst[st] = window_stalls[st];
+    end
+    $display("stall window: %0d cycles from the ADVANCE header to the trailer, stalls %0d %0d %0d %0d %0d %0d %0d %0d",
+             window_length, window_stalls[0], window_stalls[1], window_stalls[2], window_stalls[3],
+             window_stalls[4], window_stalls[5], window_stalls[6], window_stalls[7]);
+    if (window_check && !window_tready_low && window_stalls[worst] > window_limit)
+      fail($sformatf("%s had %0d stalled cycles in the epoch change, above the limit of %0d",
+                     stream_text(worst), window_stalls[worst], window_limit));
+  endfunction
+
+  // ===========================================================================
   // Steps and runs
   // ===========================================================================
   // Every step that waits, and every run, is a method of this class. The
@@ -1045,6 +1159,8 @@ module kerrera_ctr_tb;
       "ring":         runs.run_ring();
       "resets":       runs.run_resets();
       "crossing":     runs.run_crossing();
+      "stall":        runs.run_stall();
+      "stall_collide": runs.run_stall_collide();
       default: begin
         fail($sformatf("no run named %s", test_name));
       end
