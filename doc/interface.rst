@@ -162,7 +162,9 @@ ready are high. Ready comes from a flop and never depends on valid in the
 same cycle. The sender may drop or change an offered event before it is
 taken. Each stream takes at most one event per cycle, and a slice sustains
 one event per cycle on both streams at once, outside the epoch-change window
-of section 4.4.
+of section 4.4, as long as the two streams' events do not meet on different
+entries of one bank. Such a bank collision costs a cycle (section 10): with
+every pair of events colliding, a slice takes about one event per cycle.
 
 4.2 Event word
 --------------
@@ -215,8 +217,9 @@ After an advance, each slice may hold its ready outputs low for a bounded
 time while the old epoch's residues drain (Specification, section 5.4). With
 ``snap_tready`` held high, each stream of a slice has at most 2,048 cycles
 with valid high and ready low, counted from the ADVANCE request until the
-snapshot's trailer has been accepted. This window is left out of the
-throughput figure.
+snapshot's trailer has been accepted. The cycles that bank collisions cost
+(section 4.1) come on top of this bound, as they do outside the window.
+This window is left out of the throughput figure.
 
 5 Up link
 =========

@@ -502,9 +502,10 @@ cycles. A class can therefore send one message every cycle.
 After an advance, the old epoch's residues drain through the up links and the
 top tiers, and the slices stall while their spill buffers and queues are
 full. The bound is 2,048 stall cycles per stream per advance (Interface,
-section 4.4). It is made up as shown in the following table, from the worst
-case of every VF, tenant and port-class entry of all four slices holding an
-old count.
+section 4.4), with the cycles that bank collisions between the two streams
+cost counted apart. It is made up as shown in the following table, from the
+worst case of every VF, tenant and port-class entry of all four slices
+holding an old count.
 
 +----------------------------------------------+------------+----------------------+
 | Work                                         | Cycles     | Runs                 |

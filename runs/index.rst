@@ -154,3 +154,4 @@ The records are, by run:
 - r13, Port buffers, the reset budget, event inputs and the ECO's rounds.
 - r14, The slice's drop beside memories.
 - r15, Layout-only bounds: the reset's share and the stream.
+- r16, Epoch-change stall measured at the ports (bench runs, no layout).
