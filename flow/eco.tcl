@@ -374,17 +374,23 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # -----------------------------------------------------------------------------
     # Hold is repaired at each stage on that stage's wires, and a buffer placed
     # for a hold miss that the routed wires no longer show stays on its path.
-    # On a path that misses setup, each hold buffer goes whose fast-corner delay
-    # the path's hold slack covers with the routed margin to spare. A path's
+    # On a path that misses setup, or comes within the level's removal margin
+    # of it, each hold buffer goes whose fast-corner delay the path's hold
+    # slack covers with the routed margin to spare. A path's
     # buffers are judged one at a time, and each taken buffer's delay comes off
     # the slack that the next one is judged against. The port buffers of late
     # port paths, which the repairs leave as placed, take the faster cell that
     # the settings name.
     set late_paths [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
         -group_path_count 100000 -endpoint_path_count 1]
+    set removal_paths $late_paths
+    if {[info exists eco_hold_removal_margin] && $eco_hold_removal_margin > $eco_setup_margin} {
+        set removal_paths [find_timing_paths -path_delay max -corner slow -slack_max $eco_hold_removal_margin \
+            -group_path_count 100000 -endpoint_path_count 1]
+    }
     set removable {}
     set port_buffers {}
-    foreach path $late_paths {
+    foreach path $removal_paths {
         set endpoint [get_property $path endpoint]
         set hold_path [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint -endpoint_path_count 1] 0]
         if {$hold_path eq ""} {
@@ -417,6 +423,9 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
             }
         }
         # The port buffer of a late port path, which the repairs leave as placed
+        if {[get_property $path slack] >= $eco_setup_margin} {
+            continue
+        }
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin is_port]} {
@@ -441,7 +450,8 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # margin too: sign-off read the slice's hold 3 ps worse than this timer
     # (run r12).
     set early_paths [find_timing_paths -path_delay min -corner fast -slack_max $routed_hold_margin -group_path_count 1]
-    if {[llength $late_paths] > 0 || [llength $early_paths] > 0 || [llength $slew_fixes] > 0 || $upsized > 0} {
+    if {[llength $late_paths] > 0 || [llength $removable] > 0 || [llength $early_paths] > 0
+        || [llength $slew_fixes] > 0 || $upsized > 0} {
         remove_fillers
         global_route -start_incremental
         # remove_buffers with no name would take out every buffer, so it is

@@ -116,6 +116,12 @@ set routed_hold_margin    5.0
 set routed_setup_margin   0.0
 # The ECO stage repairs setup to its own margin, and in rounds.
 set eco_setup_margin      5.0
+# Sign-off timed the slices' clock branch 19 ps later than this stage's
+# extraction, and read a slice-to-top path that carried nine hold buffers,
+# with 189 ps of hold slack to spare, at -6.2 ps against +10.9 here (run
+# r15). Hold buffers come off paths within this margin. Repair to a 20 ps
+# margin instead took the routed top to -20.6 ps (trial r15 x1).
+set eco_hold_removal_margin 25.0
 # One round took the routed top from -110.1 to -25.1 ps, and its
 # extraction still showed 58 late ends and 17 pins over the slew limit,
 # which a second round of repair on the new wires takes to one pin and
