@@ -26,8 +26,8 @@ scan_chains = $(call layout_dir,$(1))/scan_chains.txt
 # one file that serves every corner.
 routed_spef ?= $(call layout_dir,$(1))/final.spef
 
-.PHONY: own-checks check-scan check-xreset check-flat check-clocks
-.PHONY: check-own-bad check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad
+.PHONY: own-checks check-scan check-xreset check-flat check-clocks check-feed-drop
+.PHONY: check-own-bad check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad check-feed-drop-bad
 .PHONY: $(foreach level,$(LEVELS),check-scan-$(level) check-clocks-$(level))
 
 # -----------------------------------------------------------------------------
@@ -189,7 +189,37 @@ check-clocks-bad:
 	@echo "check-clocks-bad: the late port register failed the limit"
 
 # -----------------------------------------------------------------------------
+# Top grid drop feeding the slices
+# -----------------------------------------------------------------------------
+# The sign-off command's drop check loads each slice at its centre column;
+# this one spreads the slice's current over its M6 pin stripes and solves
+# the top's M6 to M9 grid above it. The slice's power is its own sign-off
+# run's, at the typical corner's 0.7 V, and the limit is the top's.
+SLICE_REPORT ?= $(BUILD)/signoff/ctr_slice/report.json
+FEED_LIMIT    = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/kerrera_ctr.limits.toml)
+FEED_POWER    = $(shell python3 -c "import json; print(json.load(open('$(SLICE_REPORT)'))['figures']['power_mw'])" 2>/dev/null)
+FEED_RUN      = python3 checks/ir_top/slice_feed_drop.py --def $(call layout_dir,kerrera_ctr)/final.def \
+	--lef $(SLICE_LEF) --set-rc $(KIT_DIR)/setRC.tcl --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	--volts 0.7 --limit-pct $(FEED_LIMIT)
+
+check-feed-drop: $(call layout_dir,kerrera_ctr)/final.def $(SLICE_LEF)
+	@test -n "$(FEED_POWER)" || { echo "FAIL slice-feed-drop: no slice power in $(SLICE_REPORT)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/feed
+	@$(FEED_RUN) --power-mw $(FEED_POWER) --load spread > $(OWN_DIR)/feed/spread.log 2>&1; \
+		status=$$?; cat $(OWN_DIR)/feed/spread.log; exit $$status
+
+# Loaded at the centre column, as the sign-off command loads it, the same
+# grid must fail.
+check-feed-drop-bad: $(call layout_dir,kerrera_ctr)/final.def $(SLICE_LEF)
+	@test -n "$(FEED_POWER)" || { echo "FAIL slice-feed-drop: no slice power in $(SLICE_REPORT)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/bad
+	@! $(FEED_RUN) --power-mw $(FEED_POWER) --load centre > $(OWN_DIR)/bad/feed_centre.log 2>&1
+	@cat $(OWN_DIR)/bad/feed_centre.log
+	@grep -q '^FAIL slice-feed-drop' $(OWN_DIR)/bad/feed_centre.log
+	@echo "check-feed-drop-bad: the centre-column load failed the limit"
+
+# -----------------------------------------------------------------------------
 # All
 # -----------------------------------------------------------------------------
-own-checks: check-scan check-xreset check-flat check-clocks
-check-own-bad: check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad
+own-checks: check-scan check-xreset check-flat check-clocks check-feed-drop
+check-own-bad: check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad check-feed-drop-bad
