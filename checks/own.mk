@@ -209,11 +209,14 @@ check-feed-drop: $(call layout_dir,kerrera_ctr)/final.def $(SLICE_LEF)
 		status=$$?; cat $(OWN_DIR)/feed/spread.log; exit $$status
 
 # Loaded at the centre column, as the sign-off command loads it, the same
-# grid must fail.
+# grid must fail. The slice's recorded power serves here, since CI runs no
+# slice sign-off.
+FEED_POWER_RECORDED = $(shell sed -n 's/^ctr_slice,power_mw,//p' runs/signoff.csv)
+
 check-feed-drop-bad: $(call layout_dir,kerrera_ctr)/final.def $(SLICE_LEF)
-	@test -n "$(FEED_POWER)" || { echo "FAIL slice-feed-drop: no slice power in $(SLICE_REPORT)"; exit 1; }
+	@test -n "$(FEED_POWER_RECORDED)" || { echo "FAIL slice-feed-drop: no slice power in runs/signoff.csv"; exit 1; }
 	@mkdir -p $(OWN_DIR)/bad
-	@! $(FEED_RUN) --power-mw $(FEED_POWER) --load centre > $(OWN_DIR)/bad/feed_centre.log 2>&1
+	@! $(FEED_RUN) --power-mw $(FEED_POWER_RECORDED) --load centre > $(OWN_DIR)/bad/feed_centre.log 2>&1
 	@cat $(OWN_DIR)/bad/feed_centre.log
 	@grep -q '^FAIL slice-feed-drop' $(OWN_DIR)/bad/feed_centre.log
 	@echo "check-feed-drop-bad: the centre-column load failed the limit"
