@@ -201,8 +201,8 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D8   | Flat timing of the routed levels     | minor    | Fixed in layout. The two levels share  | flat timing of the routed      |
 |      | found the reset release reaching the |          | the period: the slice's constraints    | levels: the far slice's        |
-|      | far slice's synchronizer 96 ps after |          | give its paths from rst_n to its       | synchronizer at 495.3 ps,      |
-|      | its one-period bound: the slices'    |          | synchronizers' clears a quarter of it  | +210.9 ps (run r15; run r14    |
+|      | far slice's synchronizer 96 ps after |          | give its paths from rst_n to its       | synchronizer at 495.6 ps,      |
+|      | its one-period bound: the slices'    |          | synchronizers' clears a quarter of it  | +210.6 ps (run r15; run r14    |
 |      | timing views do not carry the        |          | (172.4 ps; the slice takes 0.13 to     | failed on it by 12.2 ps)       |
 |      | slices' own reset buffers (330 ps),  |          | 0.14 ns), and the top's layout         |                                |
 |      | and the top's reset buffers take 472 |          | constraints bound rst_n to each        |                                |
@@ -213,7 +213,7 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 |      |                                      |          | synthesis, which wrote a slower top    |                                |
 |      |                                      |          | netlist with it (run r13); run r14's   |                                |
 |      |                                      |          | top took 0.604 ns and missed by 12.2   |                                |
-|      |                                      |          | ps, run r15's takes 0.401 ns.          |                                |
+|      |                                      |          | ps, trial r15 x1's 0.401 ns.           |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D9   | Sign-off's coverage build of the     | minor    | The masks and positions are localparam | sign-off's coverage check at   |
 |      | bench could not be compiled: the     |          | tables filled by the same functions. A | both levels (run r12)          |

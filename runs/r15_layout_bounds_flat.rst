@@ -73,32 +73,55 @@ slice's sign-off of run r14 judged this same layout.
 Layout
 ======
 
-+--------------------------------+------------------------+------------------------+
-| Top figure                     | run r14                | run r15                |
-+================================+========================+========================+
-| Placed WNS (TNS)               | +53.3 ps (0)           | +57.2 ps (0)           |
-+--------------------------------+------------------------+------------------------+
-| Clock tree WNS                 | +20.8 ps               | +18.1 ps               |
-+--------------------------------+------------------------+------------------------+
-| Global route WNS after repair  | -30.4 ps               | -31.2 ps (TNS -229.1)  |
-+--------------------------------+------------------------+------------------------+
-| Global-route overflow          | 2,477 tracks on 2,464  | 398 tracks on 396      |
-|                                | edges                  | edges                  |
-+--------------------------------+------------------------+------------------------+
-| Routed, extracted, before ECO  | -69.8 ps               | -2.1 ps (TNS -4.6)     |
-+--------------------------------+------------------------+------------------------+
-| After the ECO's two rounds     | +6.3 ps, hold +11.3 ps | +5.0 ps (TNS 0), hold  |
-|                                |                        | +12.1 ps               |
-+--------------------------------+------------------------+------------------------+
-| Router violations              | 0                      | 0                      |
-+--------------------------------+------------------------+------------------------+
-| Cells (routed), area           | 127,642; 194,742 um2,  | 125,982; 194,393 um2,  |
-|                                | 68%                    | 68%                    |
-+--------------------------------+------------------------+------------------------+
+The first build with the new file (trial r15 x1, commit ca5986a) kept the
+ECO stage as run r14 had it. The run r15 layout (commit b0c8333) differs
+from it only in the ECO stage (below). Their figures against run r14's
+are given in the following table.
 
-The ECO's first round took the routed top from -2.1 to +1.3 ps (37 of 788
-stronger drivers kept, 71 hold buffers taken out, 165 port buffers
-resized, 17 wires split), and its second to +5.0 ps.
++--------------------------------+------------------------+------------------------+------------------------+
+| Top figure                     | run r14                | trial r15 x1           | run r15                |
++================================+========================+========================+========================+
+| Placed WNS (TNS)               | +53.3 ps (0)           | +57.2 ps (0)           | as trial r15 x1        |
++--------------------------------+------------------------+------------------------+------------------------+
+| Clock tree WNS                 | +20.8 ps               | +18.1 ps               | as trial r15 x1        |
++--------------------------------+------------------------+------------------------+------------------------+
+| Global route WNS after repair  | -30.4 ps               | -31.2 ps (TNS -229.1)  | as trial r15 x1        |
++--------------------------------+------------------------+------------------------+------------------------+
+| Global-route overflow          | 2,477 tracks on 2,464  | 398 tracks on 396      | as trial r15 x1        |
+|                                | edges                  | edges                  |                        |
++--------------------------------+------------------------+------------------------+------------------------+
+| Routed, extracted, before ECO  | -69.8 ps               | -2.1 ps (TNS -4.6)     | as trial r15 x1        |
++--------------------------------+------------------------+------------------------+------------------------+
+| After the ECO's two rounds     | +6.3 ps, hold +11.3 ps | +5.0 ps, hold +12.1 ps | +5.1 ps, hold +12.2 ps |
++--------------------------------+------------------------+------------------------+------------------------+
+| Sign-off setup at SS (func)    | +10.3 ps               | -6.2 ps (2 ends)       | +2.8 ps                |
++--------------------------------+------------------------+------------------------+------------------------+
+| Sign-off hold at FF (func)     | +2.9 ps                | -                      | +1.8 ps                |
++--------------------------------+------------------------+------------------------+------------------------+
+| Router violations              | 0                      | 0                      | 0                      |
++--------------------------------+------------------------+------------------------+------------------------+
+| Cells (routed), area           | 127,642; 194,742 um2,  | 125,982; 194,393 um2,  | 125,923; 194,387 um2,  |
+|                                | 68%                    | 68%                    | 68%                    |
++--------------------------------+------------------------+------------------------+------------------------+
+
+Sign-off's slack and the ECO
+============================
+
+Sign-off's slack check, run on its own on trial r15 x1, read setup -6.2
+ps at SS on two ends, ``u_slice1/ctl_rsp_data[1]`` to
+``control_rsp_data[131]``, where the layout timer read +10.9 ps. The path
+carried nine hold buffers (0.345 ns at SS) left from an earlier stage,
+with 189 ps of hold slack to spare at FF, and sign-off timed the slices'
+clock branch to ``u_slice1/clk`` at 332.2 ps against the layout timer's
+313.0. The ECO took hold buffers off late paths only, below its 5 ps
+margin, so it never looked at this one.
+
+A repair margin of 20 ps in the ECO (trial r15 x2) took the routed top to
+-20.6 ps (TNS -102.6 ps): its second round's repair and routing made it
+worse. Run r15 keeps the 5 ps repair margin and takes unneeded hold
+buffers off paths within 25 ps of setup (``eco_hold_removal_margin``,
+commit b0c8333): 252 hold buffers in the first round and 126 in the
+second.
 
 Checks on the run r15 layouts
 =============================
@@ -106,47 +129,52 @@ Checks on the run r15 layouts
 +------------------------------------+---------------------------------------------------+
 | Check                              | Result                                            |
 +====================================+===================================================+
-| Flat timing, func (own)            | setup SS +5.2 ps, TT +97.9, FF +143.4; hold SS    |
-|                                    | +13.5, TT +4.3, FF +2.6 ps: passes                |
+| Flat timing, func (own)            | setup SS +5.2 ps, TT +97.9, FF +143.5; hold SS    |
+|                                    | +13.4, TT +4.3, FF +2.5 ps: passes                |
 +------------------------------------+---------------------------------------------------+
-| Flat timing, shift (own)           | setup SS +4,390.5 ps; hold as func: passes        |
+| Flat timing, shift (own)           | setup SS +4,390.6 ps; hold as func: passes        |
 +------------------------------------+---------------------------------------------------+
-| Far slice's reset release (flat)   | 495.3 ps at ``u_reset_sync.release_n[1]``, +210.9 |
+| Far slice's reset release (flat)   | 495.6 ps at ``u_reset_sync.release_n[1]``, +210.6 |
 |                                    | ps (run r14: 718.4 ps, -12.2); bypass gate input  |
-|                                    | 522.4 ps, +167.2                                  |
+|                                    | 522.7 ps, +166.9                                  |
 +------------------------------------+---------------------------------------------------+
-| Top's share of it (layout timer)   | 401.2 ps to ``u_slice3/rst_n`` against 517.2      |
-|                                    | (run r14: 604.0 ps)                               |
+| Top's share of it (layout timer,   | 401.2 ps to ``u_slice3/rst_n`` against 517.2      |
+| trial r15 x1)                      | (run r14: 604.0 ps)                               |
 +------------------------------------+---------------------------------------------------+
-| Stream outputs (layout timer)      | +67.2 ps on the functional constraints alone,     |
-|                                    | +7.2 ps with the 60 ps margin (run r14: +16.0)    |
+| Stream outputs (layout timer,      | +67.2 ps on the functional constraints alone,     |
+| trial r15 x1)                      | +7.2 ps with the 60 ps margin (run r14: +16.0)    |
 +------------------------------------+---------------------------------------------------+
-| CI gate, top (functional           | setup +5.04 ps, hold +12.12 ps, 0 router          |
+| CI gate, top (functional           | setup +5.05 ps, hold +12.20 ps, 0 router          |
 | constraints)                       | violations: passes                                |
 +------------------------------------+---------------------------------------------------+
-| Stage margins, top                 | clock tree +18.1, routed +5.0, shift -13.1 ps     |
+| Stage margins, top                 | clock tree +18.1, routed +5.1, shift -13.0 ps     |
 |                                    | (limit 20): passes                                |
 +------------------------------------+---------------------------------------------------+
-| RC correlation, top                | +0.66% (limit 5%): passes                         |
+| RC correlation, top                | +0.65% (limit 5%): passes                         |
++------------------------------------+---------------------------------------------------+
+| Sign-off slack, electrical,        | pass (``--only``, ``-j 4``, 41 min): setup SS     |
+| parasitics, corners (run alone)    | +2.8, TT +95.8, FF +142.0 ps; hold SS +15.8, TT   |
+|                                    | +17.0, FF +1.8 ps; shift setup SS +4,384.2 ps     |
++------------------------------------+---------------------------------------------------+
+| Early sign-off of the placed top,  | pass (early sign-off: lock, placement,            |
+| floorplan and SLVT targets         | exceptions, constrained, sdc); SLVT 7.7% placed   |
 +------------------------------------+---------------------------------------------------+
 | Clock tree, top (own)              | clk skew 79.6 ps at SS (run r14: 67.7), port      |
 |                                    | registers within 9.9 ps of the mean (limit 30):   |
 |                                    | passes at every corner and mode                   |
 +------------------------------------+---------------------------------------------------+
-| Scan shift, top                    | 40 of 40 chains shift                             |
-+------------------------------------+---------------------------------------------------+
-| Equivalence, top final netlist     | proved                                            |
+| Scan shift and equivalence, top    | 40 of 40 chains shift; final netlist proved equal |
+|                                    | to the RTL                                        |
 +------------------------------------+---------------------------------------------------+
 
-Flat hold at FF is now +2.6 ps on the stream's data outputs (run r14:
-+4.2 ps), with the same reference register inside a slice; it passes, with
-little room.
+Flat hold at FF is +2.5 ps on the stream's data outputs (run r14: +4.2
+ps), with the reference register inside a slice; it passes, with little
+room.
 
 Not run on this layout
 ======================
 
-The sign-off command's whole run of the top ran on run r14's layout (its
-record is in run r14's sign-off section of the table); the run r15 top has
-not had a whole sign-off run. The early sign-off of its placed database
-and the four-state reset check (which reads the RTL, unchanged) were not
-run again.
+The run r15 top has had no whole sign-off run; the second whole run of
+the top ran on run r14's layout (run r14's record). The layout timer's
+reset and stream figures above were read on trial r15 x1 only. The four-state reset check reads the RTL, which is unchanged, and
+was not run again.
