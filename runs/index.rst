@@ -131,10 +131,24 @@ own timer.
 | r14        | kerrera_ctr | ECO on the     | +6.3     | 0         | +11.3    | 2,477    | 0            | 194,742 um2, 68% |
 |            |             | routed top     |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r14        | kerrera_ctr | sign-off,      | +10.3    | 0         | +2.9     | 2,477    | 0 (DRC       | 194,742 um2, 68% |
+|            |             | second whole   |          |           |          |          | passes)      |                  |
+|            |             | run (fails     |          |           |          |          |              |                  |
+|            |             | drop only)     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 | r15        | kerrera_ctr | placement      | +57.2    | 0         | -        | -        | -            | 104,180 cells    |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
-| r15        | kerrera_ctr | ECO on the     | +5.0     | 0         | +12.1    | 398      | 0            | 194,393 um2, 68% |
+| r15 x1     | kerrera_ctr | sign-off slack | -6.2     | -10.4     | -        | 398      | 0            | 194,393 um2, 68% |
+|            |             | check alone    |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r15 x2     | kerrera_ctr | ECO, 20 ps     | -20.6    | -102.6    | -        | 398      | -            | -                |
+|            |             | repair margin  |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r15        | kerrera_ctr | ECO on the     | +5.1     | 0         | +12.2    | 398      | 0            | 194,387 um2, 68% |
 |            |             | routed top     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r15        | kerrera_ctr | sign-off slack | +2.8     | 0         | +1.8     | 398      | 0            | 194,387 um2, 68% |
+|            |             | check alone    |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
