@@ -171,6 +171,15 @@ Flat hold at FF is +2.5 ps on the stream's data outputs (run r14: +4.2
 ps), with the reference register inside a slice; it passes, with little
 room.
 
+The slice's whole sign-off run was repeated on commit 19cdee2, which holds
+the bench's new stall count, on the run r15 build (``-j 8``, 41 min):
+SIGNOFF PASS, 27 checks passed, lock included. Its figures equal run
+r14's: setup +9.3 ps at SS, hold +4.0 ps at FF, 218.5 mW, drop 0.40% on
+VDD and 0.72% on VSS, mutants 29 of 30 and 15 of 20, coverage 98.44% and
+98.03%; ``--record`` left ``runs/signoff.csv`` unchanged. The run r15
+build holds run r14's slice GDS, byte for byte the file that both runs
+judged.
+
 Not run on this layout
 ======================
 
