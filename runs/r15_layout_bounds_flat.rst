@@ -152,9 +152,11 @@ Checks on the run r15 layouts
 +------------------------------------+---------------------------------------------------+
 | RC correlation, top                | +0.65% (limit 5%): passes                         |
 +------------------------------------+---------------------------------------------------+
-| Sign-off slack, electrical,        | pass (``--only``, ``-j 4``, 41 min): setup SS     |
-| parasitics, corners (run alone)    | +2.8, TT +95.8, FF +142.0 ps; hold SS +15.8, TT   |
-|                                    | +17.0, FF +1.8 ps; shift setup SS +4,384.2 ps     |
+| Sign-off slack, electrical,        | pass (``--only``, ``-j 4``; slack after 41 min,   |
+| parasitics, corners, clocks (run   | clocks after 98): setup SS +2.8, TT +95.8, FF     |
+| alone)                             | +142.0 ps; hold SS +15.8, TT +17.0, FF +1.8 ps;   |
+|                                    | shift setup SS +4,384.2 ps; clock slew at TT 42.8 |
+|                                    | ps, port-register skew at SS 8.0 ps               |
 +------------------------------------+---------------------------------------------------+
 | Early sign-off of the placed top,  | pass (early sign-off: lock, placement,            |
 | floorplan and SLVT targets         | exceptions, constrained, sdc); SLVT 7.7% placed   |
