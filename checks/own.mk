@@ -222,7 +222,45 @@ check-feed-drop-bad: $(call layout_dir,kerrera_ctr)/final.def $(SLICE_LEF)
 	@echo "check-feed-drop-bad: the centre-column load failed the limit"
 
 # -----------------------------------------------------------------------------
+# Sweep end and wide drain order
+# -----------------------------------------------------------------------------
+# The checker binds to internal signals, so it is built here with the bench
+# and never among the bench files that sign-off, gate simulation and the
+# mutant check read. The flow_epoch run leaves the flow sweeps last, with
+# their flush spills still queued when the drain could start.
+D3_CHECK := tb/internal/ctr_d3_check.sv
+D3_SEED  := 11
+D3_DIR    = $(OWN_DIR)/d3
+D3_BAD    = $(OWN_DIR)/bad/d3
+D3_RUN    = $(SIM_RUN) --threads $(THREADS) --timescale 1ns/1ps +incdir+$(CURDIR)/tb --top $(BENCH_TOP) \
+	--seed $(D3_SEED) +test=flow_epoch +seed=$(D3_SEED) $(BENCH_CLOCK)
+
+.PHONY: check-d3 check-d3-bad
+
+check-d3:
+	@mkdir -p $(D3_DIR)
+	@$(D3_RUN) $(BENCH_RTL) $(KIT_MODELS) $(BENCH_FILES) $(D3_CHECK) > $(D3_DIR)/sim.log 2>&1; \
+		status=$$?; grep '^D3\|^BENCH\|^run ' $(D3_DIR)/sim.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(D3_DIR)/sim.log && grep -q '^D3 PASS' $(D3_DIR)/sim.log
+
+# The patch takes both guards out of a copy of the RTL: a bank's sweep ends
+# with old spills still queued, and a drain read takes the slot ahead of a
+# waiting spill. The ports still show nothing, but both checks must fail.
+# The guarded RTL runs first, so that the failure is the patch's.
+check-d3-bad: check-d3
+	@rm -rf $(D3_BAD) && mkdir -p $(D3_BAD)
+	@cp --parents $(BENCH_RTL) $(D3_BAD)
+	@cd $(D3_BAD) && patch -s -p0 < $(CURDIR)/tests/cases/d3_unguarded.patch
+	@(cd $(D3_BAD) && $(D3_RUN) $(BENCH_RTL) $(KIT_MODELS) $(addprefix $(CURDIR)/,$(BENCH_FILES) $(D3_CHECK))) \
+		> $(D3_BAD)/sim.log 2>&1 || true
+	@grep '^D3\|^BENCH\|^run ' $(D3_BAD)/sim.log
+	@grep -q '^D3 FAIL' $(D3_BAD)/sim.log
+	@grep -q '^D3 sweeps done with old spills held [1-9]' $(D3_BAD)/sim.log
+	@grep -q 'drain reads against a waiting old spill [1-9]' $(D3_BAD)/sim.log
+	@echo "check-d3-bad: without the guards both the sweep end and the drain order failed"
+
+# -----------------------------------------------------------------------------
 # All
 # -----------------------------------------------------------------------------
-own-checks: check-scan check-xreset check-flat check-clocks check-feed-drop
-check-own-bad: check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad check-feed-drop-bad
+own-checks: check-scan check-xreset check-flat check-clocks check-feed-drop check-d3
+check-own-bad: check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad check-feed-drop-bad check-d3-bad

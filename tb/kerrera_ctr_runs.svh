@@ -1260,3 +1260,28 @@
       start_up();
       stall_variant("collide", 1, 300, full_traffic(), ingress, egress, slice_targets);
     endtask
+
+    // ---------------------------------------------------------------------------
+    // flow_epoch: old counts in every flow group and in one entry elsewhere
+    // ---------------------------------------------------------------------------
+    // The VF, tenant and port-class sweeps then end first, and the flow
+    // sweeps, paced by the wide tier at one spill every second cycle, decide
+    // when the wide drain starts. Their last flush spills are still on their
+    // way then.
+    task automatic run_flow_epoch();
+      start_up();
+      for (int round = 0; round < 3; round++) begin
+        for (int s = 0; s < 4; s++) begin
+          for (int k = 0; k < FLOW_ENTRIES / 2; k++) begin
+            add_script(2*s, 0, make_event(2*k, 5 * round, 7 * round, round, 1 + random_below(16383), 1));
+            add_script(2*s+1, 0, make_event(2*k + 1, 5 * round, 7 * round, round, 1 + random_below(16383), 1));
+          end
+          stream_mode[2*s]   = SCRIPT;
+          stream_mode[2*s+1] = SCRIPT;
+        end
+        drain_streams();
+        wait_cycles(20 * round);
+        advance_expect_done();
+        wait_snapshot();
+      end
+    endtask

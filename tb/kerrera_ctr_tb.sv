@@ -1161,6 +1161,7 @@ module kerrera_ctr_tb;
       "crossing":     runs.run_crossing();
       "stall":        runs.run_stall();
       "stall_collide": runs.run_stall_collide();
+      "flow_epoch":   runs.run_flow_epoch();
       default: begin
         fail($sformatf("no run named %s", test_name));
       end
