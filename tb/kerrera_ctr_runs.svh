@@ -1262,6 +1262,102 @@
     endtask
 
     // ---------------------------------------------------------------------------
+    // stall_net: stall_collide's traffic, judged net of its collisions
+    // ---------------------------------------------------------------------------
+    // The cycles that collisions cost are counted at the ports. The same
+    // traffic first runs for a baseline window with no advance, where every
+    // stall is a collision's. Each stream's baseline stalls, scaled to the
+    // length of the advance window, are taken off its stalls in that window,
+    // and the bound applies to what is left.
+    localparam int BASELINE_CYCLES = 8192;
+
+    function automatic traffic_t colliding(int first);
+      traffic_t t = one_bank(0);
+      t.lo   = '{first, first, first, 0};
+      t.step = '{2 * BANKS, 2 * BANKS, 2 * BANKS, 1};
+      t.span = '{FLOW_ROWS / 2, VF_ROWS / 2, TENANT_ROWS / 2, PC_ENTRIES};
+      return t;
+    endfunction
+
+    // Counter reads on the ring until a given core cycle
+    task automatic read_until(longint last_cycle, int targets[$]);
+      logic [255:0] data;
+      logic [15:0]  status;
+      while (cycle < last_cycle) begin
+        int target  = targets[random_below(targets.size())];
+        int entries = level_entries(target_level(target));
+        counter_op(OP_READ, target, random_below(4), random_below(2), random_below(entries), data, status);
+        if (status != RING_DONE)
+          fail($sformatf("READ of target %0d in the baseline window answered %s", target, status_text(status)));
+      end
+      reader_done = 1;
+    endtask
+
+    task automatic run_stall_net();
+      int       slice_targets[$] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC};
+      longint   baseline_start[8];
+      longint   baseline[8];
+      longint   collision[8];
+      longint   net[8];
+      int       worst = 0;
+      int       closed;
+
+      // Old counts everywhere, then the colliding traffic
+      start_up();
+      fill_every_entry(1);
+      set_all_streams(RANDOM, full_traffic());
+      wait_cycles(300);
+      for (int s = 0; s < 4; s++) begin
+        traffic[2*s]   = colliding(0);
+        traffic[2*s+1] = colliding(BANKS);
+      end
+      wait_cycles(200);
+
+      // Baseline window, with ring reads as in the change
+      baseline_start = stall_edges;
+      reader_done    = 0;
+      fork
+        read_until(cycle + BASELINE_CYCLES, slice_targets);
+      join_none
+      wait_cycles(BASELINE_CYCLES);
+      for (int st = 0; st < 8; st++)
+        baseline[st] = stall_edges[st] - baseline_start[st];
+      wait (reader_done);
+      $display("stall_net: baseline of %0d cycles, stalls %0d %0d %0d %0d %0d %0d %0d %0d", BASELINE_CYCLES,
+               baseline[0], baseline[1], baseline[2], baseline[3], baseline[4], baseline[5], baseline[6], baseline[7]);
+
+      // Advance window, judged net of the baseline
+      window_check     = 0;
+      collisions_apart = 1;
+      closed       = windows_closed;
+      change_reads = 0;
+      reader_done  = 0;
+      advance_expect_done();
+      fork
+        read_through_change(slice_targets);
+      join_none
+      wait_snapshot();
+      stop_streams();
+      wait (reader_done);
+      if (windows_closed != closed + 1)
+        fail($sformatf("stall_net closed %0d stall windows, expected one", windows_closed - closed));
+
+      for (int st = 0; st < 8; st++) begin
+        collision[st] = longint'(real'(baseline[st]) * real'(window_length) / real'(BASELINE_CYCLES));
+        net[st]       = window_stalls[st] - collision[st];
+        $display("stall_net: %s, %0d stalls in the window, %0d of them collisions, %0d net",
+                 stream_text(st), window_stalls[st], collision[st], net[st]);
+        if (net[st] > net[worst])
+          worst = st;
+      end
+      $display("FIGURE stall_net_collide %0d", net[worst]);
+      $display("FIGURE stall_net_collide_raw %0d", window_stalls[worst]);
+      if (net[worst] > window_limit)
+        fail($sformatf("%s had %0d stalled cycles net of collisions in the epoch change, above the limit of %0d",
+                       stream_text(worst), net[worst], window_limit));
+    endtask
+
+    // ---------------------------------------------------------------------------
     // flow_epoch: old counts in every flow group and in one entry elsewhere
     // ---------------------------------------------------------------------------
     // The VF, tenant and port-class sweeps then end first, and the flow

@@ -250,6 +250,7 @@ module kerrera_ctr_tb;
   bit     measuring;
   bit     in_epoch_change;
   bit     stream_held_in_change;
+  bit     collisions_apart;
   longint change_stalls[8];
   longint worst_change_stalls;
   longint measured_cycles;
@@ -340,6 +341,7 @@ module kerrera_ctr_tb;
     in_epoch_change = 0;
     worst_change_stalls = 0;
     stream_held_in_change = 0;
+    collisions_apart = 0;
     ing_valid       = '0;
     egr_valid       = '0;
     for (int s = 0; s < 4; s++) begin
@@ -756,7 +758,8 @@ module kerrera_ctr_tb;
           worst = change_stalls[st];
       $display("epoch %0d change: %0d cycles from ADVANCE to trailer, at most %0d stalled cycles on one stream",
                closed.number, trailer_cycle - advance_cycle, worst);
-      if (!stream_held_in_change && worst > EPOCH_STALL_LIMIT)
+      // A run that sets collisions_apart judges its stalls net of collisions
+      if (!stream_held_in_change && !collisions_apart && worst > EPOCH_STALL_LIMIT)
         fail($sformatf("a stream was held %0d cycles in the epoch change, above the %0d allowed", worst, EPOCH_STALL_LIMIT));
       if (worst > worst_change_stalls && !stream_held_in_change)
         worst_change_stalls = worst;
@@ -1161,6 +1164,7 @@ module kerrera_ctr_tb;
       "crossing":     runs.run_crossing();
       "stall":        runs.run_stall();
       "stall_collide": runs.run_stall_collide();
+      "stall_net":    runs.run_stall_net();
       "flow_epoch":   runs.run_flow_epoch();
       default: begin
         fail($sformatf("no run named %s", test_name));
