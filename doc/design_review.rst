@@ -156,16 +156,22 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 |      | cycle.                               |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D3   | The message model found that a flow  | serious  | A bank's sweep ends only when no old-  | message model, whose switch    |
-|      | wide drain started when every narrow |          | parity spill is left in its spill      | for the fix shows the trace.   |
-|      | flow bank had finished its sweep     |          | queue, and the wide tier takes a       | No port shows the fault: with  |
-|      | could read the old copy while the    |          | waiting spill before a drain read      | both guards removed all eight  |
-|      | sweep's own flush spill was still on |          | (Specification, section 5.1, rule 4).  | runs still pass, because the   |
-|      | its way to the wide tier. The FLOW   |          |                                        | drain waits for every level's  |
-|      | record then missed that count, which |          |                                        | sweep and reads rows in        |
-|      | reappeared two epochs later.         |          |                                        | ascending order while the late |
-|      |                                      |          |                                        | spills are rows 125 to 127,    |
-|      |                                      |          |                                        | which land hundreds of cycles  |
-|      |                                      |          |                                        | before the drain reaches them  |
+|      | wide drain started when every narrow |          | parity spill is left in its spill      | for the fix shows the trace,   |
+|      | flow bank had finished its sweep     |          | queue, and the wide tier takes a       | and check-d3, a checker on     |
+|      | could read the old copy while the    |          | waiting spill before a drain read      | internal signals in the        |
+|      | sweep's own flush spill was still on |          | (Specification, section 5.1, rule 4).  | flow_epoch run (old counts in  |
+|      | its way to the wide tier. The FLOW   |          |                                        | every flow group). It passes,  |
+|      | record then missed that count, which |          |                                        | and 48 flow sweeps wait for    |
+|      | reappeared two epochs later.         |          |                                        | their own old spills after     |
+|      |                                      |          |                                        | their last row. With both      |
+|      |                                      |          |                                        | guards removed in a copy of    |
+|      |                                      |          |                                        | the RTL it fails, with 48      |
+|      |                                      |          |                                        | sweeps ended while old spills  |
+|      |                                      |          |                                        | were queued and 720 drain      |
+|      |                                      |          |                                        | reads issued ahead of a        |
+|      |                                      |          |                                        | waiting spill, although the    |
+|      |                                      |          |                                        | run still passes at the ports  |
+|      |                                      |          |                                        | (run r17)                      |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D4   | With two banks per level, each bank  | serious  | BANKS stays at 4 although 2 comes      | workload run on a copy with    |
 |      | takes one update per cycle at two    |          | nearer the planned cell count          | BANKS = 2 (run r01)            |

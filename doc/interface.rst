@@ -218,7 +218,9 @@ time while the old epoch's residues drain (Specification, section 5.4). With
 ``snap_tready`` held high, each stream of a slice has at most 2,048 cycles
 with valid high and ready low, counted from the ADVANCE request until the
 snapshot's trailer has been accepted. The cycles that bank collisions cost
-(section 4.1) come on top of this bound, as they do outside the window.
+(section 4.1) come on top of this bound, as they do outside the window. They
+are taken as the stalls that the same traffic gives without an advance,
+scaled to the length of the window.
 This window is left out of the throughput figure.
 
 5 Up link
