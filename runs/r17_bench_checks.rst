@@ -197,7 +197,9 @@ on both commits, apart from the simulator's own timing lines.
 4 Not run
 =========
 
-The four-state bench (``make bench-sim``) was not run whole. Sign-off's
-function checks (mutants, coverage) were not run on the changed testbench,
-whose eight listed runs print the same lines as before. The D3 check was
+Sign-off's design and bench checks of the top passed on the changed
+testbench (commit cf9e6c5, 12 of 12 bench items). The four-state bench
+(``make bench-sim``) was not run whole, and sign-off's mutant, coverage and
+gate simulation checks were not run on the changed testbench, whose eight
+listed runs print the same lines as before. The D3 check was
 run only with ``BANKS`` = 4.
