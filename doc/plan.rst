@@ -456,10 +456,11 @@ slices on the same cycle. The old epoch is closed by the following rules.
    nonzero entry, and writes the new tag into every old-tagged entry, zero or
    not, so that a late old-epoch update always meets rule 2. The sweep ends
    when every row has been visited and no old-stamped update is left in the
-   bank's queue or pipeline.
+   bank's queue or pipeline, and no old-parity spill in its spill queue.
 #. When every narrow flow bank has swept and every old flow spill has been
    added, the slice sends the old copy of each flow group up as a FLOW
-   message and clears it. After its last old-epoch spill and its last FLOW
+   message and clears it. The wide tier takes a waiting spill before a
+   drain read. After its last old-epoch spill and its last FLOW
    message, the slice sends DONE.
 #. The top adds each spill into the copy of its parity. DONE travels in
    another credit class than FLOW, so it can overtake FLOW messages. The
