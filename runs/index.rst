@@ -150,6 +150,10 @@ own timer.
 | r15        | kerrera_ctr | sign-off slack | +2.8     | 0         | +1.8     | 398      | 0            | 194,387 um2, 68% |
 |            |             | check alone    |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r15        | kerrera_ctr | sign-off,      | +2.8     | 0         | +1.8     | 398      | 0 (DRC       | 194,387 um2, 68% |
+|            |             | whole run      |          |           |          |          | passes)      |                  |
+|            |             | (SIGNOFF OPEN) |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -169,3 +173,4 @@ The records are, by run:
 - r14, The slice's drop beside memories.
 - r15, Layout-only bounds: the reset's share and the stream.
 - r16, Epoch-change stall measured at the ports (bench runs, no layout).
+- r17, Bench checks: sweep end and drain order, stall net of collisions (no layout).

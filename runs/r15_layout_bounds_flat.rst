@@ -182,10 +182,68 @@ VDD and 0.72% on VSS, mutants 29 of 30 and 15 of 20, coverage 98.44% and
 build holds run r14's slice GDS, byte for byte the file that both runs
 judged.
 
+Whole sign-off run of the top
+=============================
+
+The top was signed off whole on run r15's layout at commit 617b8b7
+(``-j 8``, 2 h 40 min, alone on the machine), with the slice's passing
+run of commit 19cdee2 under ``build/signoff/ctr_slice``. The verdict line
+was::
+
+    SIGNOFF OPEN kerrera_ctr (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both open checks are the pending rows whose reasons start with ``tool:``,
+tried again as they stand. The mutant check drew the same 30 and 20
+mutants and left the same survivors (0, 7, 16, 19 and 28 over all
+modules). The drop check read the same figures as on run r14's layout,
+since the grid is unchanged::
+
+    fail drop/VDD: 7.1246 % (at most 2), 49.9 mV at u_slice2 (472.941, 115.944)
+    fail drop/VSS: 7.1547 % (at most 2), 50.1 mV at u_slice2 (472.941, 115.56)
+
+Its figures against the second whole run on run r14's layout are given in
+the following table.
+
++----------------------------------+----------------------+----------------------+
+| Figure (sign-off)                | r14 layout, 1c219af  | r15 layout, 617b8b7  |
++==================================+======================+======================+
+| Verdict                          | FAIL (ir not yet     | OPEN (mutants, ir)   |
+|                                  | pending)             |                      |
++----------------------------------+----------------------+----------------------+
+| func setup SS / TT / FF          | +10.3 / +100.1 /     | +2.8 / +95.8 /       |
+|                                  | +144.3 ps            | +142.0 ps            |
++----------------------------------+----------------------+----------------------+
+| func hold SS / TT / FF           | +24.2 / +17.2 / +2.9 | +15.8 / +17.0 / +1.8 |
+|                                  | ps                   | ps                   |
++----------------------------------+----------------------+----------------------+
+| shift setup SS / FF              | +4,390 / +4,520 ps   | +4,384 / +4,518 ps   |
++----------------------------------+----------------------+----------------------+
+| Clock slew at TT, port skew at   | 47.8 ps, 9.4 ps      | 42.8 ps, 8.0 ps      |
+| SS on clk                        |                      |                      |
++----------------------------------+----------------------+----------------------+
+| Router violations, DRC, LVS      | 0, pass, pass        | 0, pass, pass        |
++----------------------------------+----------------------+----------------------+
+| Power (workload)                 | 968.1 mW             | 968.0 mW             |
++----------------------------------+----------------------+----------------------+
+| Drop VDD / VSS                   | 7.12% / 7.15%        | 7.12% / 7.15%        |
++----------------------------------+----------------------+----------------------+
+| Mutants all / control            | 25 of 30, 17 of 20   | 25 of 30, 17 of 20   |
++----------------------------------+----------------------+----------------------+
+| Coverage lines / branches        | 98.44% / 97.36%      | 98.44% / 97.36%      |
++----------------------------------+----------------------+----------------------+
+| Cells placed, all levels         | 127,642; 524,065     | 125,923; 524,065     |
++----------------------------------+----------------------+----------------------+
+
+The slack check read the same worst paths as the run of the timing checks
+alone: setup at SS from the core reset synchronizer into a tier's clock
+gate, hold at FF on ``ev2_egr_data[59]`` into ``u_slice2``. DRC ran on 578
+of the die's 2,888 windows, as the command draws them, and judged no
+marker outside the 17 rules that stock blocks break too. The record step
+wrote the run's 20 figures to ``runs/signoff.csv``.
+
 Not run on this layout
 ======================
 
-The run r15 top has had no whole sign-off run; the second whole run of
-the top ran on run r14's layout (run r14's record). The layout timer's
+The layout timer's
 reset and stream figures above were read on trial r15 x1 only. The four-state reset check reads the RTL, which is unchanged, and
 was not run again.

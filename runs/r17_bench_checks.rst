@@ -194,12 +194,23 @@ machine.
 Every line that the nine earlier runs and ``stall_collide`` print is the same
 on both commits, apart from the simulator's own timing lines.
 
-4 Not run
+4 Sign-off on the merged commit
+===============================
+
+After the checks were merged (commit a76af6a), the slice's whole sign-off
+run on run r15's layout gave SIGNOFF PASS, with 27 checks passed, lock
+included (``-j 8``, 36 min), and the same figures as before: setup
++9.3 ps at SS, hold +4.0 ps at FF, mutants 29 of 30 and 15 of 20,
+coverage 98.44% and 98.03%. The top's function checks, run alone
+(``--only design,bench,gatesim,coverage,mutants``, ``-j 6``, 13 min),
+passed design, bench, gate simulation and coverage (98.44% and 97.36%),
+and left mutants open on its ``tool:`` row with the same 25 of 30 and
+17 of 20 and the same survivors. The top's whole run on run r15's layout
+had run on commit 617b8b7, before this bench.
+
+5 Not run
 =========
 
-Sign-off's design and bench checks of the top passed on the changed
-testbench (commit cf9e6c5, 12 of 12 bench items). The four-state bench
-(``make bench-sim``) was not run whole, and sign-off's mutant, coverage and
-gate simulation checks were not run on the changed testbench, whose eight
-listed runs print the same lines as before. The D3 check was
+The four-state bench (``make bench-sim``) was not run whole on the
+changed testbench. The D3 check was
 run only with ``BANKS`` = 4.
