@@ -201,6 +201,52 @@ since the grid is unchanged::
     fail drop/VDD: 7.1246 % (at most 2), 49.9 mV at u_slice2 (472.941, 115.944)
     fail drop/VSS: 7.1547 % (at most 2), 50.1 mV at u_slice2 (472.941, 115.56)
 
+The checks' lines of the run's log, with their notes left out, were::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 78 s
+    PASS  structure    6 of 6 items passed, 96 s
+    PASS  bench        12 of 12 items passed, 117 s
+    PASS  design       14 of 14 items passed, 123 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 214 s
+    PASS  equiv        6 of 6 items passed, 224 s
+    PASS  placement    4 of 4 items passed, 250 s
+    PASS  gatesim      16 of 16 items passed, 666 s
+    PASS  rtl          6 of 6 items passed, 1079 s
+    OPEN  mutants      1 of 2 items passed, 1150 s
+    PASS  grid         7 of 7 items passed, 1427 s
+    PASS  lvs          7 of 7 items passed, 1783 s
+    PASS  crossings    10 of 10 items passed, 3069 s
+    PASS  drc          3 of 3 items passed, 3747 s
+    PASS  power        4 of 4 items passed, 4667 s
+    PASS  macros       15 of 15 items passed, 4670 s
+    PASS  parasitics   3 of 3 items passed, 5459 s
+    PASS  electrical   13 of 13 items passed, 5459 s
+    PASS  slack        42 of 42 items passed, 5465 s
+    PASS  corners      11 of 11 items passed, 5465 s
+    OPEN  ir           0 of 2 items passed, 7308 s
+    PASS  exceptions   3 of 3 items passed, 8913 s
+    PASS  clocks       16 of 16 items passed, 8913 s
+    PASS  constrained  19 of 19 items passed, 8913 s
+    PASS  sdc          21 of 21 items passed, 8914 s
+    PASS  routing      6 of 6 items passed, 9617 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+
+Items of the slack and clocks checks, from the run's ``report.json``::
+
+    pass setup/func/SS: 0.002793 ns (at least 0), u_core_reset.release_n[1]$_DFF_PN0_/QN
+         to g_tier[2].u_tier.u_gate.u_icg/ENA
+    pass hold/func/FF: 0.001847 ns (at least 0), ev2_egr_data[59] to u_slice2/egr_data[59]
+    pass setup/shift/SS: 4.3842 ns (at least 0), snap_tready to u_snapshot.read_side[0]$_SDFFE_PP0P_/D
+    pass slew/func/TT 42.776 ps (at most 60), g_tier[0].u_tier.s3_operand[99]$_DFFE_PP_/CLK
+    pass port_skew/func/SS/clk: 0.0080197 ns (at most 0.03448); 0 of 521 port registers over
+
 Its figures against the second whole run on run r14's layout are given in
 the following table.
 
