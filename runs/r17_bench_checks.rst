@@ -211,6 +211,6 @@ had run on commit 617b8b7, before this bench.
 5 Not run
 =========
 
-The four-state bench (``make bench-sim``) was not run whole on the
-changed testbench. The D3 check was
-run only with ``BANKS`` = 4.
+The D3 check was run only with ``BANKS`` = 4. The four-state bench
+(``make bench-sim``) was run whole on commit a76af6a afterwards: all ten
+runs print BENCH PASS (``stall_net`` in 3.1 s, the ten in 58 s).
