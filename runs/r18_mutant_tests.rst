@@ -68,8 +68,9 @@ The queue keeps its entries in arrival order with the valid bits packed
 from entry 0, so entry 3 is valid only when entry 2 is, and entry 2 was
 stamped no later than entry 3. The flag differs only when entry 3 is old
 and entries 0 to 2 are not, which needs two parity changes while entry 2
-waits. The parity changes only on an ADVANCE (an EPOCH write keeps bit 0),
-an ADVANCE is refused until the snapshot ends, and the snapshot waits for
+waits. A core reset empties the queue when it clears the epoch number, and
+otherwise the parity changes only on an ADVANCE (an EPOCH write keeps bit
+0). An ADVANCE is refused until the snapshot ends, and the snapshot waits for
 the sweep, which the slice starts only once no input queue holds an old
 event. Entry 2, old after the first change, holds the flag high until it
 leaves. The mutant therefore never changes the flag in a reachable state.
