@@ -174,3 +174,4 @@ The records are, by run:
 - r15, Layout-only bounds: the reset's share and the stream.
 - r16, Epoch-change stall measured at the ports (bench runs, no layout).
 - r17, Bench checks: sweep end and drain order, stall net of collisions (no layout).
+- r18, The top's mutant survivors read again (no layout, no change).
