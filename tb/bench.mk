@@ -69,3 +69,28 @@ bench-sim: $(BENCH_DIR)/files.f
 	  printf '%-14s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+# -----------------------------------------------------------------------------
+# Byte burst, a listed miss
+# -----------------------------------------------------------------------------
+# byte_burst fails on the current RTL, so it is kept out of BENCH_RUNS and
+# the sign-off list. The second size is small enough that no entry spills,
+# and that case must pass.
+BURST_SEED  := 11
+BURST_SIZES := 16383 200
+
+.PHONY: bench-burst
+bench-burst: $(BENCH_DIR)/obj/bench
+	@status=0; for bytes in $(BURST_SIZES); do \
+	  log=$(BENCH_DIR)/byte_burst_$$bytes.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$(BURST_SEED) +test=byte_burst \
+	    +seed=$(BURST_SEED) +burst_bytes=$$bytes $(BENCH_CLOCK) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep 'BENCH PASS\|BENCH FAIL' $$log | tail -1); \
+	  if [ -z "$$verdict" ]; then verdict="BENCH FAIL $$(grep -m1 'Assertion failed' $$log | sed 's/.*tb\.fail: //')"; fi; \
+	  printf '%-16s %6.1f s  %s\n' byte_burst_$$bytes $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  grep '^FIGURE ' $$log | sed 's/^/               /'; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	  if grep -q 'BENCH FAIL\|%Error' $$log; then status=1; fi; \
+	done; exit $$status

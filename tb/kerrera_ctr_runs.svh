@@ -1381,3 +1381,93 @@
         wait_snapshot();
       end
     endtask
+
+    // ---------------------------------------------------------------------------
+    // byte_burst: the byte counts of many entries spill in one pass
+    // ---------------------------------------------------------------------------
+    // Both streams of a slice offer the same event, so they combine on one
+    // entry at every level and never meet on two entries of a bank. Flow
+    // group k and tenant 2k rotate over the chosen entries, and the VF and
+    // port class stay fixed. The events carry the largest byte count and no
+    // packet, so every rotating entry reaches the byte limit, which is the
+    // same for all entries, in the same pass.
+    localparam int BURST_BYTES      = 16383;
+    localparam int BURST_SPILL_PASS = ((1 << 22) - 1) / BURST_BYTES;
+    localparam int BURST_LEAD       = 2;
+    localparam int BURST_WINDOW     = 12;
+
+    task automatic burst_variant(int entries, int bytes, output real rate, output longint most_stalled,
+                                 output string stream);
+      longint start[8];
+      longint run_stalls[8];
+      int     worst = 0;
+      pulse_core_reset(reset_ns);
+      wait_init();
+
+      // Traffic
+      for (int pass = 0; pass < BURST_SPILL_PASS + BURST_WINDOW; pass++)
+        for (int k = 0; k < entries; k++)
+          for (int st = 0; st < 8; st++)
+            add_script(st, 0, make_event(k, 0, 2 * k, 0, bytes, 0));
+      start = stall_edges;
+      for (int st = 0; st < 8; st++)
+        stream_mode[st] = SCRIPT;
+
+      // Burst passes
+      wait_cycles((BURST_SPILL_PASS - BURST_LEAD) * entries);
+      measure_rate(BURST_WINDOW * entries, rate);
+      drain_streams();
+      for (int st = 0; st < 8; st++) begin
+        run_stalls[st] = stall_edges[st] - start[st];
+        if (run_stalls[st] > run_stalls[worst])
+          worst = st;
+      end
+      most_stalled = run_stalls[worst];
+      $display("byte_burst: %0d entries, %0d B, %0.4f events per cycle on the slowest slice over passes %0d to %0d",
+               entries, bytes, rate, BURST_SPILL_PASS - BURST_LEAD + 1, BURST_SPILL_PASS - BURST_LEAD + BURST_WINDOW);
+      $display("byte_burst: %0d entries, stalled cycles per stream in those passes %0d %0d %0d %0d %0d %0d %0d %0d",
+               entries, stalls[0], stalls[1], stalls[2], stalls[3], stalls[4], stalls[5], stalls[6], stalls[7]);
+      $display("byte_burst: %0d entries, stalled cycles per stream in the whole run %0d %0d %0d %0d %0d %0d %0d %0d",
+               entries, run_stalls[0], run_stalls[1], run_stalls[2], run_stalls[3],
+               run_stalls[4], run_stalls[5], run_stalls[6], run_stalls[7]);
+      stream = stream_text(worst);
+
+      // Counts after the burst
+      advance_expect_done();
+      wait_snapshot();
+    endtask
+
+    task automatic run_byte_burst();
+      int     sizes[4] = '{16, 32, 48, 64};
+      int     bytes;
+      real    rate;
+      real    lowest = 2.0;
+      longint stalled;
+      longint most_stalled = 0;
+      string  stream;
+      string  worst_stream;
+      int     worst_entries;
+      if (!$value$plusargs("burst_bytes=%d", bytes))
+        bytes = BURST_BYTES;
+      start_up();
+      foreach (sizes[i]) begin
+        burst_variant(sizes[i], bytes, rate, stalled, stream);
+        if (rate < lowest)
+          lowest = rate;
+        if (stalled > most_stalled) begin
+          most_stalled  = stalled;
+          worst_stream  = stream;
+          worst_entries = sizes[i];
+        end
+      end
+      $display("FIGURE byte_burst_events_per_cycle %0.4f", lowest);
+      $display("FIGURE byte_burst_stalled_cycles %0d", most_stalled);
+
+      // The simulator stops at the first failure, so the verdict waits for
+      // every size to be measured and checked.
+      if (most_stalled != 0)
+        fail($sformatf("%s had %0d stalled cycles with %0d entries of %0d B events, outside an epoch change and with no bank collision",
+                       worst_stream, most_stalled, worst_entries, bytes));
+      else if (lowest < 2.0)
+        fail($sformatf("a slice took %0.4f events per cycle over the burst passes with no stalled cycle", lowest));
+    endtask

@@ -1166,6 +1166,7 @@ module kerrera_ctr_tb;
       "stall_collide": runs.run_stall_collide();
       "stall_net":    runs.run_stall_net();
       "flow_epoch":   runs.run_flow_epoch();
+      "byte_burst":   runs.run_byte_burst();
       default: begin
         fail($sformatf("no run named %s", test_name));
       end
