@@ -230,3 +230,19 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 |      | line counter each, and one compile   |          |                                        |                                |
 |      | unit of 634 MB grew past 40 GB.      |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
+| D10  | Byte-only events of 16,383 bytes     | serious  | Open. The RTL is unchanged. Candidate  | byte_burst run (run r19):      |
+|      | rotating over N entries fill every   |          | fixes are a byte limit staggered by    | fails, kept as a listed miss   |
+|      | entry's byte sum in step, so all of  |          | index, as the packet threshold is      | outside the run lists; with    |
+|      | them spill in one pass. The byte     |          | (Specification, section 3.4), or       | 200-byte events, where nothing |
+|      | limit has no stagger, unlike the     |          | deeper spill paths at the top, either  | spills, it passes              |
+|      | packet threshold, and every even     |          | of which needs the layout and sign-off |                                |
+|      | tenant's spill goes to top tenant    |          | of both levels again, or a bound in    |                                |
+|      | bank 0, which takes one every second |          | the Interface that the stall can be    |                                |
+|      | cycle. With N = 64 a slice took      |          | held to.                               |                                |
+|      | 1.2266 events per cycle over the     |          |                                        |                                |
+|      | burst passes, 297 stalled cycles on  |          |                                        |                                |
+|      | one stream, with no bank collision   |          |                                        |                                |
+|      | and no epoch change, against the     |          |                                        |                                |
+|      | Interface, section 4.1. No count is  |          |                                        |                                |
+|      | lost.                                |          |                                        |                                |
++------+--------------------------------------+----------+----------------------------------------+--------------------------------+

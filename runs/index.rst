@@ -175,3 +175,4 @@ The records are, by run:
 - r16, Epoch-change stall measured at the ports (bench runs, no layout).
 - r17, Bench checks: sweep end and drain order, stall net of collisions (no layout).
 - r18, The top's mutant survivors read again (no layout, no change).
+- r19, Byte-overflow bursts: the byte_burst run fails (no layout, RTL unchanged).
