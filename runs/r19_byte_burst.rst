@@ -232,3 +232,8 @@ on the port figures and the traffic changes. The 200 B case was not run in
 the four-state simulator. Sign-off's bench check, the mutant check and
 coverage were not rerun, because the run is in none of their lists and
 every listed run prints the same.
+
+After the merge (commit a4dd7d3), the slice's whole sign-off run gave
+SIGNOFF PASS with 28 checks passed, and the top's design and bench checks
+run alone passed (12 of 12 bench items), since ``byte_burst`` is in no
+run list.
