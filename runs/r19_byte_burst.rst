@@ -229,11 +229,8 @@ Commit a450049 adds the run, its entry in the testbench's run table and the
 The run was made with ``BANKS`` = 4 only. The up-link credits and the
 slice's queues were not probed, so the account of the backlog above rests
 on the port figures and the traffic changes. The 200 B case was not run in
-the four-state simulator. Sign-off's bench check, the mutant check and
-coverage were not rerun, because the run is in none of their lists and
-every listed run prints the same.
-
-After the merge (commit a4dd7d3), the slice's whole sign-off run gave
+the four-state simulator. After the merge (commit a4dd7d3), the slice's
+whole sign-off run, with its bench, coverage and mutant checks, gave
 SIGNOFF PASS with 28 checks passed, and the top's design and bench checks
-run alone passed (12 of 12 bench items), since ``byte_burst`` is in no
-run list.
+run alone passed (12 of 12 bench items); the top's coverage and mutant
+checks were not rerun, since ``byte_burst`` is in no run list.
