@@ -196,17 +196,19 @@ The following examples can be used to check an encoder.
 3.4 Overflow and threshold
 --------------------------
 
-An update spills when its byte sum in either direction would exceed
-2^22 - 1, or its packet sum in either direction would exceed the entry's
-threshold::
+An update spills when its byte sum in either direction would exceed the
+entry's byte limit B, or its packet sum in either direction would exceed
+the entry's packet threshold T::
 
     T(index) = 32 + index % 32
+    B(index) = (T(index) + 1) * 65,536 - 1
 
-where index is the entry's full index at its level, so T lies between 32 and
-63. A spill sends the whole sum, all four fields, and writes the entry zero
-with the update's epoch tag.
+where index is the entry's full index at its level. T lies between 32 and
+63, and B between 2,162,687 and 4,194,303 (2^22 - 1). A spill sends the
+whole sum, all four fields, and writes the entry zero with the update's
+epoch tag.
 
-The threshold varies so that entries filled at the same rate overflow in
+Both limits vary so that entries filled at the same rate overflow in
 different passes. Take traffic that rotates evenly over all 256 tenants, one
 event per stream per cycle in every slice. Each tenant gains one packet per
 direction every 256 cycles. With one threshold for all, every tenant of all
@@ -215,13 +217,27 @@ the one spill per cycle that the two top tenant banks take. The backlog of
 about 768 spills would stall the inputs and bring the throughput down to
 about 1.92 events per cycle. With T = 32 + index % 32, 8 tenants per slice
 share each threshold and spill every T + 1 passes, about 22 spills per pass
-from all four slices on average. Thresholds still meet at a pass whose number has many divisors
-between 33 and 64. Within the epoch bound (65,536 passes) the worst is pass
-55,440, where 12 of them meet and 384 spills fall in one pass. That leaves a
-backlog of about 128 spills and a stall of the same order, once.
+from all four slices on average. Thresholds still meet at a pass whose
+number has many divisors between 33 and 64. Within the epoch bound (65,536
+passes) the worst is pass 55,440, where 12 of them meet and 384 spills fall
+in one pass. That leaves a backlog of about 128 spills and a stall of the
+same order, once.
 
-A byte sum reaches 2^22 only after at least 256 events of the largest size,
-so the packet threshold governs in normal traffic.
+Byte-only events (Interface, section 4.2) fill the byte sums without the
+packet threshold. Under events of 16,383 bytes, one byte limit for all let
+64 entries rotating in every slice spill in the same pass, and a slice took
+1.23 events per cycle over that pass (run r19). With B(index), entries that
+gain the same bytes per pass spill about 4 passes apart for each step of
+index % 32. A byte sum reaches B only after at least 132 events of the
+largest size, so the packet threshold governs in normal traffic. Traffic
+that fills entries at rates matched to their limits can still bring many of
+them to overflow in one pass, and the stall then lasts about as long as the
+backlog of spills.
+
+The low 14 bits of B are all ones and an event carries at most 16,383
+bytes, so the byte test compares only the upper 8 bits of the stored sum
+with those of B, {1, index % 32, 11} in binary, and adds the carry of the
+low 14 bits.
 
 3.5 Count block
 ---------------
