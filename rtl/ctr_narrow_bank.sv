@@ -335,6 +335,7 @@ module ctr_narrow_bank
   logic                 s4_stamp_current;
   logic [5:0]           s4_ing_limit;
   logic [5:0]           s4_egr_limit;
+  logic [4:0]           s4_limit_index;
 
   logic             s5_valid;
   logic [ROW_W-1:0] s5_row;
@@ -473,6 +474,7 @@ module ctr_narrow_bank
     s4_double        <= reads_macro && !forwarded && !s3_near_tag && decoded_double;
     s4_ing_limit     <= s3_threshold - 6'(s3_ing[14]);
     s4_egr_limit     <= s3_threshold - 6'(s3_egr[14]);
+    s4_limit_index   <= s3_index[4:0];
   end
 
   // ===========================================================================
@@ -513,8 +515,10 @@ module ctr_narrow_bank
 
   // Adds
   // A byte delta has 14 bits, so the upper 8 bits of a byte count only
-  // take the carry of the low 14, and that carry with the upper bits all
-  // ones is the byte overflow.
+  // take the carry of the low 14. The byte limit has its low 14 bits all
+  // ones, so the byte overflow compares the stored upper bits with the
+  // limit's and needs the carry only where they are equal. A raw write can
+  // leave a count above the limit, which then spills on its next update.
   localparam int LOW_W  = 14;
   localparam int HIGH_W = NW_BYTES_W - LOW_W;
 
@@ -537,8 +541,18 @@ module ctr_narrow_bank
   assign sum_egr_bytes = {high_egr, low_egr[LOW_W-1:0]};
   assign sum_egr_pkts  = {1'b0, c_egr_pkts} + 7'(s4_egr[14]);
 
-  assign overflow = (carry_ing && (&c_ing_bytes[NW_BYTES_W-1:LOW_W]))
-                 || (carry_egr && (&c_egr_bytes[NW_BYTES_W-1:LOW_W]))
+  // Byte limit (T + 1) * 65,536 - 1, upper bits {1, index % 32, 11}
+  logic [HIGH_W-1:0] byte_high;
+  logic              over_ing_bytes;
+  logic              over_egr_bytes;
+
+  assign byte_high      = {1'b1, s4_limit_index, 2'b11};
+  assign over_ing_bytes = c_ing_bytes[NW_BYTES_W-1:LOW_W] > byte_high
+                       || (carry_ing && c_ing_bytes[NW_BYTES_W-1:LOW_W] == byte_high);
+  assign over_egr_bytes = c_egr_bytes[NW_BYTES_W-1:LOW_W] > byte_high
+                       || (carry_egr && c_egr_bytes[NW_BYTES_W-1:LOW_W] == byte_high);
+
+  assign overflow = over_ing_bytes || over_egr_bytes
                  || c_ing_pkts > s4_ing_limit || c_egr_pkts > s4_egr_limit;
 
   assign counts_nonzero = newest[NW_TAG_BIT-1:0] != '0;

@@ -154,8 +154,10 @@ module ctr_port_class
     assign current = count_q[entry];
     assign tag     = tag_q[entry];
 
-    // The upper 8 byte bits take only the carry of the low 14, as in the
-    // narrow banks
+    // The upper 8 byte bits take only the carry of the low 14, and the
+    // byte limit's upper bits are {1, entry, 11}, as in the narrow banks
+    localparam logic [7:0] BYTE_HIGH = {1'b1, 5'(entry), 2'b11};
+
     logic [14:0] ing_low;
     logic [14:0] egr_low;
     logic [8:0]  ing_high;
@@ -171,8 +173,10 @@ module ctr_port_class
     assign egr_bytes = {egr_high, egr_low[13:0]};
     assign egr_pkts  = {1'b0, current[NW_EGR_PKTS +: NW_PKTS_W]} + 7'(egr[14]);
 
-    assign overflow = (ing_low[14] && (&current[NW_ING_BYTES + 14 +: 8]))
-                   || (egr_low[14] && (&current[NW_EGR_BYTES + 14 +: 8]))
+    assign overflow = current[NW_ING_BYTES + 14 +: 8] > BYTE_HIGH
+                   || (ing_low[14] && current[NW_ING_BYTES + 14 +: 8] == BYTE_HIGH)
+                   || current[NW_EGR_BYTES + 14 +: 8] > BYTE_HIGH
+                   || (egr_low[14] && current[NW_EGR_BYTES + 14 +: 8] == BYTE_HIGH)
                    || (ing[14] ? current[NW_ING_PKTS +: NW_PKTS_W] >= 6'(32 + entry)
                                : current[NW_ING_PKTS +: NW_PKTS_W] > 6'(32 + entry))
                    || (egr[14] ? current[NW_EGR_PKTS +: NW_PKTS_W] >= 6'(32 + entry)
