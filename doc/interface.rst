@@ -165,6 +165,10 @@ one event per cycle on both streams at once, outside the epoch-change window
 of section 4.4, as long as the two streams' events do not meet on different
 entries of one bank. Such a bank collision costs a cycle (section 10): with
 every pair of events colliding, a slice takes about one event per cycle.
+Entries that reach their limits in the same pass also spill together, and
+the streams can then stall for about as long as that backlog of spills
+takes to drain. The limits differ by index, so entries that fill at one rate
+reach them in different passes (Specification, section 3.4).
 
 4.2 Event word
 --------------
