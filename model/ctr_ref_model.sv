@@ -33,7 +33,6 @@ package ctr_ref_model;
   localparam longint FLOW_PKTS_MAX  = (64'd1 << CB_PKTS_W) - 1;
   localparam longint TOP_BYTES_MAX  = (64'd1 << TW_BYTES_W) - 1;
   localparam longint TOP_PKTS_MAX   = (64'd1 << TW_PKTS_W) - 1;
-  localparam longint NARROW_BYTES_MAX = (64'd1 << NW_BYTES_W) - 1;
 
   function automatic counts_t zero_counts();
     counts_t c;
@@ -180,9 +179,13 @@ package ctr_ref_model;
     endcase
   endfunction
 
-  // Packet threshold of a narrow entry
+  // Packet threshold and byte limit of a narrow entry
   function automatic longint threshold(int index);
     return 32 + (index % 32);
+  endfunction
+
+  function automatic longint byte_limit(int index);
+    return (threshold(index) + 1) * 65536 - 1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -406,7 +409,7 @@ package ctr_ref_model;
       if (e.cycle - n.last_cycle[!e.egress] <= combine_distance)
         n.exact = 0;
       n.last_cycle[e.egress] = e.cycle;
-      if (sum.ing_bytes > NARROW_BYTES_MAX || sum.egr_bytes > NARROW_BYTES_MAX ||
+      if (sum.ing_bytes > byte_limit(index) || sum.egr_bytes > byte_limit(index) ||
           sum.ing_packets > threshold(index) || sum.egr_packets > threshold(index)) begin
         n.value = zero_counts();
       end else begin

@@ -1383,29 +1383,122 @@
     endtask
 
     // ---------------------------------------------------------------------------
-    // byte_burst: the byte counts of many entries spill in one pass
+    // byte_limit: byte sums brought to the byte limit and one byte past it
+    // ---------------------------------------------------------------------------
+    // Each group is one flow group, VF, tenant and port class that take the
+    // same events. Their indices share index % 32, so they share a byte limit.
+    // Port classes 30 and 31 do not exist, so those groups park their bytes
+    // on port classes 2 and 3, which are not read.
+    localparam int LIMIT_GROUPS = 6;
+
+    function automatic void limit_group(int group, int slice, output int index[4], output bit pc_checked);
+      int residues[LIMIT_GROUPS] = '{0, 1, 30, 31, 6, 7};
+      int residue = residues[group];
+      index[LVL_FLOW]   = residue + 32 * (2 * slice + 1);
+      index[LVL_VF]     = residue + 32 * (8 + slice);
+      index[LVL_TENANT] = residue + 32 * (4 + slice);
+      pc_checked        = residue < PC_ENTRIES;
+      index[LVL_PC]     = pc_checked ? residue : group;
+    endfunction
+
+    // READ of every checked entry of every group
+    task automatic check_limit_groups();
+      int targets[4] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC};
+      int index[4];
+      bit pc_checked;
+      for (int s = 0; s < 4; s++)
+        for (int group = 0; group < LIMIT_GROUPS; group++) begin
+          limit_group(group, s, index, pc_checked);
+          for (int l = 0; l < 4; l++)
+            if (l != LVL_PC || pc_checked)
+              check_narrow(targets[l], s, index[l], 1, 1);
+        end
+    endtask
+
+    task automatic run_byte_limit();
+      int index[4];
+      bit pc_checked;
+      start_up();
+      for (int egress = 0; egress < 2; egress++) begin
+
+        // Byte-only events up to the limit, the last one partial
+        for (int s = 0; s < 4; s++) begin
+          for (int group = 0; group < LIMIT_GROUPS; group++) begin
+            longint left;
+            limit_group(group, s, index, pc_checked);
+            left = byte_limit(index[LVL_FLOW]);
+            while (left > 0) begin
+              int bytes = left > 16383 ? 16383 : int'(left);
+              add_script(2*s + egress, 0, make_event(index[0], index[1], index[2], index[3], bytes, 0));
+              left -= bytes;
+            end
+          end
+          stream_mode[2*s + egress] = SCRIPT;
+        end
+        drain_streams();
+        wait_cycles(20);
+        check_limit_groups();
+
+        // One byte more spills the whole sum
+        for (int s = 0; s < 4; s++) begin
+          for (int group = 0; group < LIMIT_GROUPS; group++) begin
+            limit_group(group, s, index, pc_checked);
+            add_script(2*s + egress, 0, make_event(index[0], index[1], index[2], index[3], 1, 0));
+          end
+          stream_mode[2*s + egress] = SCRIPT;
+        end
+        drain_streams();
+        wait_cycles(20);
+        check_limit_groups();
+
+        advance_expect_done();
+        wait_snapshot();
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // byte_burst: byte-only traffic rotating over many entries
     // ---------------------------------------------------------------------------
     // Both streams of a slice offer the same event, so they combine on one
     // entry at every level and never meet on two entries of a bank. Flow
     // group k and tenant 2k rotate over the chosen entries, and the VF and
     // port class stay fixed. The events carry the largest byte count and no
-    // packet, so every rotating entry reaches the byte limit, which is the
-    // same for all entries, in the same pass.
-    localparam int BURST_BYTES      = 16383;
-    localparam int BURST_SPILL_PASS = ((1 << 22) - 1) / BURST_BYTES;
-    localparam int BURST_LEAD       = 2;
-    localparam int BURST_WINDOW     = 12;
+    // packet. A rotating entry first spills in pass B / 16,383 + 1, which is
+    // 133 + 4 (index % 32). A second spill could come no earlier than pass
+    // 266, after the traffic ends, so the measured passes, from two before the
+    // first of these to two after the last, hold every rotating spill. The
+    // passes stay those of 16,383 B events when +burst_bytes sets another size.
+    localparam int BURST_BYTES = 16383;
+    localparam int BURST_LEAD  = 2;
+
+    function automatic int spill_pass(int index);
+      return int'(byte_limit(index) / BURST_BYTES) + 1;
+    endfunction
 
     task automatic burst_variant(int entries, int bytes, output real rate, output longint most_stalled,
                                  output string stream);
       longint start[8];
       longint run_stalls[8];
       int     worst = 0;
+      int     first_pass = spill_pass(0);
+      int     last_pass  = 0;
+      int     window;
       pulse_core_reset(reset_ns);
       wait_init();
 
+      // Passes with a rotating spill, of flow group k and tenant 2k
+      for (int index = 0; index < 2 * entries; index++) begin
+        if (index >= entries && index % 2 == 1)
+          continue;
+        if (spill_pass(index) < first_pass)
+          first_pass = spill_pass(index);
+        if (spill_pass(index) > last_pass)
+          last_pass = spill_pass(index);
+      end
+      window = last_pass - first_pass + 1 + 2 * BURST_LEAD;
+
       // Traffic
-      for (int pass = 0; pass < BURST_SPILL_PASS + BURST_WINDOW; pass++)
+      for (int pass = 0; pass < last_pass + 2 * BURST_LEAD; pass++)
         for (int k = 0; k < entries; k++)
           for (int st = 0; st < 8; st++)
             add_script(st, 0, make_event(k, 0, 2 * k, 0, bytes, 0));
@@ -1414,8 +1507,8 @@
         stream_mode[st] = SCRIPT;
 
       // Burst passes
-      wait_cycles((BURST_SPILL_PASS - BURST_LEAD) * entries);
-      measure_rate(BURST_WINDOW * entries, rate);
+      wait_cycles((first_pass - BURST_LEAD - 1) * entries);
+      measure_rate(window * entries, rate);
       drain_streams();
       for (int st = 0; st < 8; st++) begin
         run_stalls[st] = stall_edges[st] - start[st];
@@ -1424,7 +1517,7 @@
       end
       most_stalled = run_stalls[worst];
       $display("byte_burst: %0d entries, %0d B, %0.4f events per cycle on the slowest slice over passes %0d to %0d",
-               entries, bytes, rate, BURST_SPILL_PASS - BURST_LEAD + 1, BURST_SPILL_PASS - BURST_LEAD + BURST_WINDOW);
+               entries, bytes, rate, first_pass - BURST_LEAD, last_pass + BURST_LEAD);
       $display("byte_burst: %0d entries, stalled cycles per stream in those passes %0d %0d %0d %0d %0d %0d %0d %0d",
                entries, stalls[0], stalls[1], stalls[2], stalls[3], stalls[4], stalls[5], stalls[6], stalls[7]);
       $display("byte_burst: %0d entries, stalled cycles per stream in the whole run %0d %0d %0d %0d %0d %0d %0d %0d",

@@ -1096,6 +1096,9 @@ module kerrera_ctr_tb;
       if (got.ing_packets > threshold(index) || got.egr_packets > threshold(index))
         fail($sformatf("narrow target %0d index %0d holds %0d/%0d packets above its threshold %0d",
                        target, index, got.ing_packets, got.egr_packets, threshold(index)));
+      if (got.ing_bytes > byte_limit(index) || got.egr_bytes > byte_limit(index))
+        fail($sformatf("narrow target %0d index %0d holds %0d/%0d bytes above its byte limit %0d",
+                       target, index, got.ing_bytes, got.egr_bytes, byte_limit(index)));
     endtask
 
     // -------------------------------------------------------------------------
@@ -1166,6 +1169,7 @@ module kerrera_ctr_tb;
       "stall_collide": runs.run_stall_collide();
       "stall_net":    runs.run_stall_net();
       "flow_epoch":   runs.run_flow_epoch();
+      "byte_limit":   runs.run_byte_limit();
       "byte_burst":   runs.run_byte_burst();
       default: begin
         fail($sformatf("no run named %s", test_name));
