@@ -61,7 +61,9 @@
       "+test=backpressure +seed=5",
       "+test=ring +seed=6",
       "+test=resets +seed=7",
-      "+test=crossing +seed=8"
+      "+test=crossing +seed=8",
+      "+test=byte_limit +seed=13",
+      "+test=byte_burst +seed=11"
     ],
     "seconds": 40
   },

@@ -16,7 +16,8 @@ KIT_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_RTL   := rtl/ctr_pkg.sv $(filter-out rtl/ctr_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                $(sort $(wildcard rtl/models/*.v))
 BENCH_FILES := model/ctr_ref_model.sv tb/ctr_ring_master.sv tb/ctr_stream_sink.sv tb/kerrera_ctr_tb.sv
-BENCH_RUNS  := workload:1 spacing:2 hot:3 offsets:4 backpressure:5 ring:6 resets:7 crossing:8 stall:9 stall_net:10
+BENCH_RUNS  := workload:1 spacing:2 hot:3 offsets:4 backpressure:5 ring:6 resets:7 crossing:8 stall:9 stall_net:10 \
+               byte_limit:13 byte_burst:11
 
 run_test = $(word 1,$(subst :, ,$(1)))
 run_seed = $(word 2,$(subst :, ,$(1)))
@@ -71,11 +72,10 @@ bench-sim: $(BENCH_DIR)/files.f
 	done; exit $$status
 
 # -----------------------------------------------------------------------------
-# Byte burst, a listed miss
+# Byte burst at both event sizes
 # -----------------------------------------------------------------------------
-# byte_burst fails on the current RTL, so it is kept out of BENCH_RUNS and
-# the sign-off list. The second size is small enough that no entry spills,
-# and that case must pass.
+# byte_burst is in BENCH_RUNS with 16,383 B events. This target runs it at
+# that size and with 200 B events, at which no rotating entry spills.
 BURST_SEED  := 11
 BURST_SIZES := 16383 200
 
