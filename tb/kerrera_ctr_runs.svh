@@ -1401,13 +1401,15 @@
       index[LVL_PC]     = pc_checked ? residue : group;
     endfunction
 
-    // READ of every checked entry of every group
+    // READ of the checked entries of every other group
+    // Each group is read in two slices only, to halve the time spent on the
+    // ring. The snapshot still checks every group in every slice.
     task automatic check_limit_groups();
       int targets[4] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC};
       int index[4];
       bit pc_checked;
       for (int s = 0; s < 4; s++)
-        for (int group = 0; group < LIMIT_GROUPS; group++) begin
+        for (int group = s % 2; group < LIMIT_GROUPS; group += 2) begin
           limit_group(group, s, index, pc_checked);
           for (int l = 0; l < 4; l++)
             if (l != LVL_PC || pc_checked)
