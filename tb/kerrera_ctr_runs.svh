@@ -1401,9 +1401,8 @@
       index[LVL_PC]     = pc_checked ? residue : group;
     endfunction
 
-    // READ of the checked entries of every other group
-    // Each group is read in two slices only, to halve the time spent on the
-    // ring. The snapshot still checks every group in every slice.
+    // Each group is read back in two slices only, to halve the time spent on
+    // the ring. The snapshot still checks every group in every slice.
     task automatic check_limit_groups();
       int targets[4] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC};
       int index[4];
