@@ -230,15 +230,15 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 |      | line counter each, and one compile   |          |                                        |                                |
 |      | unit of 634 MB grew past 40 GB.      |          |                                        |                                |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
-| D10  | Byte-only events of 16,383 bytes     | serious  | Open. The RTL is unchanged. Candidate  | byte_burst run (run r19):      |
-|      | rotating over N entries fill every   |          | fixes are a byte limit staggered by    | fails, kept as a listed miss   |
-|      | entry's byte sum in step, so all of  |          | index, as the packet threshold is      | outside the run lists; with    |
-|      | them spill in one pass. The byte     |          | (Specification, section 3.4), or       | 200-byte events, where nothing |
-|      | limit has no stagger, unlike the     |          | deeper spill paths at the top, either  | spills, it passes              |
-|      | packet threshold, and every even     |          | of which needs the layout and sign-off |                                |
-|      | tenant's spill goes to top tenant    |          | of both levels again, or a bound in    |                                |
-|      | bank 0, which takes one every second |          | the Interface that the stall can be    |                                |
-|      | cycle. With N = 64 a slice took      |          | held to.                               |                                |
+| D10  | Byte-only events of 16,383 bytes     | serious  | Fixed. The byte limit is staggered by  | byte_burst run: fails on the   |
+|      | rotating over N entries fill every   |          | index, B = (T + 1) x 65,536 - 1        | old rule (run r19), passes on  |
+|      | entry's byte sum in step, so all of  |          | (Specification, section 3.4), so that  | the new one with 2.0000 events |
+|      | them spill in one pass. The byte     |          | entries gaining the same bytes per     | per cycle and no stalled       |
+|      | limit has no stagger, unlike the     |          | pass spill about 4 passes apart.       | cycle, in the run lists (run   |
+|      | packet threshold, and every even     |          | Interface 4.1 states that entries      | r20); byte_limit run, every    |
+|      | tenant's spill goes to top tenant    |          | brought to their limits in one pass    | level at B and one byte past   |
+|      | bank 0, which takes one every second |          | can still stall the streams while      | it (run r20)                   |
+|      | cycle. With N = 64 a slice took      |          | their spills drain.                    |                                |
 |      | 1.2266 events per cycle over the     |          |                                        |                                |
 |      | burst passes, 297 stalled cycles on  |          |                                        |                                |
 |      | one stream, with no bank collision   |          |                                        |                                |
