@@ -234,6 +234,9 @@ proc upsize_late_drivers {margin hold_margin passes} {
             # in turn, until one is kept.
             set candidates {}
             dict for {name time} $delay {
+                if {[[sta::sta_to_db_inst [dict get $cells $name]] isDoNotTouch]} {
+                    continue
+                }
                 set master [get_property [dict get $cells $name] ref_name]
                 set stronger [stronger_master $master]
                 if {$stronger ne ""} {
@@ -331,6 +334,10 @@ proc slew_fixes {report_file} {
     }
     set fixes {}
     foreach name $drivers {
+        if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} {
+            puts "ECO $name is kept as it is and not strengthened"
+            continue
+        }
         set stronger [stronger_master [get_property [get_cells $name] ref_name]]
         if {$stronger ne ""} {
             lappend fixes $name $stronger

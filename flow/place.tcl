@@ -26,6 +26,38 @@ write_def $out_dir/global.def
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -case_ports
+
+# Timing repair takes the scan controls for constants and may strip the
+# buffers that slew repair gave their nets. Where a level asks for it, the
+# buffers and inverters behind the test ports are kept as they are.
+proc test_tree_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || ![regexp {^(BUF|INV)} [$master getName]]} {
+            continue
+        }
+        lappend cells [$inst getName]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend cells {*}[test_tree_cells [$output getNet]]
+            }
+        }
+    }
+    return $cells
+}
+
+if {[info exists keep_test_buffers] && $keep_test_buffers} {
+    set kept {}
+    foreach port $test_ports {
+        lappend kept {*}[test_tree_cells [[[ord::get_db_block] findBTerm $port] getNet]]
+    }
+    foreach name $kept {
+        [[ord::get_db_block] findInst $name] setDoNotTouch 1
+    }
+    puts "PORTS [llength $kept] buffers and inverters kept behind $test_ports"
+}
 source $flow_dir/port_buffers.tcl
 buffer_loose_ports $eco_port_buffer
 detailed_placement

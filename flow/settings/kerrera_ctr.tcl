@@ -153,6 +153,9 @@ set eco_hold_cells        3
 set test_ports            {scan_en scan_mode}
 set test_slew_margin      15
 set test_net_stages       {}
+# Timing repair at placement stripped the buffers on scan_mode once, which
+# left a 2.8 ns slew across the die at the routed top (run r20).
+set keep_test_buffers     1
 
 # -----------------------------------------------------------------------------
 # Clock tree
