@@ -56,11 +56,18 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 # Outline
 # -----------------------------------------------------------------------------
 # Core edges fall on whole sites and rows. The top's die is held at exactly
-# 2:1 and the core takes what is left inside the margins.
+# 2:1 and the core takes what is left inside the margins. A level whose
+# outline is frozen keeps it, and the utilization follows the netlist.
 set site_width 0.054
 set row_height 0.270
 
-if {$die_ratio > 0} {
+if {[info exists die_outline]} {
+    lassign $die_outline die_width die_height
+    set margins [expr {2.0 * $core_margin}]
+    set core_width  [expr {floor(($die_width - $margins) / $site_width + 1e-6) * $site_width}]
+    set core_height [expr {floor(($die_height - $margins) / $row_height + 1e-6) * $row_height}]
+    set core_llx [expr {round(($die_width - $core_width) / 2.0 * 1000) / 1000.0}]
+} elseif {$die_ratio > 0} {
     set margins [expr {2.0 * $core_margin}]
     set b [expr {($die_ratio + 1.0) * $margins}]
     set c [expr {$margins * $margins - $core_target}]

@@ -11,6 +11,10 @@ set utilization      0.66
 set aspect_ratio     1.23
 set core_margin      0.54
 set die_ratio        0
+# Outline frozen with the RTL (run r14), which the top's floorplan is built
+# around. The staggered byte limit (run r20) added 98 um2 of cells, so the
+# slice now starts at 66.2%.
+set die_outline      {178.362 219.240}
 
 # -----------------------------------------------------------------------------
 # Macros

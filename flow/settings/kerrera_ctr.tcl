@@ -11,6 +11,8 @@ set utilization      0.66
 set die_ratio        2.0
 set aspect_ratio     0.5
 set core_margin      0.54
+# Outline frozen with the RTL (run r14).
+set die_outline      {757.620 378.810}
 
 # -----------------------------------------------------------------------------
 # Partitions and macros
