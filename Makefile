@@ -15,7 +15,7 @@ LEVELS  := ctr_slice kerrera_ctr
 all: place
 
 help:
-	@echo "targets: lint bench bench-burst model synth floorplan place early checks signoff ci"
+	@echo "targets: bench bench-burst model synth floorplan place early checks signoff ci"
 
 # -----------------------------------------------------------------------------
 # Content stamps
