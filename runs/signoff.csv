@@ -1,23 +1,25 @@
 name,figure,value
+ctr_slice,bench_byte_burst_events_per_cycle,2
+ctr_slice,bench_byte_burst_stalled_cycles,0
 ctr_slice,bench_cycles,38642
 ctr_slice,bench_epoch_change_stall_cycles,732
 ctr_slice,bench_held_stream_events_per_cycle,2
 ctr_slice,bench_hot_events_per_cycle,2
 ctr_slice,bench_rotation_events_per_cycle,2
 ctr_slice,bench_slice_events_per_cycle,2
-ctr_slice,cell_area_um2,21012.8
+ctr_slice,cell_area_um2,21303.2
 ctr_slice,core_area_um2,38675.8
 ctr_slice,die_area_um2,39104.1
-ctr_slice,excepted_endpoints,3372
+ctr_slice,excepted_endpoints,3358
 ctr_slice,exceptions,8
-ctr_slice,hold_slack_ns,0.003951
+ctr_slice,hold_slack_ns,0.003468
 ctr_slice,max_delays_ns,13.362
 ctr_slice,period_ns,0.6896
-ctr_slice,power_mw,218.485
-ctr_slice,setup_slack_ns,0.009253
-ctr_slice,synth_cells,108796
-ctr_slice,timed_endpoints,116921
-ctr_slice,wire_length_um,1.02433e+06
+ctr_slice,power_mw,220.294
+ctr_slice,setup_slack_ns,0.003947
+ctr_slice,synth_cells,110276
+ctr_slice,timed_endpoints,117106
+ctr_slice,wire_length_um,1.03333e+06
 kerrera_ctr,bench_cycles,38642
 kerrera_ctr,bench_epoch_change_stall_cycles,732
 kerrera_ctr,bench_held_stream_events_per_cycle,2
