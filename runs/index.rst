@@ -154,6 +154,45 @@ own timer.
 |            |             | whole run      |          |           |          |          | passes)      |                  |
 |            |             | (SIGNOFF OPEN) |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21 a      | kerrera_ctr | ECO stopped    | -35.7    | -1,198.9  | -        | -        | -            | -                |
+|            |             | (ODB-0368)     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21 c      | kerrera_ctr | ECO on the     | -11.6    | -57.3     | -        | -        | 0            | -                |
+|            |             | routed top     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21 d      | kerrera_ctr | ECO, router's  | -64.7    | -1,147.4  | -        | -        | 0            | -                |
+|            |             | repair prices  |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21        | ctr_slice   | placement      | +57.4    | 0         | -        | -        | -            | 119,015 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21        | ctr_slice   | ECO on the     | +4.2     | 0         | +4.5     | 811      | 0            | 30,248 um2, 78%  |
+|            |             | routed slice   |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21        | ctr_slice   | sign-off       | +3.9     | 0         | +3.5     | 811      | 0 (DRC       | 30,248 um2, 78%  |
+|            |             | (SIGNOFF PASS) |          |           |          |          | passes)      |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21        | kerrera_ctr | placement      | +56.6    | 0         | -        | -        | -            | 102,643 cells    |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21        | kerrera_ctr | ECO on the     | +1.7     | 0         | +10.9    | 2,262    | 0            | 194,069 um2, 68% |
+|            |             | routed top     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21        | kerrera_ctr | sign-off slack | +12.6    | 0         | +6.9     | 2,262    | 0            | 194,069 um2, 68% |
+|            |             | check alone    |          |           |          |          |              |                  |
+|            |             | (slow corner)  |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21        | kerrera_ctr | sign-off,      | +12.6    | 0         | +6.9     | 2,262    | 0 (DRC       | 194,069 um2, 68% |
+|            |             | whole run      |          |           |          |          | passes)      |                  |
+|            |             | (SIGNOFF FAIL: |          |           |          |          |              |                  |
+|            |             | clocks,        |          |           |          |          |              |                  |
+|            |             | electrical)    |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21 x1     | kerrera_ctr | ECO, stream    | -33.8    | -439.3    | -        | -        | 0            | -                |
+|            |             | hold bound     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r21 x2     | kerrera_ctr | ECO sizing     | +3.9     | 0         | -        | -        | 0            | -                |
+|            |             | kept scan      |          |           |          |          |              |                  |
+|            |             | buffers        |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -176,3 +215,5 @@ The records are, by run:
 - r17, Bench checks: sweep end and drain order, stall net of collisions (no layout).
 - r18, The top's mutant survivors read again (no layout, no change).
 - r19, Byte-overflow bursts: the byte_burst run fails (no layout, RTL unchanged).
+- r20, The staggered byte limit: reference model and bench (no layout).
+- r21, Layout and sign-off of both levels on the staggered byte limit.
