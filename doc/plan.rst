@@ -1010,3 +1010,8 @@ The slice's cells average 0.153 um2 (16,694 um2 for 108,853 cells), against
 the 0.13 um2 assumed in sections 9.2 and 9.3, which is why both dies are
 larger than derived there. Port buffers, the clock tree and hold repair add
 about a quarter to each level's count by the end of routing (run r05).
+
+The RTL of the staggered byte limit (commit 9b2eea1) synthesizes to
+110,276 cells in a slice and 88,576 of the top's own, 529,680 for the
+block (run r21). Both levels keep the dies of run r14 (178.362 x 219.240
+um and 757.620 x 378.810 um), in which the slice starts at 66.2%.
