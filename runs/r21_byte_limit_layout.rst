@@ -76,8 +76,7 @@ Worst paths. On build c the last miss was a tier's clock gate enable
 207 ps of the branch below it, and one of them feeds the enable, so that
 path loses the branch's delay against the period. The top's tree hangs
 each clock gate on a leaf of the register tree, and its registers then
-stand about 220 ps after the ungated ones (the tree builder's CTS-0927
-warning, 255.5 ps on run r15). The structure is the same as run r15's, and
+stand about 220 ps after the ungated ones (a warning of the tree builder gives 221 ps, and gave 255.5 ps on run r15). The structure is the same as run r15's, and
 the builds differ in which of the paths that it squeezes ends last.
 
 3 Fixes
