@@ -537,6 +537,13 @@ package ctr_ref_model;
       end
     endfunction
 
+    // A swept entry raw-written with the old tag is flushed by its next
+    // update as an old spill, so its counts belong to the closed epoch.
+    function void plant_closed(int level, int slice, int index, counts_t value);
+      closed.add(level_key(level, slice, index), value);
+      closed.planted[level] = add_counts(closed.planted[level], value);
+    endfunction
+
     // A narrow word taken as zero after a double-bit error loses the value
     // that it held from its level.
     function void lose(int level, int slice, int index, counts_t value);

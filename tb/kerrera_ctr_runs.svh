@@ -1383,6 +1383,69 @@
     endtask
 
     // ---------------------------------------------------------------------------
+    // late_flush: old-tagged words planted in swept flow groups during the drain
+    // ---------------------------------------------------------------------------
+    // Once swept, a row holds the new tag, and only a raw write can give it
+    // the old one again. The next update flushes that word as an old spill,
+    // which reaches the wide tier while the tier drains. The planted rows are
+    // the last that the drain reads, so every flush must land in the closed
+    // snapshot.
+    localparam int LATE_PLANTS = 16;
+
+    task automatic run_late_flush();
+      start_up();
+      for (int round = 0; round < 2; round++) begin
+        counts_t     value = zero_counts();
+        logic [15:0] status;
+        int          waited = 0;
+
+        // Old counts in every flow group
+        for (int s = 0; s < 4; s++) begin
+          for (int k = 0; k < FLOW_ENTRIES / 2; k++) begin
+            add_script(2*s, 0, make_event(2*k, 5 * round, 7 * round, round, 1 + random_below(16383), 1));
+            add_script(2*s+1, 0, make_event(2*k + 1, 5 * round, 7 * round, round, 1 + random_below(16383), 1));
+          end
+          stream_mode[2*s]   = SCRIPT;
+          stream_mode[2*s+1] = SCRIPT;
+        end
+        drain_streams();
+        advance_expect_done();
+
+        // Drain under way
+        while (sink.records.size() == 0 && waited < 5000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (sink.records.size() == 0)
+          fail("no FLOW record within 5000 cycles of the advance");
+
+        // Plant and flush, one slice after another. DATA keeps its words
+        // after a RAW_WRITE, so one value serves every row and each plant
+        // costs one ring access.
+        value.ing_packets = 2 + round;
+        value.ing_bytes   = 700 + random_below(300);
+        value.egr_packets = 1;
+        value.egr_bytes   = 90 + random_below(90);
+        write_data(data_words(TARGET_FLOW), {192'd0, encode_narrow(value, !parity())});
+        for (int n = 0; n < LATE_PLANTS; n++) begin
+          int s    = n % 4;
+          int bank = (n / 4 + s) % BANKS;
+          int flow = BANKS * (FLOW_ENTRIES / BANKS - 1) + bank;
+          command(OP_RAW_WRITE, TARGET_FLOW, s, 0, flow, status);
+          if (status != RING_DONE)
+            fail($sformatf("RAW_WRITE of slice %0d flow group %0d answered %s", s, flow, status_text(status)));
+          model.plant_closed(LVL_FLOW, s, flow, value);
+          add_script(2*s, 0, make_event(flow, 9, 11, 5, 64 + n, 1));
+          stream_mode[2*s] = SCRIPT;
+        end
+        $display("late_flush: %0d rows planted and flushed from cycle %0d to %0d", LATE_PLANTS,
+                 advance_done_cycle + waited, cycle);
+        drain_streams();
+        wait_snapshot();
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
     // byte_limit: byte sums brought to the byte limit and one byte past it
     // ---------------------------------------------------------------------------
     // Each group is one flow group, VF, tenant and port class that take the

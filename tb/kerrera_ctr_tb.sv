@@ -1169,6 +1169,7 @@ module kerrera_ctr_tb;
       "stall_collide": runs.run_stall_collide();
       "stall_net":    runs.run_stall_net();
       "flow_epoch":   runs.run_flow_epoch();
+      "late_flush":   runs.run_late_flush();
       "byte_limit":   runs.run_byte_limit();
       "byte_burst":   runs.run_byte_burst();
       default: begin
