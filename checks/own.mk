@@ -232,8 +232,9 @@ D3_CHECK := tb/internal/ctr_d3_check.sv
 D3_SEED  := 11
 D3_DIR    = $(OWN_DIR)/d3
 D3_BAD    = $(OWN_DIR)/bad/d3
-D3_RUN    = $(SIM_RUN) --threads $(THREADS) --timescale 1ns/1ps +incdir+$(CURDIR)/tb --top $(BENCH_TOP) \
-	--seed $(D3_SEED) +test=flow_epoch +seed=$(D3_SEED) $(BENCH_CLOCK)
+D3_SIM    = $(SIM_RUN) --threads $(THREADS) --timescale 1ns/1ps +incdir+$(CURDIR)/tb --top $(BENCH_TOP) \
+	--seed $(D3_SEED) +seed=$(D3_SEED) $(BENCH_CLOCK)
+D3_RUN    = $(D3_SIM) +test=flow_epoch
 
 .PHONY: check-d3 check-d3-bad
 
@@ -259,8 +260,40 @@ check-d3-bad: check-d3
 	@grep -q 'drain reads against a waiting old spill [1-9]' $(D3_BAD)/sim.log
 	@echo "check-d3-bad: without the guards both the sweep end and the drain order failed"
 
+# With the bank's guard in place, an old flow spill can meet a draining wide
+# bank only when a raw write has given a swept row the old tag again. The
+# late_flush run plants such rows during the drain, and the second checker
+# holds each wide bank's drain reads behind its waiting old spill. The first
+# checker does not apply there, because the other banks go on draining.
+D3_WIDE_CHECK := tb/internal/ctr_d3_drain_check.sv
+D3_WIDE_DIR    = $(OWN_DIR)/d3_wide
+D3_WIDE_BAD    = $(OWN_DIR)/bad/d3_wide
+D3_WIDE_RUN    = $(D3_SIM) +test=late_flush
+
+.PHONY: check-d3-wide check-d3-wide-bad
+
+check-d3-wide:
+	@mkdir -p $(D3_WIDE_DIR)
+	@$(D3_WIDE_RUN) $(BENCH_RTL) $(KIT_MODELS) $(BENCH_FILES) $(D3_WIDE_CHECK) > $(D3_WIDE_DIR)/sim.log 2>&1; \
+		status=$$?; grep '^D3\|^BENCH\|^run ' $(D3_WIDE_DIR)/sim.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(D3_WIDE_DIR)/sim.log && grep -q '^D3 PASS' $(D3_WIDE_DIR)/sim.log
+
+# The patch takes only the wide tier's guard out of a copy of the RTL, so a
+# drain read can take the slot of a waiting spill.
+check-d3-wide-bad: check-d3-wide
+	@rm -rf $(D3_WIDE_BAD) && mkdir -p $(D3_WIDE_BAD)
+	@cp --parents $(BENCH_RTL) $(D3_WIDE_BAD)
+	@cd $(D3_WIDE_BAD) && patch -s -p0 < $(CURDIR)/tests/cases/d3_wide_unguarded.patch
+	@(cd $(D3_WIDE_BAD) && $(D3_WIDE_RUN) $(BENCH_RTL) $(KIT_MODELS) $(addprefix $(CURDIR)/,$(BENCH_FILES) $(D3_WIDE_CHECK))) \
+		> $(D3_WIDE_BAD)/sim.log 2>&1 || true
+	@grep '^D3\|^BENCH\|^run ' $(D3_WIDE_BAD)/sim.log
+	@grep -q '^D3 FAIL' $(D3_WIDE_BAD)/sim.log
+	@grep -q '^D3 drain reads ahead of a waiting old spill [1-9]' $(D3_WIDE_BAD)/sim.log
+	@echo "check-d3-wide-bad: without the wide tier's guard a drain read went ahead of a waiting old spill"
+
 # -----------------------------------------------------------------------------
 # All
 # -----------------------------------------------------------------------------
-own-checks: check-scan check-xreset check-flat check-clocks check-feed-drop check-d3
-check-own-bad: check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad check-feed-drop-bad check-d3-bad
+own-checks: check-scan check-xreset check-flat check-clocks check-feed-drop check-d3 check-d3-wide
+check-own-bad: check-scan-bad check-xreset-bad check-flat-bad check-clocks-bad check-feed-drop-bad check-d3-bad \
+	check-d3-wide-bad
