@@ -171,7 +171,20 @@ the flat timing of the routed levels, on the design as it then stood, and each f
 |      |                                      |          |                                        | reads issued ahead of a        |
 |      |                                      |          |                                        | waiting spill, although the    |
 |      |                                      |          |                                        | run still passes at the ports  |
-|      |                                      |          |                                        | (run r17)                      |
+|      |                                      |          |                                        | (run r17). With the bank's     |
+|      |                                      |          |                                        | guard in place, an old flow    |
+|      |                                      |          |                                        | spill can meet a draining wide |
+|      |                                      |          |                                        | bank only after a RAW_WRITE    |
+|      |                                      |          |                                        | gives a swept row the old tag  |
+|      |                                      |          |                                        | again. check-d3-wide plants    |
+|      |                                      |          |                                        | such rows in the late_flush    |
+|      |                                      |          |                                        | run and passes with 32 late    |
+|      |                                      |          |                                        | old spills and no drain read   |
+|      |                                      |          |                                        | ahead of one. With the wide    |
+|      |                                      |          |                                        | tier's guard alone removed it  |
+|      |                                      |          |                                        | fails with 5 such reads,       |
+|      |                                      |          |                                        | although the run still passes  |
+|      |                                      |          |                                        | at the ports (run r23).        |
 +------+--------------------------------------+----------+----------------------------------------+--------------------------------+
 | D4   | With two banks per level, each bank  | serious  | BANKS stays at 4 although 2 comes      | workload run on a copy with    |
 |      | takes one update per cycle at two    |          | nearer the planned cell count          | BANKS = 2 (run r01)            |
