@@ -17,7 +17,9 @@ SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # -----------------------------------------------------------------------------
 # Usage: $(LAYOUT_RUN) script.tcl, with the script's inputs in the environment
 LAYOUT_TOOL   := laypnr
-LAYOUT_RUN     = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS)
+# Procedures that hold the tool's own options, sourced by flow/open.tcl
+LAYOUT_HOOKS  := tools/layout_hooks.tcl
+LAYOUT_RUN     = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # Usage: $(LAYOUT_LOGGED) log_file script.tcl
 LAYOUT_LOGGED  = $(LAYOUT_RUN) -log
