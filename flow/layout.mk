@@ -26,7 +26,7 @@ GDS_EMPTY   := fake.*
 CONGESTION_RUN ?= klayout -zz -r flow/congestion_map.py
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-STAGE_SCRIPTS     := flow/open.tcl flow/report.tcl flow/test_nets.tcl flow/port_buffers.tcl
+STAGE_SCRIPTS     := flow/open.tcl flow/report.tcl flow/test_nets.tcl flow/port_buffers.tcl $(LAYOUT_HOOKS)
 PLACE_SCRIPTS     := flow/place.tcl flow/scan_stitch.tcl
 
 # The top reads the routed slice as a hardened block.

@@ -8,6 +8,13 @@ set out_dir  $::env(OUT_DIR)
 source $::env(TECH_TCL)
 source $flow_dir/settings/$level.tcl
 
+# The router's own options are reached through the procedures of a hook
+# file, which the make files name (repair_case_nets).
+if {![info exists ::env(LAYOUT_HOOKS)]} {
+    error "open.tcl: LAYOUT_HOOKS names no hook file"
+}
+source $::env(LAYOUT_HOOKS)
+
 # -----------------------------------------------------------------------------
 # Corners
 # -----------------------------------------------------------------------------

@@ -25,7 +25,7 @@ write_def $out_dir/global.def
 # constraints, and are buffered all the same, since they reach every flop.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -case_ports
+repair_case_nets
 
 # Timing repair takes the scan controls for constants and may strip the
 # buffers that slew repair gave their nets. Where a level asks for it, the

@@ -7,7 +7,7 @@
 # Sign-off still limits the slew on those nets, so the case analysis is
 # lifted for one repair and the constraints are read again after it.
 unset_case_analysis [get_ports $test_ports]
-repair_design -case_ports -slew_margin $test_slew_margin
+repair_case_nets -slew_margin $test_slew_margin
 
 foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
