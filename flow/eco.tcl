@@ -350,6 +350,8 @@ proc slew_fixes {report_file} {
 # between the router's extraction and sign-off's.
 set_max_transition $eco_max_slew [current_design]
 source $flow_dir/port_buffers.tcl
+source $flow_dir/test_tree.tcl
+source $flow_dir/clock_leaves.tcl
 
 # -----------------------------------------------------------------------------
 # Rounds of repair
@@ -449,6 +451,13 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     set slew_fixes [slew_fixes $out_dir/eco_slew.rpt]
     puts "ECO [sta::max_slew_violation_count] pins over the slew limit, [expr {[llength $slew_fixes] / 2}] drivers to strengthen"
 
+    # Leaf buffers of register clock pins over the level's slew aim
+    # (flow/clock_leaves.tcl)
+    set leaf_moves {}
+    if {[info exists eco_clock_slew]} {
+        set leaf_moves [clock_leaf_moves $eco_clock_slew $eco_clock_leaf_distance]
+    }
+
     # -----------------------------------------------------------------------------
     # Repair and routing of the touched nets
     # -----------------------------------------------------------------------------
@@ -458,9 +467,11 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # (run r12).
     set early_paths [find_timing_paths -path_delay min -corner fast -slack_max $routed_hold_margin -group_path_count 1]
     if {[llength $late_paths] > 0 || [llength $removable] > 0 || [llength $early_paths] > 0
-        || [llength $slew_fixes] > 0 || $upsized > 0} {
+        || [llength $slew_fixes] > 0 || $upsized > 0 || [llength $leaf_moves] > 0
+        || ([info exists eco_test_tree] && $eco_test_tree)} {
         remove_fillers
         global_route -start_incremental
+        move_clock_leaves $leaf_moves
         # remove_buffers with no name would take out every buffer, so it is
         # only called with names.
         if {[llength $removable] > 0} {
@@ -485,6 +496,11 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         }
         if {[info exists eco_split_buffer]} {
             wire_splits $out_dir/eco_slew.rpt $eco_split_buffer
+        }
+        # The scan-control tree last, on the round's final netlist
+        # (flow/test_tree.tcl)
+        if {[info exists eco_test_tree] && $eco_test_tree} {
+            repair_test_tree $test_ports $test_slew_margin $eco_port_buffer
         }
         detailed_placement
         global_route -end_incremental

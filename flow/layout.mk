@@ -107,7 +107,7 @@ $(call stage_rules,$(1),place,floorplan,placed,$(PLACE_SCRIPTS),^(SCAN chain|POR
 $(call stage_rules,$(1),cts,placed,cts,flow/cts.tcl flow/slice_branch.tcl flow/slice_clocks.tcl,^(CTS [0-9]|CTS u_|worst|tns|.*network latency|.*skew$$$$))
 $(call stage_rules,$(1),groute,cts,groute,flow/groute.tcl,^(GROUTE|worst|tns)|GRT-90(10|11)|GRT-0018)
 $(call stage_rules,$(1),route,groute,routed,flow/route.tcl,^(ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
-$(call stage_rules,$(1),eco,routed,final,flow/eco.tcl,^(ECO|PORTS|ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
+$(call stage_rules,$(1),eco,routed,final,flow/eco.tcl flow/test_tree.tcl flow/clock_leaves.tcl,^(ECO|PORTS|ROUTE|TESTTREE|CLOCKLEAF|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
 
 $(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def flow/gds.py $(GDS_INPUTS_$(1))
 	$$(GDS_RUN) -rd def_file=$$< -rd gds_file=$$@ -rd tech_tcl=$(call tech_file,$(1)) \

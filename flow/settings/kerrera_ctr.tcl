@@ -158,6 +158,22 @@ set test_net_stages       {}
 # Timing repair at placement stripped the buffers on scan_mode once, which
 # left a 2.8 ns slew across the die at the routed top (run r20).
 set keep_test_buffers     1
+# Kept so, the buffers could not be sized on the routed wires, and 19 pins
+# of the scan-control nets read up to 836 ps of slew in sign-off at the slow
+# corner (run r21). The ECO rebuilds that tree after its last timing repair
+# of each round, behind a buffer at each port, with every other net held
+# (flow/test_tree.tcl).
+set eco_test_tree         1
+
+# Register clock pins over this slew at the slow corner on the routed wires
+# have their leaf buffer moved to the centre of its registers, where it lies
+# outside their box and further away than the distance
+# (flow/clock_leaves.tcl). Sign-off read
+# 0.89 of the slow corner's clock slew at the typical one (62.0 against
+# 69.6 ps on run r21's worst pin), so 60 ps here is about 53 there, against
+# the specification's 60.
+set eco_clock_slew        60.0
+set eco_clock_leaf_distance 10.0
 
 # -----------------------------------------------------------------------------
 # Clock tree
