@@ -6,6 +6,15 @@ set stage_input      routed
 set clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] open.tcl]
 
+# A level's settings may name constraints that the ECO alone reads, after
+# the others; they join the list that every later reading takes.
+if {[info exists eco_sdc_files]} {
+    foreach sdc $eco_sdc_files {
+        read_sdc $sdc
+    }
+    set ::env(SDC_FILES) [concat $::env(SDC_FILES) $eco_sdc_files]
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

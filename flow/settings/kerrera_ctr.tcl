@@ -174,6 +174,8 @@ set eco_test_tree         1
 # the specification's 60.
 set eco_clock_slew        60.0
 set eco_clock_leaf_distance 10.0
+# Constraints that the ECO alone reads: the stream outputs' hold bound.
+set eco_sdc_files         {constraints/kerrera_ctr.eco.sdc}
 
 # -----------------------------------------------------------------------------
 # Clock tree
