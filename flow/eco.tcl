@@ -119,6 +119,16 @@ proc cell_centre {cell} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# A hardened block's output is placed at its pin, not at the block's centre.
+proc driver_centre {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} {
+        return [cell_centre [get_cells -of_objects $pin]]
+    }
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 proc wire_splits {report_file buffer_cell} {
     global test_ports
     if {[info exists test_ports] && [llength $test_ports] > 0} {
@@ -133,8 +143,11 @@ proc wire_splits {report_file buffer_cell} {
         if {[llength $driver] != 1 || [get_property $driver is_port]} {
             continue
         }
+        # A hardened block's output has no stronger cell, and its wire is
+        # split like that of a kit cell at its strongest.
         set master [get_property [get_cells -of_objects $driver] ref_name]
-        if {[stronger_master $master] ne "" || ![regexp {_ASAP7_75t_} $master]} {
+        set is_block [[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]
+        if {!$is_block && ([stronger_master $master] ne "" || ![regexp {_ASAP7_75t_} $master])} {
             continue
         }
         dict lappend loads [get_full_name $driver] $pin
@@ -150,7 +163,7 @@ proc wire_splits {report_file buffer_cell} {
     set added 0
     dict for {driver_name pins} $loads {
         set driver [get_pins $driver_name]
-        lassign [cell_centre [get_cells -of_objects $driver]] driver_x driver_y
+        lassign [driver_centre $driver] driver_x driver_y
         set sum_x 0.0
         set sum_y 0.0
         foreach pin $pins {
@@ -520,6 +533,33 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         break
     }
 
+}
+
+# -----------------------------------------------------------------------------
+# Slew on the last round's wires
+# -----------------------------------------------------------------------------
+# The last round's repairs are judged on estimates for the nets that they
+# touch, and its routing can leave such a net over the slew limit: a slice
+# output's wire to a top register read 353 ps at the slow corner after run
+# r22's ECO. Where a level asks for it, the routed wires are extracted once
+# more, and only their slew is repaired, by stronger drivers and by buffers
+# halfway, with no timing repair after.
+if {[info exists eco_slew_pass] && $eco_slew_pass} {
+    extracted_timing "before the slew pass"
+    set slew_fixes [slew_fixes $out_dir/eco_slew.rpt]
+    puts "ECO slew pass: [sta::max_slew_violation_count] pins over the slew limit, [expr {[llength $slew_fixes] / 2}] drivers to strengthen"
+    if {[sta::max_slew_violation_count] > 0} {
+        remove_fillers
+        global_route -start_incremental
+        foreach {name master} $slew_fixes {
+            replace_cell $name $master
+        }
+        wire_splits $out_dir/eco_slew.rpt $eco_split_buffer
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $out_dir/route_drc.rpt -verbose 1
+    }
 }
 
 # -----------------------------------------------------------------------------

@@ -134,8 +134,11 @@ set eco_rounds            2
 # start of each round (flow/eco.tcl).
 set eco_driver_passes     3
 # Buffer put halfway along a wire whose loads stay over the slew limit
-# behind the strongest driver of its kind (flow/eco.tcl).
+# behind the strongest driver of its kind or a slice's output (flow/eco.tcl).
 set eco_split_buffer      BUFx6f_ASAP7_75t_R
+# A last pass repairs only slew, on the extraction of the last round's
+# wires (flow/eco.tcl).
+set eco_slew_pass         1
 # The ECO puts this cell on the port buffer of a late port path, which the
 # repairs leave as placed (flow/eco.tcl).
 set eco_port_buffer       BUFx4f_ASAP7_75t_SL
