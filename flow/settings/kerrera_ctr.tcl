@@ -134,8 +134,11 @@ set eco_rounds            2
 # start of each round (flow/eco.tcl).
 set eco_driver_passes     3
 # Buffer put halfway along a wire whose loads stay over the slew limit
-# behind the strongest driver of its kind (flow/eco.tcl).
+# behind the strongest driver of its kind or a slice's output (flow/eco.tcl).
 set eco_split_buffer      BUFx6f_ASAP7_75t_R
+# A last pass repairs only slew, on the extraction of the last round's
+# wires (flow/eco.tcl).
+set eco_slew_pass         1
 # The ECO puts this cell on the port buffer of a late port path, which the
 # repairs leave as placed (flow/eco.tcl).
 set eco_port_buffer       BUFx4f_ASAP7_75t_SL
@@ -158,6 +161,24 @@ set test_net_stages       {}
 # Timing repair at placement stripped the buffers on scan_mode once, which
 # left a 2.8 ns slew across the die at the routed top (run r20).
 set keep_test_buffers     1
+# Kept so, the buffers could not be sized on the routed wires, and 19 pins
+# of the scan-control nets read up to 836 ps of slew in sign-off at the slow
+# corner (run r21). The ECO rebuilds that tree after its last timing repair
+# of each round, behind a buffer at each port, with every other net held
+# (flow/test_tree.tcl).
+set eco_test_tree         1
+
+# Register clock pins over this slew at the slow corner on the routed wires
+# have their leaf buffer moved to the centre of its registers, where it lies
+# outside their box and further away than the distance
+# (flow/clock_leaves.tcl). Sign-off read
+# 0.89 of the slow corner's clock slew at the typical one (62.0 against
+# 69.6 ps on run r21's worst pin), so 60 ps here is about 53 there, against
+# the specification's 60.
+set eco_clock_slew        60.0
+set eco_clock_leaf_distance 10.0
+# Constraints that the ECO alone reads: the stream outputs' hold bound.
+set eco_sdc_files         {constraints/kerrera_ctr.eco.sdc}
 
 # -----------------------------------------------------------------------------
 # Clock tree
