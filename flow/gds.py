@@ -72,5 +72,9 @@ if missing:
     print("GDS cells without a layout: " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(gds_file)
+# No time stamps, so that the same DEF gives the same file.
+options = pya.SaveLayoutOptions()
+options.set_format_from_filename(gds_file)
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"GDS wrote {gds_file}: {len(top.called_cells())} cells under {top.name}")

@@ -217,3 +217,5 @@ The records are, by run:
 - r19, Byte-overflow bursts: the byte_burst run fails (no layout, RTL unchanged).
 - r20, The staggered byte limit: reference model and bench (no layout).
 - r21, Layout and sign-off of both levels on the staggered byte limit.
+- r22, The top's scan-control tree, clock leaves and stream hold in the ECO.
+- r23, The wide tier's D3 guard seen to fail on its own (no layout).
