@@ -96,7 +96,7 @@ $(call layout_dir,$(1))/floorplan.md5: $(TECH_DIR)/done $(call synth_netlist,$(1
 	$$(call content_stamp,$$@,$(FLOORPLAN_SCRIPTS) flow/settings/$(1).tcl $(call tech_file,$(1)) \
 		$(call synth_netlist,$(1)) $(wildcard constraints/$(1).*.sdc) $(LAYOUT_BLOCK_$(1)))
 
-$(call layout_dir,$(1))/floorplan.odb: $(call layout_dir,$(1))/floorplan.md5 $(call synth_netlist,$(1)) $(LAYOUT_BLOCK_$(1))
+$(call layout_dir,$(1))/floorplan.odb: $(call layout_dir,$(1))/floorplan.md5
 	$(call layout_env,$(1)) $$(LAYOUT_RUN) flow/floorplan.tcl > $(call layout_dir,$(1))/floorplan.log 2>&1 \
 		|| { tail -20 $(call layout_dir,$(1))/floorplan.log; exit 1; }
 	@grep -E '^(FLOORPLAN|MACROS|SCAN)' $(call layout_dir,$(1))/floorplan.log
@@ -109,8 +109,11 @@ $(call stage_rules,$(1),groute,cts,groute,flow/groute.tcl,^(GROUTE|worst|tns)|GR
 $(call stage_rules,$(1),route,groute,routed,flow/route.tcl,^(ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
 $(call stage_rules,$(1),eco,routed,final,flow/eco.tcl flow/test_tree.tcl flow/clock_leaves.tcl,^(ECO|PORTS|ROUTE|TESTTREE|CLOCKLEAF|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
 
-$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.def flow/gds.py $(GDS_INPUTS_$(1))
-	$$(GDS_RUN) -rd def_file=$$< -rd gds_file=$$@ -rd tech_tcl=$(call tech_file,$(1)) \
+$(call layout_dir,$(1))/gds.md5: $(call layout_dir,$(1))/final.def $(GDS_INPUTS_$(1)) FORCE
+	$$(call content_stamp,$$@,$(call layout_dir,$(1))/final.def flow/gds.py $(GDS_INPUTS_$(1)))
+
+$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/gds.md5
+	$$(GDS_RUN) -rd def_file=$(call layout_dir,$(1))/final.def -rd gds_file=$$@ -rd tech_tcl=$(call tech_file,$(1)) \
 		$(GDS_BLOCK_$(1)) -rd allow_empty='$(GDS_EMPTY)' > $(call layout_dir,$(1))/gds.log 2>&1 \
 		|| { tail -20 $(call layout_dir,$(1))/gds.log; rm -f $$@; exit 1; }
 	@grep '^GDS' $(call layout_dir,$(1))/gds.log
@@ -150,13 +153,22 @@ early-defs: $(foreach level,$(LEVELS),$(call layout_dir,$(level))/placed.def)
 # extracted slice.
 SLICE_FINAL := $(call layout_dir,ctr_slice)/final
 
-$(VIEWS_DIR)/ctr_slice_%.lib $(VIEWS_DIR)/ctr_slice_%.latency: $(SLICE_FINAL).odb flow/views.tcl $(wildcard constraints/ctr_slice.*.sdc)
+# The stamps are kept, or make would take them for intermediate files.
+.PRECIOUS: $(VIEWS_DIR)/views_%.md5
+$(VIEWS_DIR)/views_%.md5: $(SLICE_FINAL).odb FORCE
+	$(call content_stamp,$@,$(SLICE_FINAL).def $(SLICE_FINAL).spef flow/views.tcl $(LAYOUT_HOOKS) \
+		$(call tech_file,ctr_slice) $(wildcard constraints/ctr_slice.*.sdc))
+
+$(VIEWS_DIR)/ctr_slice_%.lib: $(VIEWS_DIR)/views_%.md5
 	@mkdir -p $(VIEWS_DIR)
 	LEVEL=ctr_slice CORNER=$* OUT_DIR=$(VIEWS_DIR) TECH_TCL=$(call tech_file,ctr_slice) \
 		DB=$(SLICE_FINAL).odb SPEF=$(SLICE_FINAL).spef SDC_FILES=constraints/ctr_slice.func.sdc \
 		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
+# The session of a corner writes its latency beside its Liberty, and the
+# slow corner's session the LEF.
+$(VIEWS_DIR)/ctr_slice_%.latency: $(VIEWS_DIR)/ctr_slice_%.lib ;
 $(SLICE_LEF): $(VIEWS_DIR)/ctr_slice_slow.lib
 
 views: $(SLICE_LEF) $(SLICE_LIBS) $(VIEWS_DIR)/ctr_slice_slow.latency $(VIEWS_DIR)/ctr_slice_fast.latency
