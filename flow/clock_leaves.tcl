@@ -44,7 +44,11 @@ proc clock_leaf_moves {slew_aim distance} {
         set count 0
         set xs {}
         set ys {}
+        set blocks 0
         foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                incr blocks
+            }
             set box [[$iterm getInst] getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -60,7 +64,9 @@ proc clock_leaf_moves {slew_aim distance} {
                 incr count
             }
         }
-        if {$driver eq "" || $count == 0 || [$driver isDoNotTouch]
+        # A leaf that clocks an SRAM or a slice stays: their centre lies
+        # inside a macro, where no buffer can stand.
+        if {$driver eq "" || $count == 0 || $blocks > 0 || [$driver isDoNotTouch]
             || ![regexp {^BUF} [[$driver getMaster] getName]]} {
             continue
         }
