@@ -1446,7 +1446,7 @@
     endtask
 
     // ---------------------------------------------------------------------------
-    // byte_limit: byte sums brought to the byte limit and one byte past it
+    // byte_limit: byte sums brought to the limit, one byte past it, and planted above it
     // ---------------------------------------------------------------------------
     // Each group is one flow group, VF, tenant and port class that take the
     // same events. Their indices share index % 32, so they share a byte limit.
@@ -1480,10 +1480,13 @@
     endtask
 
     task automatic run_byte_limit();
-      int index[4];
-      bit pc_checked;
+      int          targets[4] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC};
+      int          index[4];
+      bit          pc_checked;
+      logic [15:0] status;
       start_up();
       for (int egress = 0; egress < 2; egress++) begin
+        counts_t planted = zero_counts();
 
         // Byte-only events up to the limit, the last one partial
         for (int s = 0; s < 4; s++) begin
@@ -1514,6 +1517,33 @@
         drain_streams();
         wait_cycles(20);
         check_limit_groups();
+
+        // Planted sum above the limit
+        // One group per pass, now zero again, is raw-written with all 22 byte
+        // bits set in the pass's direction, and one more byte must spill the
+        // whole sum of 2^22. The snapshot is the check, because a missed
+        // spill carries out of the field and leaves the entry zero as a spill
+        // does, while 2^22 bytes go missing from the level. DATA keeps its
+        // words after a RAW_WRITE, so it is written once.
+        if (egress)
+          planted.egr_bytes = (64'd1 << NW_BYTES_W) - 1;
+        else
+          planted.ing_bytes = (64'd1 << NW_BYTES_W) - 1;
+        write_data(data_words(TARGET_VF), {192'd0, encode_narrow(planted, parity())});
+        for (int s = 0; s < 4; s++) begin
+          limit_group(4 + egress, s, index, pc_checked);
+          for (int l = 0; l < 4; l++) begin
+            command(OP_RAW_WRITE, targets[l], s, 0, index[l], status);
+            if (status != RING_DONE)
+              fail($sformatf("RAW_WRITE of target %0d slice %0d index %0d answered %s",
+                             targets[l], s, index[l], status_text(status)));
+            model.plant(l, s, index[l], planted, 1);
+          end
+          add_script(2*s + egress, 0, make_event(index[0], index[1], index[2], index[3], 1, 0));
+          stream_mode[2*s + egress] = SCRIPT;
+        end
+        drain_streams();
+        wait_cycles(20);
 
         advance_expect_done();
         wait_snapshot();
