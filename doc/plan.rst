@@ -861,11 +861,17 @@ buffer of its own. The slices' ``clk`` pins get a branch of their own from
 the clock port, and the register tree is delayed ahead of its root by SLVT
 buffers, whose fast-corner delay keeps the same share of the slow one as the
 slices' branch and trees do, until the slices' port registers meet the top's
-mean at both corners (section 8.3). ``ring_clk`` has a
+mean at both corners (section 8.3). On the routed top, a leaf buffer whose
+register clock pins read over 60 ps at the slow corner, and which stands
+outside its registers' box, is moved to their centre. ``ring_clk`` has a
 small tree in the ring node. Scan flops are swapped in after the floorplan
 and stitched by location after the first global placement, at both levels.
 Each slice has 8 chains, the top has 7 ``clk`` chains and one ``ring_clk``
 chain, and the slices' chains pass to top ports (Interface, section 2).
+``scan_en`` and ``scan_mode`` each drive a buffer tree from a buffer at
+their port. At the top the tree is built again after the last timing repair
+of each ECO round and held from later repairs, since the constraints hold
+both nets constant and timing repair would otherwise strip their buffers.
 
 10 Power
 ========
