@@ -298,7 +298,7 @@ following table.
 +----------------------------------+----------------------+----------------------+
 | Coverage, lines / branches       | 98.44% / 97.36%      | 98.44% / 97.36%      |
 +----------------------------------+----------------------+----------------------+
-| Mutants, all / control           | 25 of 30 / 17 of 20  | 25 of 30 / 17 of 20  |
+| Mutants, all / control           | 25 of 30 / 17 of 20  | 25 of 30 / 16 of 20  |
 +----------------------------------+----------------------+----------------------+
 | Drop, VDD / VSS                  | 7.12% / 7.15%        | 7.18% / 7.21%        |
 +----------------------------------+----------------------+----------------------+
