@@ -193,6 +193,28 @@ own timer.
 |            |             | kept scan      |          |           |          |          |              |                  |
 |            |             | buffers        |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r22 a      | kerrera_ctr | ECO, scan tree | +2.7     | 0         | -        | 2,262    | 0            | -                |
+|            |             | after repairs  |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r22 b      | kerrera_ctr | ECO, scan port | +4.1     | 0         | +10.6    | 2,262    | 0            | -                |
+|            |             | buffers, leaf  |          |           |          |          |              |                  |
+|            |             | box rule       |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r22 c      | kerrera_ctr | ECO, stream    | +2.5     | 0         | -        | 2,262    | 0            | -                |
+|            |             | hold bound     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r22 d      | kerrera_ctr | ECO, slew pass | +4.8     | 0         | +9.9     | 2,262    | 0            | 194,039 um2, 68% |
+|            |             | (kept)         |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r22        | ctr_slice   | sign-off, r21  | +3.9     | 0         | +3.5     | 811      | 0 (DRC       | 30,248 um2, 78%  |
+|            |             | layout again   |          |           |          |          | passes)      |                  |
+|            |             | (SIGNOFF PASS) |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r22        | kerrera_ctr | sign-off,      | +5.8     | 0         | +6.8     | 2,262    | 0 (DRC       | 194,039 um2, 68% |
+|            |             | whole run      |          |           |          |          | passes)      |                  |
+|            |             | (SIGNOFF OPEN: |          |           |          |          |              |                  |
+|            |             | mutants, ir)   |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -219,3 +241,4 @@ The records are, by run:
 - r21, Layout and sign-off of both levels on the staggered byte limit.
 - r22, The top's scan-control tree, clock leaves and stream hold in the ECO.
 - r23, The wide tier's D3 guard seen to fail on its own (no layout).
+- r24, The top's control-logic mutant survivors: 97 caught by byte_limit (no layout).
