@@ -17,13 +17,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# A level may set its vertical straps closer than its horizontal ones.
-set vertical_pitch $strap_pitch
-if {[info exists vertical_strap_pitch]} {
-    set vertical_pitch $vertical_strap_pitch
-}
+# The vertical straps have a pitch of their own, which the pin placement
+# reads too.
 lassign $strap_layout(vertical) width spacing offset
-add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $vertical_pitch -offset $offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $vertical_strap_pitch -offset $offset
 lassign $strap_layout(horizontal) width spacing offset
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $strap_pitch -offset $offset
 

@@ -9,7 +9,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Free tracks on the pin layer
 # -----------------------------------------------------------------------------
 # Tracks under the vertical supply straps are left out, because a pin there
-# could only be reached by a jog around the strap.
+# could only be reached by a jog around the strap. The straps' pitch is the
+# one that the power grid lays them at.
 set pin_tracks {}
 set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
 lassign $strap_layout(vertical) strap_width strap_spacing strap_offset
@@ -18,9 +19,9 @@ foreach x_dbu [$track_grid getGridX] {
     if {$x < $core_llx + 1.0 || $x > $core_urx - 1.0} {
         continue
     }
-    set phase [expr {fmod($x - $core_llx - $strap_offset + $strap_pitch, $strap_pitch)}]
+    set phase [expr {fmod($x - $core_llx - $strap_offset + $vertical_strap_pitch, $vertical_strap_pitch)}]
     set pair_end [expr {2 * $strap_width + $strap_spacing}]
-    if {$phase < $pair_end + 0.15 || $phase > $strap_pitch - 0.15} {
+    if {$phase < $pair_end + 0.15 || $phase > $vertical_strap_pitch - 0.15} {
         continue
     }
     lappend pin_tracks $x

@@ -66,6 +66,7 @@ set pin_follow       {south ev*}
 # needs above M6.
 set supply_pin_layer M9
 set strap_pitch      5.4
+set vertical_strap_pitch 5.4
 set strap_layout(vertical)    {0.12  0.096 1.35}
 set strap_layout(horizontal)  {0.288 0.096 1.35}
 set upper_straps {
