@@ -149,7 +149,10 @@ module ctr_ring_node
       saved_tag   <= tag;
       req_addr    <= word_data[15:0];
     end
-    if (req_valid && !req_ready) begin
+    // A request that the bridge no longer takes, and an answer not yet
+    // placed while the core reset is seen, are answered ERROR, since the
+    // reset undoes what the core did.
+    if ((req_valid && !req_ready) || (core_down && state == NODE_RESPOND)) begin
       saved_status <= RING_ERROR;
       saved_data   <= '0;
     end else if (rsp_valid) begin

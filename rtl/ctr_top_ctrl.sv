@@ -75,7 +75,8 @@ module ctr_top_ctrl
     SLICE_RESPONSE,
     TIER_REQUEST,
     TIER_RESPONSE,
-    CLEARED_ADD
+    CLEARED_ADD,
+    SLICE_END
   } state_t;
 
   state_t       state;
@@ -236,15 +237,21 @@ module ctr_top_ctrl
 
         SLICE_RESPONSE: begin
           if (slice_rsp_valid[slice_sel]) begin
-            rsp_valid    <= 1'b1;
             follow_slice <= 1'b0;
             case (slice_rsp_data[slice_sel][129:128])
               RSP_ERROR:   rsp_status <= ST_ERROR;
               RSP_REFUSED: rsp_status <= ST_REFUSED;
               default:     rsp_status <= ST_DONE;
             endcase
-            state <= IDLE;
+            state <= SLICE_END;
           end
+        end
+
+        // DATA is settled by the response's status (below) before the
+        // response is given, so a later read of DATA sees the settled words.
+        SLICE_END: begin
+          rsp_valid <= 1'b1;
+          state     <= IDLE;
         end
 
         TIER_REQUEST: begin
@@ -331,16 +338,28 @@ module ctr_top_ctrl
             data[32 * word +: 32] <= req_wdata;
     end
 
-    // DATA follows the selected slice's response word while the response is
-    // awaited, as it does for a tier below, so the response strobe reaches
-    // only the state and the status. Its enables are flops set on entry to
-    // the wait, because a decode of the command there missed the clock.
+    // DATA0-DATA3 follow the selected slice's response word while the
+    // response is awaited, as DATA does for a tier below, so the response
+    // strobe reaches only the state and the status. Its enables are flops
+    // set on entry to the wait, because a decode of the command there missed
+    // the clock. In the cycle after the response, its registered status
+    // settles DATA: a refused command gets DATA0-DATA3 back from the copy
+    // that went to the slice with the request, and any other but RAW_WRITE
+    // clears DATA4-DATA7. So DATA takes only the words of a command that was
+    // carried out.
     if (state == SLICE_RESPONSE)
       rsp_data <= '0;
 
     if (follow_slice)
-      data <= response_wide ? {128'd0, slice_rsp_data[slice_sel][CB_W-1:0]}
-                            : {192'd0, slice_rsp_data[slice_sel][63:0]};
+      data[CB_W-1:0] <= response_wide ? slice_rsp_data[slice_sel][CB_W-1:0]
+                                      : {64'd0, slice_rsp_data[slice_sel][63:0]};
+
+    if (state == SLICE_END) begin
+      if (rsp_status == ST_REFUSED)
+        data[CB_W-1:0] <= slice_req_data[CTL_DATA_LSB +: CB_W];
+      else if (command_op != CMD_RAW_WRITE)
+        data[255:CB_W] <= '0;
+    end
 
     // DATA follows the selected tier's response word while the response is
     // awaited, which keeps the response strobe off its enable. The tier took
@@ -351,6 +370,10 @@ module ctr_top_ctrl
 
     if (state == TIER_RESPONSE && slot_rsp_valid[tier_sel])
       rsp_data <= '0;
+
+    // The core reset clears DATA0-DATA7, as it does every register.
+    if (rst)
+      data <= '0;
   end
 
   assign tier_wdata     = data[WORD_W-1:0];
