@@ -1242,6 +1242,25 @@
     endtask
 
     // ---------------------------------------------------------------------------
+    // stall_every_entry: the every-entry variant of stall alone
+    // ---------------------------------------------------------------------------
+    // The sign-off lists take this variant alone, because the seven of stall
+    // take about 75,000 cycles. It keeps old counts in every entry and the
+    // failure above the bound. Left out, and run only by make bench: old
+    // counts from VFs 0 to 127 or in the even tenants alone, reads of the
+    // top's tiers alone, new traffic on the lowest thresholds, and a bank per
+    // stream.
+    task automatic run_stall_every_entry();
+      int every_target[$] = '{TARGET_FLOW, TARGET_VF, TARGET_TENANT, TARGET_PC, TARGET_FLOW_WIDE,
+                              TARGET_TOP_VF, TARGET_TOP_TENANT, TARGET_TOP_PC};
+      traffic_t full = full_traffic();
+
+      window_check = 1;
+      start_up();
+      stall_variant("every_entry", 1, 300, full, full, full, every_target);
+    endtask
+
+    // ---------------------------------------------------------------------------
     // stall_collide: both streams on different entries of one bank
     // ---------------------------------------------------------------------------
     // Interface, section 10, serves the second of two such events a cycle

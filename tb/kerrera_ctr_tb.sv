@@ -1166,6 +1166,7 @@ module kerrera_ctr_tb;
       "resets":       runs.run_resets();
       "crossing":     runs.run_crossing();
       "stall":        runs.run_stall();
+      "stall_every_entry": runs.run_stall_every_entry();
       "stall_collide": runs.run_stall_collide();
       "stall_net":    runs.run_stall_net();
       "flow_epoch":   runs.run_flow_epoch();
