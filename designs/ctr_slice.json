@@ -63,7 +63,9 @@
       "+test=resets +seed=7",
       "+test=crossing +seed=8",
       "+test=byte_limit +seed=13",
-      "+test=byte_burst +seed=11"
+      "+test=byte_burst +seed=11",
+      "+test=stall_every_entry +seed=12",
+      "+test=stall_net +seed=10"
     ],
     "seconds": 40
   },

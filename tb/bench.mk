@@ -16,8 +16,13 @@ KIT_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_RTL   := rtl/ctr_pkg.sv $(filter-out rtl/ctr_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                $(sort $(wildcard rtl/models/*.v))
 BENCH_FILES := model/ctr_ref_model.sv tb/ctr_ring_master.sv tb/ctr_stream_sink.sv tb/kerrera_ctr_tb.sv
-BENCH_RUNS  := workload:1 spacing:2 hot:3 offsets:4 backpressure:5 ring:6 resets:7 crossing:8 stall:9 stall_net:10 \
-               byte_limit:13 byte_burst:11
+
+# The designs' sign-off run list, in its order, then the runs that only
+# make bench takes
+LIST_RUNS   := workload:1 spacing:2 hot:3 offsets:4 backpressure:5 ring:6 resets:7 crossing:8 \
+               byte_limit:13 byte_burst:11 stall_every_entry:12 stall_net:10
+EXTRA_RUNS  := stall:9
+BENCH_RUNS  := $(LIST_RUNS) $(EXTRA_RUNS)
 
 run_test = $(word 1,$(subst :, ,$(1)))
 run_seed = $(word 2,$(subst :, ,$(1)))
