@@ -146,32 +146,46 @@ pictures: $(addprefix picture-,$(LEVELS))
 early-defs: $(foreach level,$(LEVELS),$(call layout_dir,$(level))/placed.def)
 
 # -----------------------------------------------------------------------------
-# Slice views for the top
+# Views of both levels
 # -----------------------------------------------------------------------------
-# One session a corner, each with that corner's libraries alone, so no view
-# takes another corner's clock-to-output. The views come from the routed and
-# extracted slice.
-SLICE_FINAL := $(call layout_dir,ctr_slice)/final
+# The top reads the slice's views, and the top's views are handed to chip
+# integration. One session a corner, each with that corner's libraries
+# alone, so no view takes another corner's clock-to-output. The views come
+# from the routed and extracted level. The top's session of a corner reads
+# the slice's Liberty of the same corner.
+views_dir    = $(BUILD)/$(1)/views
+views_block  = $(if $(filter kerrera_ctr,$(1)),$(SLICE_LEF) $(VIEWS_DIR)/ctr_slice_$(2).lib)
+views_env    = $(if $(filter kerrera_ctr,$(1)),BLOCK_LIB=$(VIEWS_DIR)/ctr_slice_$(2).lib)
+level_views  = $(call views_dir,$(1))/$(1).lef $(foreach corner,$(CORNERS),$(call views_dir,$(1))/$(1)_$(corner).lib \
+	$(call views_dir,$(1))/$(1)_$(corner).latency)
 
 # The stamps are kept, or make would take them for intermediate files.
-.PRECIOUS: $(VIEWS_DIR)/views_%.md5
-$(VIEWS_DIR)/views_%.md5: $(SLICE_FINAL).odb FORCE
-	$(call content_stamp,$@,$(SLICE_FINAL).def $(SLICE_FINAL).spef flow/views.tcl $(LAYOUT_HOOKS) \
-		$(call tech_file,ctr_slice) $(wildcard constraints/ctr_slice.*.sdc))
+define views_rules
+.PRECIOUS: $(call views_dir,$(1))/views_%.md5
+$(call views_dir,$(1))/views_%.md5: $(call layout_dir,$(1))/final.odb $(call views_block,$(1),%) FORCE
+	$$(call content_stamp,$$@,$(call layout_dir,$(1))/final.def $(call layout_dir,$(1))/final.spef flow/views.tcl \
+		$$(LAYOUT_HOOKS) $(call tech_file,$(1)) $(wildcard constraints/$(1).*.sdc) $(call views_block,$(1),$$*))
 
-$(VIEWS_DIR)/ctr_slice_%.lib: $(VIEWS_DIR)/views_%.md5
-	@mkdir -p $(VIEWS_DIR)
-	LEVEL=ctr_slice CORNER=$* OUT_DIR=$(VIEWS_DIR) TECH_TCL=$(call tech_file,ctr_slice) \
-		DB=$(SLICE_FINAL).odb SPEF=$(SLICE_FINAL).spef SDC_FILES=constraints/ctr_slice.func.sdc \
-		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-		|| { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+$(call views_dir,$(1))/$(1)_%.lib: $(call views_dir,$(1))/views_%.md5
+	@mkdir -p $(call views_dir,$(1))
+	LEVEL=$(1) CORNER=$$* OUT_DIR=$(call views_dir,$(1)) TECH_TCL=$(call tech_file,$(1)) \
+		DB=$(call layout_dir,$(1))/final.odb SPEF=$(call layout_dir,$(1))/final.spef \
+		SDC_FILES=constraints/$(1).func.sdc $(call views_env,$(1),$$*) \
+		$$(LAYOUT_RUN) flow/views.tcl > $(call views_dir,$(1))/views_$$*.log 2>&1 \
+		|| { tail -20 $(call views_dir,$(1))/views_$$*.log; exit 1; }
 
 # The session of a corner writes its latency beside its Liberty, and the
 # slow corner's session the LEF.
-$(VIEWS_DIR)/ctr_slice_%.latency: $(VIEWS_DIR)/ctr_slice_%.lib ;
-$(SLICE_LEF): $(VIEWS_DIR)/ctr_slice_slow.lib
+$(call views_dir,$(1))/$(1)_%.latency: $(call views_dir,$(1))/$(1)_%.lib ;
+$(call views_dir,$(1))/$(1).lef: $(call views_dir,$(1))/$(1)_slow.lib
 
-views: $(SLICE_LEF) $(SLICE_LIBS) $(VIEWS_DIR)/ctr_slice_slow.latency $(VIEWS_DIR)/ctr_slice_fast.latency
+views-$(1): $(call level_views,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+
+.PHONY: $(addprefix views-,$(LEVELS))
+views: $(addprefix views-,$(LEVELS))
 
 # -----------------------------------------------------------------------------
 # Wire RC fit and correlation

@@ -1,14 +1,18 @@
 # =============================================================================
-# views.tcl  --  abstract and timing view of the routed slice
+# views.tcl  --  abstract and timing views of a routed level
 # =============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
+set level    $::env(LEVEL)
 set corner   $::env(CORNER)
 set out_dir  $::env(OUT_DIR)
 source $::env(TECH_TCL)
 
 foreach lib [concat [set ${corner}_libs] $macro_libs] {
     read_liberty $lib
+}
+if {[info exists ::env(BLOCK_LIB)]} {
+    read_liberty $::env(BLOCK_LIB)
 }
 read_db $::env(DB)
 
@@ -58,7 +62,7 @@ if {[llength $cut_pins] > 0} {
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# A routed slice is extracted. An earlier stage is estimated, which lets the
+# A routed level is extracted. An earlier stage is estimated, which lets the
 # top start before the slice is routed.
 source $platform_dir/setRC.tcl
 if {[info exists ::env(SPEF)]} {
@@ -71,10 +75,10 @@ if {[info exists ::env(SPEF)]} {
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
-write_timing_model -library_name ctr_slice_$corner -cell_name ctr_slice $out_dir/ctr_slice_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/ctr_slice.lef
+    write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }
 puts "VIEWS $corner clock latency"
 report_clock_latency -digits 1
@@ -83,7 +87,8 @@ report_clock_latency -digits 1
 # Port register latency
 # -----------------------------------------------------------------------------
 # The top's tree offsets each slice clock pin by this figure, so the slice's
-# port registers land on the top's mean arrival. Like the mean, each
+# port registers land on the top's mean arrival. The top's figure is written
+# the same way for the integration's tree. Like the mean, each
 # register counts midway between its early and late arrival.
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -112,6 +117,6 @@ foreach pin [get_pins -of_objects $port_cells -filter is_register_clock] {
 set port_latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "VIEWS %s port registers %d, mean latency %.1f ps" $corner [llength $arrivals] $port_latency]
 
-set channel [open $out_dir/ctr_slice_$corner.latency w]
+set channel [open $out_dir/${level}_$corner.latency w]
 puts $channel [format %.2f $port_latency]
 close $channel
