@@ -38,7 +38,7 @@ early: $(addprefix early-,$(LEVELS))
 # Self-test on bad inputs
 # -----------------------------------------------------------------------------
 # Each bad input must fail, and on each rule that it was written to break.
-SLICE_FAULTS := utilization macros keep-outs orientation pin-sides scan-swap scan-chains
+SLICE_FAULTS := utilization macros keep-outs orientation pin-sides pin-straps scan-swap scan-chains
 TOP_FAULTS   := outline channels south-strip
 
 check-selftest: $(TECH_DIR)/done

@@ -23,6 +23,12 @@ ASPECT = 2.0
 ASPECT_TOLERANCE = 0.001
 FACING_DEPTH = 2.0
 
+# A pin's wire runs straight into the core on its track, so it keeps the
+# pin layer's spacing to wide metal (M5, over 0.025 um wide) from every
+# vertical strap that reaches the edge.
+PIN_STRAP_SPACING = 0.072
+STRAP_REACH = 2.0
+
 # A buffer tree rather than one net: no net of it drives more pins than this
 SCAN_ENABLE_FANOUT = 128
 
@@ -297,6 +303,31 @@ def check_pins(args, design, slices, lef):
            "%d signal pins, %d misplaced%s" % (len(signal_pins), len(wrong), " (%s)" % wrong[0] if wrong else ""))
 
 
+def check_pin_straps(args, design):
+    layer = EVENT_PIN_LAYER[args.level]
+    straps = [(x1 - width / 2.0, x1 + width / 2.0, min(y1, y2), max(y1, y2))
+              for stripe_layer, width, x1, y1, x2, y2 in design.stripes if stripe_layer == layer and x1 == x2]
+    near = []
+    nearest = None
+    pins = [pin for pin in design.pins.values()
+            if pin["layer"] == layer and pin["x"] is not None and pin["rect"] is not None
+            and pin["net"] not in ("VDD", "VSS")]
+    for pin in pins:
+        left = pin["x"] + min(pin["rect"][0], pin["rect"][2])
+        right = pin["x"] + max(pin["rect"][0], pin["rect"][2])
+        for strap_left, strap_right, bottom, top in straps:
+            if not bottom - STRAP_REACH <= pin["y"] <= top + STRAP_REACH:
+                continue
+            gap = max(strap_left - right, left - strap_right)
+            nearest = gap if nearest is None else min(nearest, gap)
+            if gap < PIN_STRAP_SPACING - 1e-6:
+                near.append("%s %.3f um from a strap" % (pin["name"], gap))
+    report("pin-straps", bool(pins) and bool(straps) and not near,
+           "%d pins on %s, %d straps, %d pins under or beside a strap, nearest gap %s%s"
+           % (len(pins), layer, len(straps), len(near), "-" if nearest is None else "%.3f um" % nearest,
+              " (%s)" % near[0] if near else ""))
+
+
 def check_layers(args, design):
     tech = tcl_lists(args.tech)
     top = limits_value(args.limits, "top_layer")
@@ -419,6 +450,7 @@ def main():
     boxes = check_macros(args, lef, design, core)
     slices = check_top_outline(design, lef, boxes, core) if args.level == "kerrera_ctr" else []
     check_pins(args, design, slices, lef)
+    check_pin_straps(args, design)
     check_layers(args, design)
     check_scan(args, design, lef)
 

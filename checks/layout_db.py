@@ -76,6 +76,7 @@ class Design:
         self.nets = defaultdict(list)
         self.pin_net = {}
         self.special_layers = set()
+        self.stripes = []
         self.blockages = []
 
 
@@ -125,7 +126,8 @@ def read_def(path):
     for statement in _statements(section.group(1) if section else ""):
         if statement[0] != "-":
             continue
-        pin = {"name": statement[1], "net": None, "direction": None, "layer": None, "x": None, "y": None}
+        pin = {"name": statement[1], "net": None, "direction": None, "layer": None, "x": None, "y": None,
+               "rect": None}
         for index, word in enumerate(statement):
             if word == "NET":
                 pin["net"] = statement[index + 1]
@@ -133,6 +135,8 @@ def read_def(path):
                 pin["direction"] = statement[index + 1]
             elif word == "LAYER" and pin["layer"] is None:
                 pin["layer"] = statement[index + 1]
+                corners = statement[index + 2:index + 10]
+                pin["rect"] = tuple(int(corners[position]) * scale for position in (1, 2, 5, 6))
             elif word in ("PLACED", "FIXED", "FIRM") and statement[index - 1] == "+":
                 pin["x"] = int(statement[index + 2]) * scale
                 pin["y"] = int(statement[index + 3]) * scale
@@ -158,6 +162,13 @@ def read_def(path):
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
         design.special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", section.group(1)))
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
+                                 r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)",
+                                 section.group(1)):
+            layer, width, x1, y1, x2, y2 = match.groups()
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            design.stripes.append((layer, int(width) * scale) + tuple(int(value) * scale for value in (x1, y1, x2, y2)))
 
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if section:

@@ -104,13 +104,15 @@ puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, start utilization %.1f%
 # Macros, pins, taps and grid
 # -----------------------------------------------------------------------------
 source $flow_dir/macros.tcl
-source $flow_dir/pins.tcl
 
 tapcell -distance $tap_distance \
     -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
 source $flow_dir/pdn.tcl
+
+# The pins follow the grid, so that none stands beside a strap.
+source $flow_dir/pins.tcl
 
 # -----------------------------------------------------------------------------
 # Scan flops

@@ -17,8 +17,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# The vertical straps have a pitch of their own, which the pin placement
-# reads too.
+# The vertical straps may stand closer than the horizontal ones.
 lassign $strap_layout(vertical) width spacing offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $vertical_strap_pitch -offset $offset
 lassign $strap_layout(horizontal) width spacing offset

@@ -25,6 +25,10 @@ PINS 5 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + LAYER M6 ( -1000 -144 ) ( 1000 144 ) + FIXED ( 74000 90000 ) N ;
 END PINS
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M5 120 + SHAPE STRIPE ( 50100 540 ) ( 50100 181440 ) ;
+END SPECIALNETS
 NETS 4 ;
     - ing_valid ( PIN ing_valid ) ( buf0 A ) ;
     - scan_en ( PIN scan_en ) ( flop0 SE ) ;
