@@ -332,7 +332,7 @@ table.
 +-------+------------+------------------------------------------------------+
 | 1     | CORRECTED  | READ found a single-bit error and corrected it       |
 +-------+------------+------------------------------------------------------+
-| 2     | ERROR      | READ found a double-bit error                        |
+| 2     | ERROR      | READ or CLEAR found a double-bit error               |
 +-------+------------+------------------------------------------------------+
 | 3     | REFUSED    | bad op, target or index, nothing done                |
 +-------+------------+------------------------------------------------------+
@@ -349,7 +349,8 @@ The operations behave as follows.
 * CLEAR zeroes the location, keeps a narrow entry's tag, returns the cleared
   counts and sends them up as a SPILL with ``cleared`` = 1. The SPILL's
   parity is the entry's tag for a narrow entry, and ``parity`` for the wide
-  tier.
+  tier. A double-bit error returns the raw word with status ERROR, and the
+  SPILL then carries zero counts with the slice's current parity.
 * RAW_WRITE of a narrow entry writes the 64 bits as given, check bits
   included and not encoded. For port class the check bits are dropped.
   RAW_WRITE of the wide tier writes the count block into copy ``parity``.
@@ -373,7 +374,9 @@ wide, saturates at all ones and is cleared only by the core reset.
 | 3      | error log            | last error: [1:0] level, [10:2] index, [11]      |
 |        |                      | double-bit, [12] valid                           |
 +--------+----------------------+--------------------------------------------------+
-| 4      | last refused event   | the 64-bit event word                            |
+| 4      | last refused event   | the word of the refused event taken last from    |
+|        |                      | the input queues (of two in one cycle, the       |
+|        |                      | egress one)                                      |
 +--------+----------------------+--------------------------------------------------+
 | 5      | wide saturations     | slice wide adds that saturated a field           |
 +--------+----------------------+--------------------------------------------------+
@@ -415,7 +418,9 @@ a snapshot short. The record fields are given in the following table.
 +------------+-----------------+----------------------------------------------------+
 | [223:192]  | epoch           | number of the epoch reported                       |
 +------------+-----------------+----------------------------------------------------+
-| [224]      | saturated       | a count of the record reached all ones             |
+| [224]      | saturated       | bit 160 of the top word or cleared total           |
+|            |                 | (Specification, section 3.6); for FLOW, a slice    |
+|            |                 | wide field at all ones                             |
 +------------+-----------------+----------------------------------------------------+
 | [255:225]  | zero            |                                                    |
 +------------+-----------------+----------------------------------------------------+
@@ -453,8 +458,9 @@ obey::
   = sum(PORT_CLASS) + CLEARED[3]
   = total of the accepted, not refused events of the epoch
 
-The sums hold in every epoch in which no RAW_WRITE was made and no
-double-bit error was found.
+The sums of an epoch hold when no double-bit error was found in it and no
+RAW_WRITE was made from the start of the epoch before it to the end of its
+own snapshot.
 
 8 Register ring
 ===============
@@ -466,8 +472,9 @@ The ring is a daisy chain of 32-bit words on ``ring_clk`` with no
 back-pressure. A frame is two words on consecutive cycles with
 ``ring_in_valid`` high, a header and then a payload. Frames may follow one
 another at once or with idle cycles between them. From the first valid word
-after the ring reset, the node takes valid words alternately as header and
-payload. The header fields are given in the following table.
+that it takes after the ring reset (section 9), the node takes valid words
+alternately as header and payload. The header fields are given in the
+following table.
 
 +----------+------------+--------------------------------------------------------------+
 | Bits     | Field      | Meaning                                                      |
@@ -487,7 +494,8 @@ payload. The header fields are given in the following table.
 +----------+------------+--------------------------------------------------------------+
 
 The payload holds the write data of a request, and the read data of a
-response (zero for a write). An EMPTY frame has header and payload zero.
+response (zero for a write). The payload of a REFUSED or ERROR response to a
+read is free. An EMPTY frame has header and payload zero.
 
 8.2 Node
 --------
@@ -508,8 +516,9 @@ or fills a frame. The node handles frames as follows.
   pending request is not changed.
 * Frames of other kinds, and requests to other nodes, pass unchanged.
 
-Every request to node 0x2A gets exactly one response: DONE, REFUSED, ERROR
-or BUSY.
+A request that arrives while the core reset is seen is answered as given in
+section 9. Every request to node 0x2A gets exactly one response: DONE,
+REFUSED, ERROR or BUSY.
 
 8.3 Registers
 -------------
@@ -530,8 +539,9 @@ every one. They are given in the following table.
 |                 |             |         | (section 8.4)                                |
 +-----------------+-------------+---------+----------------------------------------------+
 | 0x0003          | STATUS      | R/W1C   | [0] initialization done, [1] snapshot        |
-|                 |             |         | running, [2] advance refused (sticky), [3]   |
-|                 |             |         | saturated record streamed (sticky)           |
+|                 |             |         | running, from the ADVANCE until its trailer  |
+|                 |             |         | is accepted, [2] advance refused (sticky),   |
+|                 |             |         | [3] saturated record streamed (sticky)       |
 +-----------------+-------------+---------+----------------------------------------------+
 | 0x0010-0x0017   | DATA0-DATA7 | R/W     | 256-bit data buffer, DATA0 holds bits [31:0] |
 +-----------------+-------------+---------+----------------------------------------------+
@@ -582,7 +592,8 @@ ignored. The commands behave as shown in the following table.
 +--------------+------------------------------------------------------------------+
 | CLEAR        | Zeroes the location and adds its value to the cleared total of   |
 |              | its level and parity. DATA gets the cleared value as for READ.   |
-|              | DONE.                                                            |
+|              | DONE, or ERROR with the raw word for a double-bit error, which   |
+|              | adds nothing to the cleared total.                               |
 +--------------+------------------------------------------------------------------+
 | RAW_WRITE    | Writes DATA0-1 to a narrow entry as given, DATA0-3 to a slice    |
 |              | wide entry, or DATA0-7 to a top wide entry (Specification,       |
@@ -610,10 +621,12 @@ following table.
 | ``rst_n``      | every counter (all entries are   | Event ready outputs low during the reset |
 |                | written zero after the release), | and until initialization ends.           |
 |                | queues, credits, the epoch       | ``snap_tvalid`` low, and a running       |
-|                | number, cleared totals, slice    | snapshot is cut with no trailer. The     |
-|                | status and registers             | ring node answers ERROR to any request   |
-|                |                                  | pending or arriving while the reset is   |
-|                |                                  | seen.                                    |
+|                | number, cleared totals, slice    | snapshot is cut with no trailer. While   |
+|                | status and registers             | the reset is seen, the ring node answers |
+|                |                                  | ERROR to a request that arrives, in its  |
+|                |                                  | own slot and even while another is       |
+|                |                                  | pending, and to a pending one in the     |
+|                |                                  | first EMPTY frame.                       |
 +----------------+----------------------------------+------------------------------------------+
 | ``ring_rst_n`` | the ring node and the ring side  | ``ring_out_valid`` low, and words on     |
 |                | of the crossing                  | ``ring_in`` are lost. A pending request  |
@@ -625,8 +638,9 @@ After the core reset the memories are cleared in at most 256 cycles, and the
 event ready outputs and STATUS[0] rise when that is done. An event offered in
 the first cycle after the release waits for ready. A ring request that
 arrives during initialization is answered once the core can run it. After
-the ring reset, the first valid word on ``ring_in`` is a header, and a
-request in it is handled as usual.
+the ring reset, ``ring_in_valid`` must be low at the first three rising
+edges of ``ring_clk`` after ``ring_rst_n`` rises, and the first valid word
+after them is a header, a request in which is handled as usual.
 
 A command that reached the core before a ring reset runs to its end, and only
 its answer is lost. The top control takes no new request until that
@@ -683,8 +697,8 @@ each is still applied whole and exactly once.
 | Bad op, target, index or address   | REFUSED, nothing changed.                                    |
 | on the ring                        |                                                              |
 +------------------------------------+--------------------------------------------------------------+
-| Ring request while another is      | BUSY in the same slot. The pending request is unchanged.     |
-| pending                            |                                                              |
+| Ring request while another is      | BUSY in the same slot, ERROR while the core reset is seen.   |
+| pending                            | The pending request is unchanged.                            |
 +------------------------------------+--------------------------------------------------------------+
 | Core reset during a ring access    | ERROR. The request does not run again after the reset.       |
 +------------------------------------+--------------------------------------------------------------+
