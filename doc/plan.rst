@@ -48,9 +48,9 @@ can be served by memories with one read and one write port. A bank is chosen
 by the low index bits (bank = index % ``BANKS``, row = index / ``BANKS``).
 ``BANKS`` is set in ``ctr_pkg`` and never overridden at an instance. It is
 planned at 4 and may be 2. Other values are not accepted, because the entry
-counts and macro rows are powers of two. With 2 banks every level has half
-the entries, and an event index at or above its level's entry count is
-refused (Interface, section 4.3).
+counts and macro rows are powers of two. With 2 banks the flow group, VF and
+tenant levels have half the entries, and an event index at or above its
+level's entry count is refused (Interface, section 4.3).
 
 2.2 Memories
 ------------
@@ -432,9 +432,11 @@ can take the spill that the operation may make.
 A single-bit error is corrected, the corrected word is used and the error is
 counted. A double-bit error is counted, logged with its level and index, and
 the word is taken as zero, with the update's stamp as tag for an update and
-P for any other operation. The lost value cannot be recovered, so the sums of
-that epoch no longer hold. RAW_WRITE writes any word, check bits included, so
-the testbench can plant errors through the ring.
+P for any other operation. A READ or CLEAR that meets one returns the raw
+word with status ERROR (Interface, section 6.2). The lost value cannot be
+recovered, so the sums of that epoch no longer hold. RAW_WRITE writes any
+word, check bits included, so the testbench can plant errors through the
+ring.
 
 4.7 Port class and slice wide tier
 ----------------------------------
@@ -538,8 +540,8 @@ holding an old count.
 | Sweep at one slot in four, 128 rows          | 512        | after the flushes,   |
 |                                              |            | at worst             |
 +----------------------------------------------+------------+----------------------+
-| Snapshot read-and-clear of 256 tenants in 2  | 256        | after the sweep      |
-| banks                                        |            |                      |
+| Snapshot read-and-clear of 256 tenants in 2  | 256        | after the sweep,     |
+| banks, one read every 7 cycles               |            | over 1,792 cycles    |
 +----------------------------------------------+------------+----------------------+
 | Links, pipelines and the new epoch's own     | 256        | margin               |
 | spills                                       |            |                      |
@@ -547,7 +549,11 @@ holding an old count.
 | Total                                        | 2,048      |                      |
 +----------------------------------------------+------------+----------------------+
 
-The testbench measures the stall cycles at every advance, and the throughput
+The snapshot's 256 tenant reads take 1,792 cycles (section 11.2). They
+alternate between the two banks, and each holds its bank for one of the
+seven operations that the bank can take in 14 cycles, as a spill would, so
+together they take 256 cycles of the tenant tier from the spills. The
+testbench measures the stall cycles at every advance, and the throughput
 figure is taken outside this window.
 
 6 Control
@@ -566,11 +572,12 @@ A slice's control port lies up to 400 um from the top control, so the top
 registers each slice's request and response in a stage beside the slice.
 The request stage holds a request until the slice takes it and drops its
 valid on the edge at which it sees the slice's ready, so a slice never takes
-one request twice. A command to a slice therefore takes two more core cycles
-than one to the top's own tiers, which the ring cannot see. The up links
-likewise pass one register stage, whose data loads in every cycle, and the
-stream leaves through two output slots read in turn, so ``snap_tready``
-loads only a few flops.
+one request twice. The two stages add two core cycles to a command to a
+slice, and the top control takes one more after the slice's response to
+settle DATA by its status before it answers. The ring cannot see these
+cycles. The up links likewise pass one register stage, whose data loads in
+every cycle, and the stream leaves through two output slots read in turn, so
+``snap_tready`` loads only a few flops.
 
 7 Clocks, resets and modes
 ==========================
@@ -633,20 +640,22 @@ does alone is given in the following table.
 |                | request line low, so no request is replayed and no reset     |
 |                | value is returned as data.                                   |
 +----------------+--------------------------------------------------------------+
-| ``ring_rst_n`` | Clears only the ring node. The core side of the handshake is |
-|                | cleared through its synchronized copy of the ring reset. A   |
-|                | command already in the core runs to its end, and its answer  |
-|                | is dropped. The top control takes no new request until a     |
-|                | slice response still outstanding has arrived and been        |
-|                | discarded.                                                   |
+| ``ring_rst_n`` | Clears only the ring node and the ring side of the crossing. |
+|                | No copy of the ring reset enters the ``clk`` domain. The     |
+|                | core side of the handshake is reset by the core reset alone, |
+|                | and returns to idle once it sees the request line, which the |
+|                | ring reset clears, low. A command already in the core runs   |
+|                | to its end, and its answer is dropped. The top control takes |
+|                | no new request until a slice response still outstanding has  |
+|                | arrived and been discarded.                                  |
 +----------------+--------------------------------------------------------------+
 
 7.4 Minimum reset lengths
 -------------------------
 
-Each reset must be long enough for the other domain to see it and for every
-pipeline and handshake that it clears. The clearing paths are given in the
-following table.
+Each reset must be long enough for every pipeline and handshake that it
+clears, and the core reset also for the ring domain to see it. The clearing
+paths are given in the following table.
 
 +----------------------------------------------+--------------+--------------------+
 | Path                                         | Time         | Within 16 ns       |
@@ -658,9 +667,6 @@ following table.
 | Core reset into the ring domain, two-flop    | 12 ns        | yes, 1 cycle spare |
 | copy (up to 3 ``ring_clk`` edges)            |              |                    |
 +----------------------------------------------+--------------+--------------------+
-| Ring reset into the core side of the         | 2.1 ns       | yes                |
-| handshake (up to 3 ``clk`` edges)            |              |                    |
-+----------------------------------------------+--------------+--------------------+
 | Memory initialization                        | after the    | not needed         |
 |                                              | release      |                    |
 +----------------------------------------------+--------------+--------------------+
@@ -668,10 +674,10 @@ following table.
 A reset of 16 ns spans four ``ring_clk`` periods. Of the four edges that
 sample it, at most the first and the last can fall in a synchronizer's
 metastable window, so the ring domain sees the core reset for at least two
-clean cycles, and the node's error answer needs one. The ring reset seen from
-the core lasts at least 21 of the 23 ``clk`` cycles in 16 ns. The minimum is
-therefore 16 ns for each reset, alone or together, and the RTL must work at
-exactly that length.
+clean cycles, and the node's error answer needs one. The minimum is
+therefore 16 ns for the core reset, and the same minimum holds for the ring
+reset. Both apply alone or together, and the RTL must work at exactly that
+length.
 
 8 Timing budgets
 ================
@@ -964,8 +970,17 @@ following table.
 |                        | Port classes and cleared totals are no larger. Saturation  |
 |                        | is only a guard.                                           |
 +------------------------+------------------------------------------------------------+
-| Snapshot records       | 4 × 512 + 512 + 256 + 32 + 4 + 1 = 2,853. At one record    |
-|                        | per cycle, advances are at least 2,853 cycles apart.       |
+| Snapshot records       | 4 × 512 + 512 + 256 + 32 + 4 + 1 = 2,853                   |
++------------------------+------------------------------------------------------------+
+| Snapshot time          | FLOW records pass at most one per cycle. The snapshot      |
+|                        | engine issues a tier read only when no read is outstanding |
+|                        | and its record register is empty, so with ``snap_tready``  |
+|                        | high each VF, TENANT and PORT_CLASS record takes 7 cycles  |
+|                        | and each CLEARED record 5. A snapshot therefore takes more |
+|                        | than 2,048 + 800 × 7 + 4 × 5 = 7,668 cycles, about 7,900   |
+|                        | from an ADVANCE at rest with the sweep and the wide tier's |
+|                        | first reads ahead of the FLOW records. Advances are at     |
+|                        | least that far apart.                                      |
 +------------------------+------------------------------------------------------------+
 | Queue depth            | Two events a cycle reach one bank with 0, 1 or 2 updates   |
 |                        | at probabilities 9/16, 6/16 and 1/16, 0.5 per cycle,       |
