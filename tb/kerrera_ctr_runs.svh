@@ -53,6 +53,42 @@
     endtask
 
     // ---------------------------------------------------------------------------
+    // DATA words
+    // ---------------------------------------------------------------------------
+    function automatic logic [255:0] data_pattern(logic [31:0] base);
+      logic [255:0] value;
+      for (int w = 0; w < 8; w++)
+        value[32*w +: 32] = base + 32'(w);
+      return value;
+    endfunction
+
+    task automatic fill_data_words(int first, int last, logic [255:0] value);
+      for (int w = first; w <= last; w++)
+        reg_write(REG_DATA + 16'(w), value[32*w +: 32]);
+    endtask
+
+    task automatic expect_data_words(int first, int last, logic [255:0] want, string when);
+      logic [31:0] word;
+      for (int w = first; w <= last; w++) begin
+        reg_read(REG_DATA + 16'(w), word);
+        if (word !== want[32*w +: 32])
+          fail($sformatf("DATA%0d is %08h %s, expected %08h", w, word, when, want[32*w +: 32]));
+      end
+    endtask
+
+    // A refused command and one DATA word read back, the next word each time
+    task automatic expect_refused(int op, int target, int slice, int index, logic [255:0] kept, inout int word);
+      logic [15:0] status;
+      string       what;
+      what = $sformatf("op %0d target %0d slice %0d index %0d", op, target, slice, index);
+      command(op, target, slice, 0, index, status);
+      if (status != RING_REFUSED)
+        fail($sformatf("command %s answered %s, expected REFUSED", what, status_text(status)));
+      expect_data_words(word, word, kept, {"after the refused command ", what});
+      word = (word + 1) % 8;
+    endtask
+
+    // ---------------------------------------------------------------------------
     // workload: both streams of every slice offered every cycle
     // ---------------------------------------------------------------------------
     localparam int ROTATION_PASSES = 66;
@@ -628,6 +664,9 @@
       counts_t      cleared;
       logic [63:0]  planted;
       logic [63:0]  bad_event;
+      logic [63:0]  bad_word;
+      logic [255:0] kept;
+      int           probe;
       int           tag;
       traffic_t     low_half;
       start_up();
@@ -639,50 +678,61 @@
       expect_equal(word, 0, "EPOCH after reset");
       check_status_bits(32'hf, 32'h1, "after initialization");
       for (int w = 0; w < 8; w++)
-        reg_write(REG_DATA + 16'(w), 32'h1111_1111 * (w + 1));
-      for (int w = 0; w < 8; w++) begin
-        reg_read(REG_DATA + 16'(w), word);
-        expect_equal(word, 32'h1111_1111 * (w + 1), $sformatf("DATA%0d", w));
-      end
+        kept[32*w +: 32] = 32'h1111_1111 * (w + 1);
+      fill_data_words(0, 7, kept);
+      expect_data_words(0, 7, kept, "as written");
       reg_read(16'h0050, word, RING_REFUSED);
       reg_write(REG_ID, 32'h1, RING_REFUSED);
       reg_read(REG_COMMAND, word, RING_REFUSED);
+      reg_write(16'h0018, 32'h1, RING_REFUSED);
 
       // Foreign frames pass unchanged
       ring.send_foreign({2'd1, 6'h05, 1'b0, 7'd3, 16'h0001}, 32'hdead_beef);
       ring.send_foreign({2'd2, 6'h11, 1'b1, 7'd9, 16'h0000}, 32'h0);
       ring.send_foreign({2'd3, 6'h2a, 1'b0, 7'd1, 16'h1234}, 32'h5555_aaaa);
 
-      // Bad commands
-      command(0, 0, 0, 0, 0, status);
-      expect_equal(status, RING_REFUSED, "status of op 0");
-      command(9, 0, 0, 0, 0, status);
-      expect_equal(status, RING_REFUSED, "status of op 9");
-      command(OP_READ, 9, 0, 0, 0, status);
-      expect_equal(status, RING_REFUSED, "status of target 9");
-      command(OP_READ, TARGET_TENANT, 0, 0, 300, status);
-      expect_equal(status, RING_REFUSED, "status of tenant index 300");
-      command(OP_READ, TARGET_PC, 0, 0, 8, status);
-      expect_equal(status, RING_REFUSED, "status of port class index 8");
-      command(OP_READ, TARGET_TOP_PC, 0, 0, 32, status);
-      expect_equal(status, RING_REFUSED, "status of top port class index 32");
-      command(OP_READ, TARGET_TOP_TENANT, 0, 0, 256, status);
-      expect_equal(status, RING_REFUSED, "status of top tenant index 256");
-      command(OP_READ_STATUS, 0, 0, 0, 6, status);
-      expect_equal(status, RING_REFUSED, "status of READ_STATUS 6");
+      // Bad commands, refused in the top and in the slices, change no DATA
+      // word. Neither do the refused register accesses above.
+      probe = 0;
+      expect_refused(0, 0, 0, 0, kept, probe);
+      expect_refused(9, 0, 0, 0, kept, probe);
+      expect_refused(OP_READ, 9, 0, 0, kept, probe);
+      expect_refused(OP_READ, TARGET_TOP_PC, 0, 32, kept, probe);
+      expect_refused(OP_READ, TARGET_TOP_TENANT, 0, 256, kept, probe);
+      expect_refused(OP_READ, TARGET_TENANT, 0, 256, kept, probe);
+      expect_refused(OP_READ, TARGET_TENANT, 1, 511, kept, probe);
+      expect_refused(OP_READ, TARGET_PC, 2, 8, kept, probe);
+      expect_refused(OP_CLEAR, TARGET_PC, 3, 8, kept, probe);
+      expect_refused(OP_CLEAR, TARGET_PC, 0, 511, kept, probe);
+      expect_refused(OP_READ_STATUS, 0, 1, 6, kept, probe);
+      expect_refused(OP_READ_STATUS, 0, 2, 511, kept, probe);
+      expect_refused(OP_RAW_WRITE, TARGET_TENANT, 3, 300, kept, probe);
+      expect_data_words(0, 7, kept, "after the refused commands");
+
+      // A READ_STATUS carried out writes zero above its word
+      read_status(1, 0, value);
+      expect_data_words(2, 7, '0, "after a READ_STATUS");
 
       check_status_cleared();
       fill_every_bank();
 
-      // Requests right behind a pending READ. The frames that follow it are all
-      // requests, so its answer cannot be placed before they pass, and each
-      // must be answered BUSY in its own slot without touching the READ.
+      // A planted word. DATA2-DATA7 hold a pattern, which the RAW_WRITE keeps
+      // and the READ below writes zero.
       amount = zero_counts();
       amount.ing_packets = 3;
       amount.egr_bytes   = 777;
       planted = encode_narrow(amount, parity());
-      raw_write(TARGET_FLOW, 0, 0, 260, {192'd0, planted});
+      kept = data_pattern(32'h5a5a_0000);
+      kept[63:0] = planted;
+      fill_data_words(0, 7, kept);
+      command(OP_RAW_WRITE, TARGET_FLOW, 0, 0, 260, status);
+      expect_equal(status, RING_DONE, "status of the RAW_WRITE of flow group 260");
+      expect_data_words(0, 7, kept, "after a RAW_WRITE");
       model.plant(LVL_FLOW, 0, 260, amount, 1);
+
+      // Requests right behind a pending READ. The frames that follow it are all
+      // requests, so its answer cannot be placed before they pass, and each
+      // must be answered BUSY in its own slot without touching the READ.
       tag = ring.send_request(1, REG_COMMAND, command_word(OP_READ, TARGET_FLOW, 0, 0, 260));
       begin
         int          behind[4];
@@ -702,7 +752,7 @@
       ring.wait_answer(tag, 2000, status, word);
       expect_equal(status, RING_DONE, "status of the pending READ");
       read_data(8, data);
-      if (data != {192'd0, planted})
+      if (data !== {192'd0, planted})
         fail($sformatf("DATA after a READ with requests behind it is %h, expected %016h", data, planted));
       check_narrow(TARGET_FLOW, 0, 261, 1);
       reg_read(REG_EPOCH, word);
@@ -740,7 +790,11 @@
         end
         if (is_zero(narrow_part))
           fail($sformatf("CLEAR found nothing in the slices' VF %0d and tenant %0d", 20 + round, 30 + round));
+        if (round == 0)
+          fill_data_words(4, 7, data_pattern(32'h7c7c_0000));
         clear_counter(TARGET_FLOW_WIDE, round, 40 + round, 1, cleared);
+        if (round == 0)
+          expect_data_words(4, 7, '0, "after a CLEAR of the slice wide tier");
         if (is_zero(cleared))
           fail($sformatf("CLEAR found nothing in the wide flow group %0d of slice %0d", 40 + round, round));
         clear_counter(TARGET_TOP_VF, 0, 20 + round, 1, cleared);
@@ -811,12 +865,14 @@
         expect_equal(value, 12, "single-bit errors of slice 0");
       end
 
-      // A double-bit error found by a READ, then by an update
-      raw_write(TARGET_VF, 3, 0, 400, {192'd0, planted ^ (64'd3 << 20)});
-      counter_op(OP_READ, TARGET_VF, 3, 0, 400, data, status);
+      // A double-bit error found by a READ, then by an update. The READ
+      // returns the raw word and writes zero above it.
+      bad_word = planted ^ (64'd3 << 20);
+      fill_data_words(2, 7, data_pattern(32'h6b6b_0000));
+      raw_write(TARGET_VF, 3, 0, 400, {192'd0, bad_word});
+      command(OP_READ, TARGET_VF, 3, 0, 400, status);
       expect_equal(status, RING_ERROR, "status of a READ of a double-bit error");
-      if (data[63:0] != (planted ^ (64'd3 << 20)))
-        fail($sformatf("READ of a double-bit error returned %016h, not the raw word", data[63:0]));
+      expect_data_words(0, 7, {192'd0, bad_word}, "after a READ of a double-bit error");
       check_narrow(TARGET_VF, 3, 400, 1);
       read_status(3, 1, value);
       expect_equal(value, 1, "double-bit errors of slice 3");
@@ -879,12 +935,80 @@
         fail($sformatf("READ during the initialization after %s gave %h, not a cleared entry", what, data));
     endtask
 
+    // STATUS read until initialization done is 1. A read that reaches the
+    // node while it still sees the core reset is answered ERROR and repeated.
+    task automatic wait_status_init(int max_reads = 20);
+      logic [15:0] status;
+      logic [31:0] word;
+      int          reads = 0;
+      do begin
+        ring.access(0, REG_STATUS, 0, status, word);
+        reads++;
+        if (status != RING_DONE && status != RING_ERROR)
+          fail($sformatf("STATUS read after the core reset answered %s", status_text(status)));
+      end while (!(status == RING_DONE && word[0] === 1'b1) && reads < max_reads);
+      if (!(status == RING_DONE && word[0] === 1'b1))
+        fail($sformatf("STATUS[0] is not 1 after %0d reads following the core reset", reads));
+    endtask
+
+    // HELD_RING_CYCLES is several times the time from the node to the answer
+    // (52 core cycles, about 9 ring cycles, for an ADVANCE in the crossing
+    // run). Frames for another node fill every slot meanwhile, so no EMPTY
+    // frame can carry the answer, and the last of them passes a few ring
+    // cycles after the core reset ends.
+    localparam logic [5:0] OTHER_NODE       = 6'h05;
+    localparam int         HELD_RING_CYCLES = 64;
+
+    function automatic void send_foreign_frames(int frames);
+      for (int f = 0; f < frames; f++)
+        ring.send_foreign({RING_REQUEST, OTHER_NODE, 1'b0, 7'(f), 16'h0001}, 32'h0f0f_0000 + 32'(f));
+    endfunction
+
+    task automatic answer_held_over_core_reset(bit write, logic [15:0] address, logic [31:0] data, string what);
+      logic [15:0] status;
+      logic [31:0] word;
+      int          tag;
+      if (address == REG_COMMAND && data[3:0] == 4'(OP_ADVANCE))
+        model.begin_advance();
+      tag = ring.send_request(write, address, data);
+      send_foreign_frames(4);
+      for (int n = 0; n < HELD_RING_CYCLES; n++) begin
+        @(posedge ring_clk);
+        if (ring.send_queue.size() < 4)
+          send_foreign_frames(2);
+      end
+      if (!ring.consumed[tag])
+        fail($sformatf("%s was not taken by the node within %0d ring cycles", what, HELD_RING_CYCLES));
+      pulse_core_reset(reset_ns);
+      ring.wait_answer(tag, 400, status, word);
+      if (status != RING_ERROR)
+        fail($sformatf("%s held in the node over a core reset answered %s, expected ERROR", what, status_text(status)));
+      if (write && status == RING_ERROR && word != 0)
+        fail($sformatf("%s answered ERROR with payload %08h", what, word));
+      wait_init();
+      reg_read(REG_EPOCH, word);
+      expect_equal(word, 0, $sformatf("EPOCH after %s held over a core reset", what));
+    endtask
+
     task automatic run_resets();
       logic [31:0] word;
       logic [15:0] status;
       int          tag;
       int          span;
       start_up();
+
+      // DATA reads zero after the reset from power-up, and again after a core
+      // reset that follows a write of every word
+      expect_data_words(0, 7, '0, "after the reset from power-up");
+      fill_data_words(0, 7, data_pattern(32'ha5a5_0000));
+      pulse_core_reset(reset_ns);
+      wait_status_init();
+      expect_data_words(0, 7, '0, "after a core reset");
+
+      // Answers held in the node over a core reset
+      answer_held_over_core_reset(1, REG_EPOCH, 32'h1234_0000, "EPOCH write");
+      answer_held_over_core_reset(1, REG_COMMAND, command_word(OP_ADVANCE, 0, 0, 0, 0), "ADVANCE");
+      answer_held_over_core_reset(0, REG_ID, 0, "ID read");
 
       // The ring master sends its first word so that the node samples it at the
       // first edge after the node's reset synchronizer has released it.
