@@ -96,7 +96,8 @@ module ctr_ring_node
         else
           out_word = '0;
       end else if (empty_slot && state == NODE_RESPOND) begin
-        out_word = {RING_RESPONSE, RING_NODE_ID, saved_write, saved_tag, saved_status};
+        out_word = {RING_RESPONSE, RING_NODE_ID, saved_write, saved_tag,
+                    core_down ? 16'(RING_ERROR) : saved_status};
       end
     end else if (word_valid) begin
       case (payload)
@@ -151,7 +152,9 @@ module ctr_ring_node
     end
     // A request that the bridge no longer takes, and an answer not yet
     // placed while the core reset is seen, are answered ERROR, since the
-    // reset undoes what the core did.
+    // reset undoes what the core did. An answer placed in a cycle in which
+    // the reset is seen takes ERROR in its header above and a zero payload
+    // from here.
     if ((req_valid && !req_ready) || (core_down && state == NODE_RESPOND)) begin
       saved_status <= RING_ERROR;
       saved_data   <= '0;
