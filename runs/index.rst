@@ -242,4 +242,4 @@ The records are, by run:
 - r22, The top's scan-control tree, clock leaves and stream hold in the ECO.
 - r23, The wide tier's D3 guard seen to fail on its own (no layout).
 - r24, The top's control-logic mutant survivors: 97 caught by byte_limit (no layout).
-- r26, Bench tests for the DATA register and held ring answers; crossing fails on the new RTL (no layout).
+- r26, Bench tests for the DATA register and held ring answers; crossing failed on the first fix and passes on commit de26452 (no layout).

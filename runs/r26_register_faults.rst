@@ -156,16 +156,16 @@ the ID or be answered ERROR (Interface, sections 8.3 and 9)::
     cycle 41662: ID read cut by a core reset 20 cycles in answered DONE with 00000000
     cycle 42080: ID read cut by a core reset 22 cycles in answered DONE with 00000000
 
-The RTL of ``ctr_ring_node`` points to the following cause, which was not
-traced in a waveform. The header of a RESPONSE takes ``saved_status`` in the
-cycle in which an EMPTY header passes, and the payload takes ``saved_data``
-one cycle later. The fix sets them to ERROR and zero at every edge at which
-the core reset is seen while an answer waits (``state == NODE_RESPOND``).
-When that edge is the one at which the header leaves, the header still
-carries DONE and the payload is already zero. In a scratch copy of the RTL
-with ``!empty_slot`` added to that condition, ``crossing`` and the new
-``resets`` both pass in Verilator. That copy was not kept, and no fix is
-part of this run.
+The cause is in ``ctr_ring_node``. The header of a RESPONSE takes
+``saved_status`` in the cycle in which an EMPTY header passes, and the
+payload takes ``saved_data`` one cycle later. Commit 87a123e sets them to
+ERROR and zero at every edge at which the core reset is seen while an
+answer waits (``state == NODE_RESPOND``). When that edge is the one at
+which the header leaves, the header still carries DONE and the payload is
+already zero. Commit de26452 gives the header ERROR in that cycle too, so
+an answer pending while the reset is seen is never placed as DONE. On that
+RTL, with the bench of commit 200f352, ``crossing``, ``resets`` and ``ring``
+pass in Verilator.
 
 5 Bench times
 =============
@@ -227,5 +227,5 @@ there only with the bench of commit 87a123e). Only the seeds of the
 sign-off list were run (6 for ``ring``, 7 for ``resets``, 8 for
 ``crossing``). The tests were not run against each fault alone, only
 against the RTL before and after the whole fix. The ``crossing`` failure of
-section 4 is open. The sign-off bench check runs the same list in Verilator,
-so it can be expected to fail on that run until the RTL is mended.
+section 4 was mended by commit de26452; the whole list of ten was not run
+again here on that RTL.
