@@ -53,8 +53,8 @@ bench: $(BENCH_DIR)/obj/bench
 	  $(BENCH_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$test +seed=$$seed $(BENCH_CLOCK) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^ *$$' | tail -1); \
-	  printf '%-14s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
-	  grep '^FIGURE ' $$log | sed 's/^/               /'; \
+	  printf '%-18s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  grep '^FIGURE ' $$log | sed 's/^/                   /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	  if grep -q 'BENCH FAIL\|%Error' $$log; then status=1; fi; \
 	done; exit $$status
@@ -72,7 +72,7 @@ bench-sim: $(BENCH_DIR)/files.f
 	    +test=$$test +seed=$$seed $(BENCH_CLOCK) > $$log 2>&1 || status=1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^ *$$' $$log | grep 'BENCH PASS\|BENCH FAIL' | tail -1); \
-	  printf '%-14s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  printf '%-18s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 
