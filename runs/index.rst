@@ -243,3 +243,4 @@ The records are, by run:
 - r23, The wide tier's D3 guard seen to fail on its own (no layout).
 - r24, The top's control-logic mutant survivors: 97 caught by byte_limit (no layout).
 - r26, Bench tests for the DATA register and held ring answers; crossing failed on the first fix and passes on commit de26452 (no layout).
+- r27, The epoch-change stall bound in the sign-off run lists: stall_every_entry and stall_net added, the lists over 40 s (no layout).
