@@ -16,8 +16,13 @@ KIT_MODELS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 BENCH_RTL   := rtl/ctr_pkg.sv $(filter-out rtl/ctr_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                $(sort $(wildcard rtl/models/*.v))
 BENCH_FILES := model/ctr_ref_model.sv tb/ctr_ring_master.sv tb/ctr_stream_sink.sv tb/kerrera_ctr_tb.sv
-BENCH_RUNS  := workload:1 spacing:2 hot:3 offsets:4 backpressure:5 ring:6 resets:7 crossing:8 stall:9 stall_net:10 \
-               byte_limit:13 byte_burst:11
+
+# The designs' sign-off run list, in its order, then the runs that only
+# make bench takes
+LIST_RUNS   := workload:1 spacing:2 hot:3 offsets:4 backpressure:5 ring:6 resets:7 crossing:8 \
+               byte_limit:13 byte_burst:11 stall_every_entry:12 stall_net:10
+EXTRA_RUNS  := stall:9
+BENCH_RUNS  := $(LIST_RUNS) $(EXTRA_RUNS)
 
 run_test = $(word 1,$(subst :, ,$(1)))
 run_seed = $(word 2,$(subst :, ,$(1)))
@@ -48,8 +53,8 @@ bench: $(BENCH_DIR)/obj/bench
 	  $(BENCH_DIR)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$test +seed=$$seed $(BENCH_CLOCK) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^ *$$' | tail -1); \
-	  printf '%-14s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
-	  grep '^FIGURE ' $$log | sed 's/^/               /'; \
+	  printf '%-18s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  grep '^FIGURE ' $$log | sed 's/^/                   /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	  if grep -q 'BENCH FAIL\|%Error' $$log; then status=1; fi; \
 	done; exit $$status
@@ -67,7 +72,7 @@ bench-sim: $(BENCH_DIR)/files.f
 	    +test=$$test +seed=$$seed $(BENCH_CLOCK) > $$log 2>&1 || status=1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^ *$$' $$log | grep 'BENCH PASS\|BENCH FAIL' | tail -1); \
-	  printf '%-14s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  printf '%-18s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$verdict"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 
