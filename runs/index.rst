@@ -215,6 +215,18 @@ own timer.
 |            |             | (SIGNOFF OPEN: |          |           |          |          |              |                  |
 |            |             | mutants, ir)   |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r25        | ctr_slice   | ECO, pins from | +6.1     | 0         | +2.2     | 883      | 0            | 30,147 um2, 78%  |
+|            |             | the grid       |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r25 a      | kerrera_ctr | ECO, RTL       | -2.4     | -3.9      | +5.0     | 814      | 0            | 194,296 um2, 68% |
+|            |             | 87a123e        |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r25 b      | kerrera_ctr | ECO, RTL       | -10.3    | -15.2     | +4.9     | 6        | 0            | 194,522 um2, 68% |
+|            |             | de26452 (kept) |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r25 c      | kerrera_ctr | detailed route | -11.1    | -25.4     | -        | 1,068    | 0            | -                |
+|            |             | (stream pins)  |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -242,5 +254,6 @@ The records are, by run:
 - r22, The top's scan-control tree, clock leaves and stream hold in the ECO.
 - r23, The wide tier's D3 guard seen to fail on its own (no layout).
 - r24, The top's control-logic mutant survivors: 97 caught by byte_limit (no layout).
+- r25, Layout round: register and ring faults, slice pin tracks from the grid, the top's views.
 - r26, Bench tests for the DATA register and held ring answers; crossing failed on the first fix and passes on commit de26452 (no layout).
 - r27, The epoch-change stall bound in the sign-off run lists: stall_every_entry and stall_net added, the lists over 40 s (no layout).
