@@ -49,11 +49,17 @@ set macro_gap        36.0
 # The clock pin stands at the middle of the north edge, so the register
 # tree and the slices' branch start over the die's centre line: from the
 # west end the slices' branch needed 420 ps to reach the far slice.
+# The stream's handshake and last pins stand between the two halves of its
+# data. At the east end of the group, 160 um from the snapshot's output
+# slots, snap_tlast missed setup by 7 ps at the routed top (run r25), and
+# snap_tready was the top's worst setup path in run r21.
 set pin_layer        M5
 set pin_groups {
     north  0.10  0.46  {rst_n scan_en scan_mode scan_in* scan_out*}
     north  0.49  0.51  {clk}
-    north  0.53  0.80  {snap_*}
+    north  0.53  0.66  {{snap_tdata\[?\]} {snap_tdata\[??\]} {snap_tdata\[1[01]?\]} {snap_tdata\[12[0-7]\]}}
+    north  0.66  0.67  {snap_tvalid snap_tready snap_tlast}
+    north  0.67  0.80  {{snap_tdata\[12[89]\]} {snap_tdata\[1[3-9]?\]} {snap_tdata\[2??\]}}
     north  0.82  0.96  {ring_clk ring_rst_n ring_in_* ring_out_*}
 }
 set pin_follow       {south ev*}
