@@ -563,6 +563,235 @@ if {[info exists eco_slew_pass] && $eco_slew_pass} {
 }
 
 # -----------------------------------------------------------------------------
+# Faster flavours on the last late paths
+# -----------------------------------------------------------------------------
+# Routing after the last repair leaves a few ends a few ps late: run r25's
+# routed top missed by 1.96 ps at a wide tier adder whose path held an LVT
+# XNOR2 (53 ps) and an LVT AO331 (35 ps). A cell of another threshold
+# flavour has the same footprint and pins, so it needs no new routing. Where
+# a level lists flavours, fastest first, each stage of a path under the
+# margin, slowest stage first, takes the next faster flavour of its cell; a
+# swap stays if its end gains, the worst slack does not fall and the worst
+# hold slack neither falls nor drops under its margin, else it is taken
+# back. The timer reads the routed wires' extraction throughout.
+proc faster_flavour {master flavours} {
+    global dont_use
+    if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour]} {
+        return ""
+    }
+    set index [lsearch -exact $flavours $flavour]
+    if {$index <= 0} {
+        return ""
+    }
+    set other "$stem[lindex $flavours [expr {$index - 1}]]"
+    if {[lsearch -exact $dont_use $other] >= 0 || [get_lib_cells -quiet */$other] eq ""} {
+        return ""
+    }
+    return $other
+}
+
+proc launch_leaf_candidate {path flavours} {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+        return ""
+    }
+    set clock_pin ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+        if {[get_property $pin is_register_clock]} {
+            set clock_pin $pin
+        }
+    }
+    if {$clock_pin eq ""} {
+        return ""
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    set leaf [get_cells -of_objects $driver]
+    if {[[sta::sta_to_db_inst $leaf] isDoNotTouch]} {
+        return ""
+    }
+    set master [get_property $leaf ref_name]
+    set other [faster_flavour $master $flavours]
+    if {$other eq "" || ![regexp {^BUF} $master]} {
+        return ""
+    }
+    return [list 0.0 $leaf $master $other]
+}
+
+proc flavour_swaps {margin hold_margin flavours passes} {
+    set kept 0
+    set tried 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set changed 0
+        set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+            -group_path_count 100000 -endpoint_path_count 1]
+        foreach path $paths {
+            set candidates {}
+            set seen {}
+            foreach stage [path_stages $path] {
+                lassign $stage from to time
+                if {[get_property $to is_port] || [get_property $to direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $to]
+                set name [get_full_name $cell]
+                if {[lsearch -exact $seen $name] >= 0 || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+                    continue
+                }
+                lappend seen $name
+                set master [get_property $cell ref_name]
+                set other [faster_flavour $master $flavours]
+                if {$other ne ""} {
+                    lappend candidates [list $time $cell $master $other]
+                }
+            }
+            # Last, the buffer that clocks the launching register, whose
+            # faster flavour launches it earlier; its other registers
+            # capture earlier too, which the total slack judges.
+            set launch_leaf [launch_leaf_candidate $path $flavours]
+            set ordered [lsort -real -decreasing -index 0 $candidates]
+            if {$launch_leaf ne ""} {
+                lappend ordered $launch_leaf
+            }
+            set end_pin [get_property $path endpoint]
+            foreach candidate $ordered {
+                if {[end_slack $end_pin max slow] >= $margin} {
+                    break
+                }
+                lassign $candidate time cell master other
+                set end_before [end_slack $end_pin max slow]
+                set worst_before [sta::worst_slack_cmd max]
+                set tns_before [sta::total_negative_slack_cmd max]
+                set hold_before [worst_hold]
+                replace_cell $cell $other
+                incr tried
+                set hold_after [worst_hold]
+                if {[end_slack $end_pin max slow] > $end_before + 0.2 && [sta::worst_slack_cmd max] >= $worst_before
+                    && [sta::total_negative_slack_cmd max] >= $tns_before
+                    && ($hold_after >= $hold_before || $hold_after >= $hold_margin)} {
+                    incr kept
+                    incr changed
+                    continue
+                }
+                replace_cell $cell $master
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "ECO $kept of $tried faster flavours kept on late paths"
+    return $kept
+}
+
+# -----------------------------------------------------------------------------
+# Each slice's clock pin, trimmed by its driver's flavour
+# -----------------------------------------------------------------------------
+# A slice's clock pin moves its inputs' and its outputs' setup slack in
+# opposite directions: run r25's routed tops read a slice's event inputs at
+# +17 ps and its ready outputs at -2.8 (build b), and another slice's inputs
+# at -2.5 with its outputs at +1.7 (build c). The cell that drives each pin
+# takes the flavour, among those listed, that gives the larger of the two
+# worst slacks' minimum, while both hold slacks at the fast corner stay
+# above the margin or do not fall. The cells keep their footprint and pins.
+proc slice_side_slacks {slice} {
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $slice] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+            lappend inputs $pin
+        } elseif {[get_property $pin direction] eq "output"} {
+            lappend outputs $pin
+        }
+    }
+    set slacks {}
+    foreach {delay corner} {max slow min fast} {
+        lappend slacks [least_slack [find_timing_paths -to $inputs -path_delay $delay -corner $corner]]
+        lappend slacks [least_slack [find_timing_paths -through $outputs -path_delay $delay -corner $corner]]
+    }
+    return $slacks
+}
+
+# The worst of the paths that a search gives, one for each path group
+proc least_slack {paths} {
+    set least 1e30
+    foreach path $paths {
+        set least [expr {min($least, [get_property $path slack])}]
+    }
+    return $least
+}
+
+proc trim_slice_clocks {master flavours hold_margin} {
+    set moved 0
+    foreach slice [get_cells -filter "ref_name == $master" *] {
+        set name [get_full_name $slice]
+        set net [get_nets -of_objects [get_pins $name/clk]]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        set own [get_property $driver ref_name]
+        if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $own -> stem flavour]} {
+            continue
+        }
+        lassign [slice_side_slacks $slice] setup_in setup_out hold_in hold_out
+        set before [list $setup_in $setup_out $hold_in $hold_out]
+        set best_master $own
+        set best [expr {min($setup_in, $setup_out)}]
+        foreach other_flavour $flavours {
+            set other "$stem$other_flavour"
+            if {$other eq $own || [get_lib_cells -quiet */$other] eq ""} {
+                continue
+            }
+            replace_cell $driver $other
+            lassign [slice_side_slacks $slice] trial_in trial_out trial_hold_in trial_hold_out
+            set holds_kept [expr {($trial_hold_in >= $hold_margin || $trial_hold_in >= $hold_in)
+                && ($trial_hold_out >= $hold_margin || $trial_hold_out >= $hold_out)}]
+            if {$holds_kept && min($trial_in, $trial_out) > $best + 0.2} {
+                set best_master $other
+                set best [expr {min($trial_in, $trial_out)}]
+            }
+            replace_cell $driver $own
+        }
+        if {$best_master ne $own} {
+            replace_cell $driver $best_master
+            incr moved
+        }
+        puts [format "ECO %s clock pin: %s takes %s; setup in %+.1f out %+.1f, hold in %+.1f out %+.1f before; %s after" \
+            $name [get_full_name $driver] $best_master {*}$before \
+            [join [lmap slack [slice_side_slacks $slice] {format %+.1f $slack}]]]
+    }
+    return $moved
+}
+
+# The flavour pass runs first, since a slice's port buffer in a slow
+# flavour takes from the margin that the trim shares out (build c's
+# ev2_ing_ready took 37 ps through an RVT BUFx2, ev0_ing_ready 25 through an
+# SLVT one), and again after the trim, on what the trim left.
+set fine_passes {}
+if {[info exists eco_flavours] && [llength $eco_flavours] > 1} {
+    lappend fine_passes flavours
+}
+if {[info exists eco_slice_flavours] && [info exists slice_master]} {
+    lappend fine_passes trim
+    if {[llength $fine_passes] > 1} {
+        lappend fine_passes flavours
+    }
+}
+if {[llength $fine_passes] > 0} {
+    extracted_timing "before the flavour passes"
+    foreach fine_pass $fine_passes {
+        if {$fine_pass eq "flavours"} {
+            flavour_swaps $eco_setup_margin $routed_hold_margin $eco_flavours $eco_flavour_passes
+        } else {
+            trim_slice_clocks $slice_master $eco_slice_flavours $routed_hold_margin
+        }
+        report_worst_slack -max -digits 1
+        report_tns -max -digits 1
+        report_worst_slack -min -digits 1
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Antennas, fill and supplies
 # -----------------------------------------------------------------------------
 puts "ECO antenna check"

@@ -34,3 +34,27 @@ detailed_placement
 clock_tree_synthesis -clk_nets slice_clock -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -max_skew $slice_branch_skew {*}$tree_options -no_insertion_delay
 puts "CTS slice clock pins on a branch of their own from [$register_root getName]'s input"
+
+# The routed branch reaches the four pins up to 10 ps apart although the
+# tree builder balanced them within a picosecond (run r25, build c), and the
+# ECO trims each pin's arrival by the threshold flavour of the cell that
+# drives it (flow/eco.tcl). Where the settings name a middle flavour, those
+# drivers take it here, so that the trim can move a pin either way.
+if {[info exists slice_leaf_flavour]} {
+    set leaf_swaps 0
+    foreach entry $slice_pins {
+        set net [[lindex $entry 0] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$slice_leaf_flavour" other] && $other ne $master} {
+                replace_cell [get_cells [$inst getName]] $other
+                incr leaf_swaps
+            }
+        }
+    }
+    puts "CTS slice clock pins: $leaf_swaps branch drivers in the $slice_leaf_flavour flavour"
+}

@@ -80,6 +80,59 @@ while {$added < $register_clock_buffers && [all_late $offsets] &&
 puts [format "CTS register tree: %d buffers ahead of its root, slice port registers from the mean (slow fast per slice) %s before, %s after" \
     $added [join [lmap offset $before {format %+.1f $offset}]] [join [lmap offset $offsets {format %+.1f $offset}]]]
 
+# Whole buffers leave the offsets up to a step from the mean: run r25's top
+# kept its slices' port registers +3.5 ps late at the slow corner and +8.7
+# at the fast one, and its slice-to-port paths (the event ready outputs)
+# missed setup by 2 to 3 ps while the port-to-slice inputs had 17 ps to
+# spare. Where the settings list threshold flavours, each delay buffer may
+# then take another flavour of its cell, which keeps its footprint and its
+# place, one buffer at a time while that brings the farthest offset nearer.
+proc cell_flavour {master flavour} {
+    if {![regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$flavour" other] || $other eq $master} {
+        return ""
+    }
+    if {[get_lib_cells -quiet */$other] eq ""} {
+        return ""
+    }
+    return $other
+}
+
+if {[info exists register_clock_flavours] && $added > 0} {
+    set chain [get_cells -quiet register_clock_delay*]
+    set fine_before $offsets
+    set swapped 0
+    foreach cell $chain {
+        set master [get_property $cell ref_name]
+        set best_master $master
+        set best_offsets $offsets
+        foreach flavour $register_clock_flavours {
+            set other [cell_flavour $master $flavour]
+            if {$other eq ""} {
+                continue
+            }
+            replace_cell $cell $other
+            estimate_parasitics -placement
+            set trial [all_offsets $slices]
+            if {[farthest $trial] < [farthest $best_offsets] - 0.1} {
+                set best_master $other
+                set best_offsets $trial
+            }
+            replace_cell $cell $master
+        }
+        if {$best_master eq $master} {
+            break
+        }
+        replace_cell $cell $best_master
+        set offsets $best_offsets
+        incr swapped
+    }
+    estimate_parasitics -placement
+    set offsets [all_offsets $slices]
+    puts [format "CTS register tree: %d of %d delay buffers in another flavour, slice port registers from the mean %s before, %s after" \
+        $swapped [llength $chain] [join [lmap offset $fine_before {format %+.1f $offset}]] \
+        [join [lmap offset $offsets {format %+.1f $offset}]]]
+}
+
 # -----------------------------------------------------------------------------
 # Each slice's pin
 # -----------------------------------------------------------------------------

@@ -146,6 +146,15 @@ set eco_split_buffer      BUFx6f_ASAP7_75t_R
 # A last pass repairs only slew, on the extraction of the last round's
 # wires (flow/eco.tcl).
 set eco_slew_pass         1
+# Threshold flavours, fastest first, that cells on the paths still late
+# after the slew pass may step up to, with the passes over those paths; a
+# swap needs no new routing (flow/eco.tcl).
+set eco_flavours          {SL L R}
+set eco_flavour_passes    2
+# Flavours that the driver of each slice's clock pin may take, to trim the
+# pin between the slice's inputs and outputs on the routed wires
+# (flow/eco.tcl).
+set eco_slice_flavours    {SL L R}
 # The ECO puts this cell on the port buffer of a late port path, which the
 # repairs leave as placed (flow/eco.tcl).
 set eco_port_buffer       BUFx4f_ASAP7_75t_SL
@@ -207,6 +216,9 @@ set cts_max_slew          50.0
 set cts_options           {-no_timing}
 # The slices' branch is balanced over its four pins alone.
 set slice_branch_skew     10.0
+# Flavour of the cells that drive the slices' clock pins, between the two
+# that the ECO's trim may move them to (flow/slice_branch.tcl).
+set slice_leaf_flavour    L
 set cts_macro_clock_pins  {clk}
 
 # Each slice clock pin is then delayed by whole buffers, of about 33 ps at
@@ -224,6 +236,9 @@ set slice_clock_buffers   6
 set register_clock_buffer  BUFx4_ASAP7_75t_SL
 set register_clock_steps   {28.0 17.0}
 set register_clock_buffers 16
+# Flavours that the delay buffers may take afterwards, one buffer at a
+# time, for steps finer than a whole buffer (flow/slice_clocks.tcl).
+set register_clock_flavours {L R}
 
 # -----------------------------------------------------------------------------
 # Routing
