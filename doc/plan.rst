@@ -867,7 +867,13 @@ buffer of its own. The slices' ``clk`` pins get a branch of their own from
 the clock port, and the register tree is delayed ahead of its root by SLVT
 buffers, whose fast-corner delay keeps the same share of the slow one as the
 slices' branch and trees do, until the slices' port registers meet the top's
-mean at both corners (section 8.3). On the routed top, a leaf buffer whose
+mean at both corners (section 8.3); a step finer than a buffer is taken by
+giving chain buffers, one at a time, the LVT or RVT flavour. The cells that
+drive the slices' pins are LVT. After the ECO's last routing, with no new
+routing since a flavour keeps the cell's footprint and pins, cells on paths
+still under the margin take faster flavours, and each slice's pin driver
+takes the flavour that best shares the window between the slice's inputs
+and outputs. On the routed top, a leaf buffer whose
 register clock pins read over 60 ps at the slow corner, and which stands
 outside its registers' box, is moved to their centre. ``ring_clk`` has a
 small tree in the ring node. Scan flops are swapped in after the floorplan
