@@ -7,19 +7,22 @@ ctr_slice,bench_held_stream_events_per_cycle,2
 ctr_slice,bench_hot_events_per_cycle,2
 ctr_slice,bench_rotation_events_per_cycle,2
 ctr_slice,bench_slice_events_per_cycle,2
-ctr_slice,cell_area_um2,21303.2
+ctr_slice,bench_stall_every_entry,1139
+ctr_slice,bench_stall_net_collide,647
+ctr_slice,bench_stall_net_collide_raw,5355
+ctr_slice,cell_area_um2,21202.2
 ctr_slice,core_area_um2,38675.8
 ctr_slice,die_area_um2,39104.1
-ctr_slice,excepted_endpoints,3358
+ctr_slice,excepted_endpoints,3360
 ctr_slice,exceptions,8
-ctr_slice,hold_slack_ns,0.003468
+ctr_slice,hold_slack_ns,0.002298
 ctr_slice,max_delays_ns,13.362
 ctr_slice,period_ns,0.6896
-ctr_slice,power_mw,220.294
-ctr_slice,setup_slack_ns,0.003947
+ctr_slice,power_mw,218.569
+ctr_slice,setup_slack_ns,0.003197
 ctr_slice,synth_cells,110276
-ctr_slice,timed_endpoints,117106
-ctr_slice,wire_length_um,1.03333e+06
+ctr_slice,timed_endpoints,117107
+ctr_slice,wire_length_um,1.033e+06
 kerrera_ctr,bench_byte_burst_events_per_cycle,2
 kerrera_ctr,bench_byte_burst_stalled_cycles,0
 kerrera_ctr,bench_cycles,38642
