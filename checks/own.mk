@@ -191,9 +191,9 @@ check-clocks-bad:
 # -----------------------------------------------------------------------------
 # Top grid drop feeding the slices
 # -----------------------------------------------------------------------------
-# The sign-off command's drop check loads each slice at its centre column;
-# this one spreads the slice's current over its M6 pin stripes and solves
-# the top's M6 to M9 grid above it. The slice's power is its own sign-off
+# On run r22's layout the sign-off command's drop check loaded each slice
+# at its centre column; this one spreads the slice's current over its M6
+# pin stripes and solves the top's M6 to M9 grid above it. The slice's power is its own sign-off
 # run's, at the typical corner's 0.7 V, and the limit is the top's.
 SLICE_REPORT ?= $(BUILD)/signoff/ctr_slice/report.json
 FEED_LIMIT    = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/kerrera_ctr.limits.toml)
@@ -208,8 +208,8 @@ check-feed-drop: $(call layout_dir,kerrera_ctr)/final.def $(SLICE_LEF)
 	@$(FEED_RUN) --power-mw $(FEED_POWER) --load spread > $(OWN_DIR)/feed/spread.log 2>&1; \
 		status=$$?; cat $(OWN_DIR)/feed/spread.log; exit $$status
 
-# Loaded at the centre column, as the sign-off command loads it, the same
-# grid must fail. The slice's recorded power serves here, since CI runs no
+# Loaded at the centre column, as the sign-off command loaded it on run
+# r22's layout, the same grid must fail. The slice's recorded power serves here, since CI runs no
 # slice sign-off.
 FEED_POWER_RECORDED = $(shell sed -n 's/^ctr_slice,power_mw,//p' runs/signoff.csv)
 
