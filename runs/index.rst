@@ -227,6 +227,26 @@ own timer.
 | r25 c      | kerrera_ctr | detailed route | -11.1    | -25.4     | -        | 1,068    | 0            | -                |
 |            |             | (stream pins)  |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r29 c      | kerrera_ctr | ECO, r25 c     | -8.5     | -489.7    | +6.0     | 1,068    | 0            | 194,393 um2, 68% |
+|            |             | finished       |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r29 d      | kerrera_ctr | ECO, flavour   | +5.0     | 0         | +5.8     | 1,012    | 0            | 194,145 um2, 68% |
+|            |             | passes (kept)  |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r29 e      | kerrera_ctr | ECO, stream    | +5.3     | 0         | +5.2     | 1,012    | 0            | 194,170 um2, 68% |
+|            |             | hold margin 40 |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r29        | ctr_slice   | sign-off, r25  | +3.2     | 0         | +2.3     | 883      | 0 (DRC       | 30,147 um2, 78%  |
+|            |             | layout         |          |           |          |          | passes)      |                  |
+|            |             | (SIGNOFF PASS) |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r29        | kerrera_ctr | sign-off,      | -19.2    | -30.7     | -5.1     | 1,012    | 0 (DRC       | 194,145 um2, 68% |
+|            |             | build d        |          |           |          |          | passes)      |                  |
+|            |             | (stopped       |          |           |          |          |              |                  |
+|            |             | before its     |          |           |          |          |              |                  |
+|            |             | verdict, slack |          |           |          |          |              |                  |
+|            |             | fails)         |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -257,3 +277,4 @@ The records are, by run:
 - r25, Layout round: register and ring faults, slice pin tracks from the grid, the top's views.
 - r26, Bench tests for the DATA register and held ring answers; crossing failed on the first fix and passes on commit de26452 (no layout).
 - r27, The epoch-change stall bound in the sign-off run lists: stall_every_entry and stall_net added, the lists over 40 s (no layout).
+- r29, The top's last setup misses: stream pins and flavour steps; the slice signed off, the top's sign-off slack fails on the slices' clock branch.
