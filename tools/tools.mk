@@ -24,6 +24,18 @@ LAYOUT_RUN     = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit -no_init -no_
 # Usage: $(LAYOUT_LOGGED) log_file script.tcl
 LAYOUT_LOGGED  = $(LAYOUT_RUN) -log
 
+# Usage: $(EXTRACT_RUN) flow/extract.tcl, with the script's inputs in the
+# environment. The ECO's last passes and the final parasitics of a level that
+# has them come from OpenROAD's extractor, not from laypnr's. On the routed
+# top of run r29 (build d), laypnr's extract_parasitics gave the trunk of the
+# slices' clock branch 53.7 fF where OpenROAD's gave 61.4 fF, and put the
+# slices' clock pins 24 ps early at the slow corner (run r30). OpenROAD with
+# the kit's cut resistances wrote the same SPEF as the sign-off command's
+# extraction, byte for byte after the header. OpenROAD can't read laypnr's
+# database, so the script reads the DEF.
+EXTRACT_TOOL  := openroad
+EXTRACT_RUN    = $(EXTRACT_TOOL) -exit -no_init -no_splash -threads 1
+
 # -----------------------------------------------------------------------------
 # Simulation
 # -----------------------------------------------------------------------------
