@@ -33,6 +33,46 @@ proc extracted_timing {label} {
     report_worst_slack -min -digits 1
 }
 
+# Parasitics from the extraction command that the make files give
+# (EXTRACT_RUN), run on a DEF of the database as it stands: OpenROAD's
+# extractor with the kit's rules and cut resistances (flow/extract.tcl).
+# On run r29's routed top (build d) the extraction inside this session gave
+# the trunk of the slices' clock branch 53.7 fF, where OpenROAD's gave
+# 61.4 fF, and put the slices' clock pins 24 ps early at the slow corner;
+# the branch's trim was then decided on early pins.
+proc outside_parasitics {label {def ""}} {
+    global out_dir flow_dir
+    set spef $out_dir/extract.spef
+    set log  $out_dir/extract.log
+    set written [expr {$def eq ""}]
+    if {$written} {
+        set def $out_dir/extract.def
+        write_def $def
+    }
+    set ::env(EXTRACT_DEF)  $def
+    set ::env(EXTRACT_SPEF) $spef
+    file delete -force $spef
+    if {[catch {exec {*}$::env(EXTRACT_RUN) $flow_dir/extract.tcl > $log 2>@1} message]} {
+        error "the extraction stopped ($message); see $log"
+    }
+    if {$written} {
+        file delete $def
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {EXTRACT [0-9]+ cut layers} $text] || ![file exists $spef]} {
+        error "the extraction wrote no parasitics; see $log"
+    }
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    puts "ECO $label (parasitics of the extraction command)"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    return $spef
+}
+
 # -----------------------------------------------------------------------------
 # Drivers of pins over the slew limit
 # -----------------------------------------------------------------------------
@@ -687,15 +727,21 @@ proc flavour_swaps {margin hold_margin flavours passes} {
 }
 
 # -----------------------------------------------------------------------------
-# Each slice's clock pin, trimmed by its driver's flavour
+# The slices' clock branch, trimmed by its buffers' flavours
 # -----------------------------------------------------------------------------
 # A slice's clock pin moves its inputs' and its outputs' setup slack in
 # opposite directions: run r25's routed tops read a slice's event inputs at
 # +17 ps and its ready outputs at -2.8 (build b), and another slice's inputs
-# at -2.5 with its outputs at +1.7 (build c). The cell that drives each pin
-# takes the flavour, among those listed, that gives the larger of the two
-# worst slacks' minimum, while both hold slacks at the fast corner stay
-# above the margin or do not fall. The cells keep their footprint and pins.
+# at -2.5 with its outputs at +1.7 (build c). Each buffer of the branch
+# that clocks the slices alone, from the branch's root down to the cells
+# that drive the pins, takes the flavour, among those listed, that gives
+# the largest minimum of the worst input and output setup slacks of the
+# slices below it, while every hold slack of those slices at the fast
+# corner stays above the margin or does not fall. The pins' drivers come
+# first and the root last, in sweeps until none moves (four at most): a
+# buffer high in the branch moves all its slices by a coarse step, and the
+# next sweep's pin drivers share out the rest. The cells keep their
+# footprint and pins.
 proc slice_side_slacks {slice} {
     set inputs {}
     set outputs {}
@@ -723,42 +769,116 @@ proc least_slack {paths} {
     return $least
 }
 
+# Buffers of the slices' clock branch, each with the slices below it, the
+# pins' drivers first. A buffer joins only if every load of its output is
+# a slice's clock pin or another buffer of the branch.
+proc slice_branch {slices} {
+    set below [dict create]
+    set loads_of [dict create]
+    foreach slice $slices {
+        set name [get_full_name $slice]
+        set pin [get_pins $name/clk]
+        while {1} {
+            set net [get_nets -of_objects $pin]
+            set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver_pin] != 1} {
+                break
+            }
+            set driver [get_cells -of_objects $driver_pin]
+            if {![regexp {^BUF} [get_property $driver ref_name]]} {
+                break
+            }
+            set driver_name [get_full_name $driver]
+            dict lappend below $driver_name $name
+            dict set loads_of $driver_name [get_pins -of_objects $net -filter "direction == input"]
+            set pin [get_pins -of_objects $driver -filter "direction == input"]
+        }
+    }
+    set allowed {}
+    foreach slice $slices {
+        lappend allowed [get_full_name $slice]/clk
+    }
+    dict for {driver_name slice_names} $below {
+        lappend allowed [get_full_name [get_pins -of_objects [get_cells $driver_name] -filter "direction == input"]]
+    }
+    set branch {}
+    dict for {driver_name slice_names} $below {
+        set own 1
+        foreach load [dict get $loads_of $driver_name] {
+            if {[lsearch -exact $allowed [get_full_name $load]] < 0} {
+                set own 0
+            }
+        }
+        if {$own} {
+            lappend branch [list [llength [lsort -unique $slice_names]] $driver_name [lsort -unique $slice_names]]
+        }
+    }
+    return [lsort -integer -increasing -index 0 $branch]
+}
+
+# Setup and hold of the slices named: the minimum of the worst input and
+# output setup slacks, and each slice's two hold slacks
+proc branch_slacks {slice_names} {
+    set least 1e30
+    set holds {}
+    foreach name $slice_names {
+        lassign [slice_side_slacks [get_cells $name]] setup_in setup_out hold_in hold_out
+        set least [expr {min($least, $setup_in, $setup_out)}]
+        lappend holds $hold_in $hold_out
+    }
+    return [list $least $holds]
+}
+
 proc trim_slice_clocks {master flavours hold_margin} {
     set moved 0
-    foreach slice [get_cells -filter "ref_name == $master" *] {
-        set name [get_full_name $slice]
-        set net [get_nets -of_objects [get_pins $name/clk]]
-        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-        set own [get_property $driver ref_name]
-        if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $own -> stem flavour]} {
-            continue
-        }
-        lassign [slice_side_slacks $slice] setup_in setup_out hold_in hold_out
-        set before [list $setup_in $setup_out $hold_in $hold_out]
-        set best_master $own
-        set best [expr {min($setup_in, $setup_out)}]
-        foreach other_flavour $flavours {
-            set other "$stem$other_flavour"
-            if {$other eq $own || [get_lib_cells -quiet */$other] eq ""} {
+    set slices [get_cells -filter "ref_name == $master" *]
+    set branch [slice_branch $slices]
+    for {set sweep 1} {$sweep <= 4} {incr sweep} {
+        set changed 0
+        foreach entry $branch {
+            lassign $entry count driver_name slice_names
+            set driver [get_cells $driver_name]
+            set own [get_property $driver ref_name]
+            if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $own -> stem flavour]} {
                 continue
             }
-            replace_cell $driver $other
-            lassign [slice_side_slacks $slice] trial_in trial_out trial_hold_in trial_hold_out
-            set holds_kept [expr {($trial_hold_in >= $hold_margin || $trial_hold_in >= $hold_in)
-                && ($trial_hold_out >= $hold_margin || $trial_hold_out >= $hold_out)}]
-            if {$holds_kept && min($trial_in, $trial_out) > $best + 0.2} {
-                set best_master $other
-                set best [expr {min($trial_in, $trial_out)}]
+            lassign [branch_slacks $slice_names] best holds
+            set before $best
+            set best_master $own
+            foreach other_flavour $flavours {
+                set other "$stem$other_flavour"
+                if {$other eq $own || [get_lib_cells -quiet */$other] eq ""} {
+                    continue
+                }
+                replace_cell $driver $other
+                lassign [branch_slacks $slice_names] trial trial_holds
+                set holds_kept 1
+                foreach hold $holds trial_hold $trial_holds {
+                    if {$trial_hold < $hold_margin && $trial_hold < $hold} {
+                        set holds_kept 0
+                    }
+                }
+                if {$holds_kept && $trial > $best + 0.2} {
+                    set best_master $other
+                    set best $trial
+                }
+                replace_cell $driver $own
             }
-            replace_cell $driver $own
+            if {$best_master ne $own} {
+                replace_cell $driver $best_master
+                incr changed
+                puts [format "ECO clock branch, sweep %d: %s (%d slices) %s to %s, least setup %+.1f to %+.1f" \
+                    $sweep $driver_name $count $own $best_master $before $best]
+            }
         }
-        if {$best_master ne $own} {
-            replace_cell $driver $best_master
-            incr moved
+        incr moved $changed
+        if {$changed == 0} {
+            break
         }
-        puts [format "ECO %s clock pin: %s takes %s; setup in %+.1f out %+.1f, hold in %+.1f out %+.1f before; %s after" \
-            $name [get_full_name $driver] $best_master {*}$before \
-            [join [lmap slack [slice_side_slacks $slice] {format %+.1f $slack}]]]
+    }
+    foreach slice $slices {
+        puts [format "ECO %s: setup in %+.1f out %+.1f, hold in %+.1f out %+.1f" [get_full_name $slice] \
+            {*}[slice_side_slacks $slice]]
     }
     return $moved
 }
@@ -777,8 +897,16 @@ if {[info exists eco_slice_flavours] && [info exists slice_master]} {
         lappend fine_passes flavours
     }
 }
+# The passes read the extraction command's parasitics where the make files
+# give one, since the trim moves the slices' pins by a few picoseconds.
+set outside_extraction [expr {[llength $fine_passes] > 0 && [info exists ::env(EXTRACT_RUN)]
+    && $::env(EXTRACT_RUN) ne ""}]
 if {[llength $fine_passes] > 0} {
-    extracted_timing "before the flavour passes"
+    if {$outside_extraction} {
+        outside_parasitics "before the flavour passes"
+    } else {
+        extracted_timing "before the flavour passes"
+    }
     foreach fine_pass $fine_passes {
         if {$fine_pass eq "flavours"} {
             flavour_swaps $eco_setup_margin $routed_hold_margin $eco_flavours $eco_flavour_passes
@@ -808,8 +936,14 @@ write_verilog $out_dir/final.v
 # -----------------------------------------------------------------------------
 # Extraction and routed timing
 # -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
+# A level whose passes read the extraction command's parasitics takes its
+# final ones from that command too.
+if {$outside_extraction} {
+    file copy -force [outside_parasitics "final" $out_dir/final.def] $out_dir/final.spef
+} else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/final.spef
+}
 read_spef -corner slow $out_dir/final.spef
 read_spef -corner fast $out_dir/final.spef
 

@@ -57,7 +57,7 @@ layout_sdc = constraints/$(1).func.sdc $(wildcard constraints/$(1).layout.sdc)
 
 layout_env = LEVEL=$(1) OUT_DIR=$(call layout_dir,$(1)) TECH_TCL=$(call tech_file,$(1)) \
 	NETLIST=$(call synth_netlist,$(1)) SDC_FILES="$(call layout_sdc,$(1))" RC_FIT=$(RC_FIT_USED) \
-	$(LAYOUT_ENV_$(1))
+	EXTRACT_RUN="$(EXTRACT_RUN)" $(LAYOUT_ENV_$(1))
 
 # Inputs of every stage after the floorplan, besides its own script and the
 # stage before it
@@ -107,7 +107,7 @@ $(call stage_rules,$(1),place,floorplan,placed,$(PLACE_SCRIPTS),^(SCAN chain|POR
 $(call stage_rules,$(1),cts,placed,cts,flow/cts.tcl flow/slice_branch.tcl flow/slice_clocks.tcl,^(CTS [0-9]|CTS u_|worst|tns|.*network latency|.*skew$$$$))
 $(call stage_rules,$(1),groute,cts,groute,flow/groute.tcl,^(GROUTE|worst|tns)|GRT-90(10|11)|GRT-0018)
 $(call stage_rules,$(1),route,groute,routed,flow/route.tcl,^(ROUTE|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
-$(call stage_rules,$(1),eco,routed,final,flow/eco.tcl flow/test_tree.tcl flow/clock_leaves.tcl,^(ECO|PORTS|ROUTE|TESTTREE|CLOCKLEAF|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
+$(call stage_rules,$(1),eco,routed,final,flow/eco.tcl flow/test_tree.tcl flow/clock_leaves.tcl flow/extract.tcl,^(ECO|PORTS|ROUTE|TESTTREE|CLOCKLEAF|worst|tns)|DRT-9910|Number of violations = [0-9]+\.$$$$)
 
 $(call layout_dir,$(1))/gds.md5: $(call layout_dir,$(1))/final.def $(GDS_INPUTS_$(1)) FORCE
 	$$(call content_stamp,$$@,$(call layout_dir,$(1))/final.def flow/gds.py $(GDS_INPUTS_$(1)))
