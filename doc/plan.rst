@@ -871,9 +871,12 @@ mean at both corners (section 8.3); a step finer than a buffer is taken by
 giving chain buffers, one at a time, the LVT or RVT flavour. The cells that
 drive the slices' pins are LVT. After the ECO's last routing, with no new
 routing since a flavour keeps the cell's footprint and pins, cells on paths
-still under the margin take faster flavours, and each slice's pin driver
-takes the flavour that best shares the window between the slice's inputs
-and outputs. On the routed top, a leaf buffer whose
+still under the margin take faster flavours, and the buffers of the
+slices' branch, from the pin drivers up to its root, take the flavours that
+best share each slice's window between its inputs and outputs. These
+passes, and the top's final parasitics, read the extraction that sign-off
+uses (OpenROAD's, from the DEF), since the layout tool's own extraction
+read the branch's trunk 14% light. On the routed top, a leaf buffer whose
 register clock pins read over 60 ps at the slow corner, and which stands
 outside its registers' box, is moved to their centre. ``ring_clk`` has a
 small tree in the ring node. Scan flops are swapped in after the floorplan

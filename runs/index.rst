@@ -247,6 +247,16 @@ own timer.
 |            |             | verdict, slack |          |           |          |          |              |                  |
 |            |             | fails)         |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r30 f      | kerrera_ctr | ECO on r29 d,  | +4.4     | 0         | +4.1     | 1,012    | 0            | r29 d's cells,   |
+|            |             | sign-off       |          |           |          |          |              | flavours only    |
+|            |             | parasitics     |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r30        | kerrera_ctr | sign-off,      | +3.0     | 0         | +7.2     | 1,012    | 0 (DRC       | r29 d's cells,   |
+|            |             | build f        |          |           |          |          | passes)      | flavours only    |
+|            |             | (FAIL: stale   |          |           |          |          |              |                  |
+|            |             | slack rows,    |          |           |          |          |              |                  |
+|            |             | drop 7.13%)    |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -278,3 +288,4 @@ The records are, by run:
 - r26, Bench tests for the DATA register and held ring answers; crossing failed on the first fix and passes on commit de26452 (no layout).
 - r27, The epoch-change stall bound in the sign-off run lists: stall_every_entry and stall_net added, the lists over 40 s (no layout).
 - r29, The top's last setup misses: stream pins and flavour steps; the slice signed off, the top's sign-off slack fails on the slices' clock branch.
+- r30, The slices' clock branch trimmed on sign-off's parasitics: the top's sign-off slack passes; the run fails on stale pending rows and the drop check.

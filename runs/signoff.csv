@@ -31,17 +31,20 @@ kerrera_ctr,bench_held_stream_events_per_cycle,2
 kerrera_ctr,bench_hot_events_per_cycle,2
 kerrera_ctr,bench_rotation_events_per_cycle,2
 kerrera_ctr,bench_slice_events_per_cycle,2
-kerrera_ctr,cell_area_um2,18906.1
+kerrera_ctr,bench_stall_every_entry,1139
+kerrera_ctr,bench_stall_net_collide,647
+kerrera_ctr,bench_stall_net_collide_raw,5355
+kerrera_ctr,cell_area_um2,19011.6
 kerrera_ctr,core_area_um2,285768
 kerrera_ctr,die_area_um2,286994
 kerrera_ctr,die_aspect_ratio,2
-kerrera_ctr,excepted_endpoints,4252
+kerrera_ctr,excepted_endpoints,4764
 kerrera_ctr,exceptions,15
-kerrera_ctr,hold_slack_ns,0.006825
+kerrera_ctr,hold_slack_ns,0.007241
 kerrera_ctr,max_delays_ns,14.6896
 kerrera_ctr,period_ns,0.6896
-kerrera_ctr,power_mw,975.204
-kerrera_ctr,setup_slack_ns,0.005774
-kerrera_ctr,synth_cells,88576
+kerrera_ctr,power_mw,968.502
+kerrera_ctr,setup_slack_ns,0.003026
+kerrera_ctr,synth_cells,88361
 kerrera_ctr,timed_endpoints,101333
-kerrera_ctr,wire_length_um,1.81901e+06
+kerrera_ctr,wire_length_um,1.82174e+06
