@@ -257,6 +257,12 @@ own timer.
 |            |             | slack rows,    |          |           |          |          |              |                  |
 |            |             | drop 7.13%)    |          |           |          |          |              |                  |
 +------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
+| r31        | kerrera_ctr | sign-off,      | +3.0     | 0         | +7.2     | 1,012    | 0 (DRC       | r29 d's cells,   |
+|            |             | build f        |          |           |          |          | passes)      | flavours only    |
+|            |             | (OPEN: mutants |          |           |          |          |              |                  |
+|            |             | and ir on      |          |           |          |          |              |                  |
+|            |             | tool: rows)    |          |           |          |          |              |                  |
++------------+-------------+----------------+----------+-----------+----------+----------+--------------+------------------+
 
 The records are, by run:
 
@@ -289,3 +295,4 @@ The records are, by run:
 - r27, The epoch-change stall bound in the sign-off run lists: stall_every_entry and stall_net added, the lists over 40 s (no layout).
 - r29, The top's last setup misses: stream pins and flavour steps; the slice signed off, the top's sign-off slack fails on the slices' clock branch.
 - r30, The slices' clock branch trimmed on sign-off's parasitics: the top's sign-off slack passes; the run fails on stale pending rows and the drop check.
+- r31, The top's whole sign-off on build f with the pending rows as they stand: SIGNOFF OPEN on the mutant and drop checks' tool: rows (no layout).
